@@ -1,0 +1,34 @@
+SHELL := /bin/bash
+TOP := pluvialis_rts
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+BUILD := build
+
+.PHONY: all ci bench mutants early check-floorplan signoff model clean
+
+all: place
+
+-include tools/flow.mk
+-include tools/sim.mk
+-include mk/model.mk
+
+# SIGN-OFF GROUPS
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+
+early: $(BUILD)/flow/4_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/4_place.def
+
+check-floorplan: $(BUILD)/flow/4_place.def
+	python3 scripts/check_floorplan.py --def $(BUILD)/flow/4_place.def
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG)
+
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf $(BUILD)/flow $(BUILD)/signoff
