@@ -1,0 +1,173 @@
+Pluvialis-RTS design review
+===========================
+
+The plan was reviewed twice before design work, each time by readers who had
+only the requirements and the plan and who worked concrete cases through it.
+Rows R1 to R14 are the first review's findings and rows S1 to S3 the second's.
+Every finding below held for the plan, and the fix is now part of the
+specification.
+
+Bench runs are named by their ``test=`` plusarg. The ordering model and the
+pipeline model are the Murphi models run by ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - W1(A) waits in the drain window when W2(A) takes over its way. W1 then
+       drains and clears W2's way, so a later read of A misses, reads the
+       device before W2 drains and gets W1's data. If both drain, W2 then W1,
+       the device keeps W1's data.
+     - serious
+     - Ownership is checked again at the pick and a write that lost it is
+       retired without a WRITE. A drain clears its way only if the way still
+       names its staging index, and a same-cycle takeover wins.
+     - ordering model, pipeline model, test=ordering
+   * - R2
+     - W1(A) and W2(A) in consecutive cycles. W2 reads the set before W1's way
+       is written, misses and claims a second way, giving A two owners. A
+       fresh valid bit compared with a stale macro address gives a false hit.
+     - serious
+     - Every request compares with the writes ahead of it in the lookup
+       pipeline. Valid bits are sampled with the macro read, and a way claimed
+       in flight is compared with its new address.
+     - pipeline model, test=ordering
+   * - R3
+     - ``cl_req_ready`` was decided before the bank and hit of the requests in
+       flight were known. Back-to-back reads to a bank holding 15 of 16
+       overflow its queue, and the lost tag hangs the in-order return. The same
+       holds for the forward buffer, staging and a set at 7 of 8 ways.
+     - serious
+     - No taken request is dropped. Each resource is checked where it is first
+       needed and a full one holds the pipeline. A two-entry skid buffer keeps
+       ``cl_req_ready`` a register.
+     - pipeline model, test=resources
+   * - R4
+     - Staging is above the high watermark and every window write is flagged
+       by an older read to its bank. Write mode issues no read, no write can
+       drain, staging fills and the channel hangs.
+     - serious
+     - Flagged reads are eligible in every mode and rank above window writes,
+       and a batch ends when no window write can issue.
+     - ordering model, test=ordering
+   * - R5
+     - Three writes below the low watermark, then a config write. If staged
+       writes count as outstanding the fence never opens. If they do not, a
+       new hash seed hides W(A) and a read of A returns stale device data.
+       Changing RL or WL with WRITEs in flight misplaces their data.
+     - serious
+     - A waiting config write drains the whole channel, counting as full
+       staging for write mode, and applies only when nothing is outstanding.
+     - ordering model, test=config
+   * - R6
+     - A short ``core_rst_n`` pulse in mid-traffic. Bursts of READs issued
+       before the reset return afterwards and pair with new tags, so the first
+       reads return another address's data and every later response is
+       shifted.
+     - serious
+     - The PHY side drives NOP and ignores read bursts for a quiet time longer
+       than any round trip. ``cl_req_ready`` waits for a "PHY side ready" flag.
+       A burst with no READ outstanding is dropped and counted.
+     - test=core_reset, test=phy_reset
+   * - R7
+     - Reads R1 and R2 to one idle bank a cycle apart. R2's head-ready is
+       computed before R1's pick updates the bank timer, so two READs reach
+       the bank 2 tCK apart against a tRC of 8 tCK. Writes, AREF and a read in
+       the pick bypass have the same fault, and the write-after-read compare
+       missed the bypass.
+     - serious
+     - The scheduler never picks in two consecutive core cycles (1.70 ns is
+       still below one PHY cycle). A read in the pick bypass counts as queued
+       for the empty test and the write-after-read compare.
+     - pipeline model, tRC check of the device model in test=workload and
+       test=random
+   * - R8
+     - Macro clock pins (25 fF each) attached after tree synthesis move their
+       leaf by 30 to 90 ps, past the 60 ps skew target that includes them.
+     - serious
+     - Macro clock pins are sinks of the register tree in the same run and are
+       balanced with the flops.
+     - per-region clock report
+   * - R9
+     - The outline was sized without halos and from too small a cell area.
+       216 x 108 um starts at 70 to 71%, and three stacked large macros with
+       halos need about 105 um of core height.
+     - serious
+     - Utilization is cells and macros over the core, the area is built from
+       per-type cell estimates (228 x 114 um), and the core height holds a
+       three-high stack with halos.
+     - floorplan check
+   * - R10
+     - Cross-coupled combined resets hold each domain in reset for ever. With
+       only pin resets crossing, the core leaves reset before the PHY side and
+       takes a request too early.
+     - minor
+     - Only pin resets cross, and ``cl_req_ready`` waits for the synchronized
+       "PHY side ready" flag, which never feeds a reset.
+     - test=core_reset, test=phy_reset
+   * - R11
+     - The return bound summed to exactly 2 phy plus 6 core cycles, and a
+       one-period max delay on the arrival count let it miss the first core
+       edge.
+     - minor
+     - The arrival decode drives the return buffer's read address directly,
+       the synchronizer sits beside the count register with a 0.2 ns max
+       delay, and the sum is 2 phy plus at most 5 core cycles.
+     - latency script, test=return_latency
+   * - R12
+     - The return bus was planned on M5 to M7, but only M6 runs east-west over
+       the macro columns, and the wire takes 130 to 250 ps.
+     - minor
+     - The bus takes M6 over the macros and the M6 straps there leave tracks.
+       The stage still closes at about 600 to 700 ps.
+     - placed timing at the slow corner
+   * - R13
+     - A regional gate's enable register clocked at the tap is 100 to 150 ps
+       early and breaks the skew target for ungated flops.
+     - minor
+     - Enable registers are clocked from a balanced leaf.
+     - per-region clock report
+   * - R14
+     - WL of 11 tCK is 5.5 PHY cycles, but write data was timed in whole PHY
+       cycles, so the free read-to-write turn was 1 tCK off either way.
+     - minor
+     - ``phy_wdata_phase`` marks a burst that starts on the second tCK of its
+       PHY cycle.
+     - bus collision check of the device model in test=workload and
+       test=random
+   * - S1
+     - A read waits unflagged in bank 5's queue while the client streams
+       writes to consecutive addresses. Staging fills and forces write mode,
+       the window always has a write that can issue, so the batch never ends
+       and the read, with every response behind it, waits as long as the
+       stream lasts.
+     - serious
+     - While a read is queued a batch ends after the DRAIN batch limit of
+       WRITEs, and write mode is not forced again until the DRAIN minimum of
+       READs has issued.
+     - test=starvation
+   * - S2
+     - Reads A and B are outstanding when ``phy_rst_n`` alone is pulsed. The
+       client sees only ``cl_req_ready`` low, sends read C, and takes C's data
+       as A's. Every later response is off by two, and staged writes are lost
+       without notice.
+     - serious
+     - The registered output ``cl_chan_reset`` reports every channel reset.
+       Outstanding reads are cancelled and undrained writes are lost, as the
+       interface note states.
+     - test=phy_reset
+   * - S3
+     - Staged writes below the watermark, traffic stopped and the staging gate
+       closed when ``core_rst_n`` is pulsed. The synchronously reset valid bits
+       get no clock and survive, so a read of an old address hits a way that
+       names a reused staging entry and returns another write's data.
+     - serious
+     - Regional gates are forced open during reset, and the logic behind them
+       stays in reset with the gates open for 4 more core cycles.
+     - test=reset_idle

@@ -1,0 +1,184 @@
+Pluvialis-RTS integration notes
+===============================
+
+Pluvialis-RTS is one hardened block per RLDRAM 3 channel, so the chip places
+four of them. Each sits between the packet-buffer manager to its west and its
+PHY at the die edge to its east, with the client pins abutting the manager.
+The block is flat, about 228 x 114 um with the long axis east-west. The LEF of
+the hand-off gives the final outline and pin positions.
+
+
+Hand-off views
+--------------
+
+The Makefile builds every view from the routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - view
+     - contents
+   * - GDS
+     - full layout, macros merged
+   * - LEF
+     - outline, signal pins on M4 and M6, power pins on M8 and M9, and
+       obstructions on the layers that the block uses
+   * - Liberty
+     - timing abstract at the slow corner (SS, 0.63 V, 100 C) and the fast
+       corner, with the block's clock insertion delay included
+   * - netlist
+     - routed Verilog netlist with the scan chains stitched
+   * - SPEF
+     - extracted parasitics of the routed block
+   * - SDC
+     - one file each for the functional and scan shift modes
+
+Paths through the register-file macros rest on a typical-only Liberty view
+with a 10% derate, so every arc of the abstract that passes through a macro is
+an estimate.
+
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - edge
+     - pins
+   * - west
+     - every ``cl_`` pin (288), on M4 and M6, each bus in bit order
+   * - east
+     - every ``phy_`` pin (318), on M4 and M6, each bus in bit order, with
+       ``phy_clk`` and ``phy_rst_n`` at the middle
+   * - north
+     - ``core_clk`` and ``core_rst_n`` at the middle, ``scan_clk``,
+       ``test_mode``, ``scan_en`` and ``scan_in[11:0]``
+   * - south
+     - ``scan_out[11:0]``
+
+The buses keep their bit order on both edges, so the neighbours' buses can
+reach them without crossing.
+
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - pin
+     - provide
+     - notes
+   * - core_clk
+     - 1.175 GHz
+     - from the chip PLL, into the middle of the north edge
+   * - phy_clk
+     - 533 MHz
+     - from the channel's own PHY, the same clock that times the PHY's port
+       flops, asynchronous to core_clk
+   * - scan_clk
+     - 100 MHz
+     - scan shift only, may stop in functional mode
+   * - core_rst_n, phy_rst_n
+     - active low
+     - asserted asynchronously, in either order
+
+The block synchronizes both reset pins into both domains itself, so no
+external synchronizer is needed. A reset of either pin resets the whole
+channel, and both clocks must run for the channel to leave reset. Inside the
+block each clock has at most 380 ps of insertion delay and 60 ps of skew.
+
+In functional mode ``test_mode`` and ``scan_en`` must be 0. For scan shift set
+``test_mode = 1`` and ``scan_en = 1`` and clock ``scan_clk``. Then each reset
+synchronizer is bypassed by its own domain's pin, and the 12 chains run from
+``scan_in[i]`` to ``scan_out[i]``.
+
+
+Port budgets
+------------
+
+The block was closed against these external delays, measured from the clock at
+the pin. The chip must keep its own side of every port within them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ports
+     - input delay
+     - output delay
+     - load
+   * - ``cl_*``
+     - 340 ps
+     - 340 ps
+     - 4 fF
+   * - ``phy_*``
+     - 940 ps
+     - 840 ps
+     - 15 fF
+
+The block's constraints assume a BUFx4_ASAP7_75t_L driving each input. Every
+input on ``core_clk`` or ``phy_clk`` goes straight into a flop and every output
+comes straight from one. Scan ports are given 40% of the scan_clk period on
+each side.
+
+The two latency bounds at the pins are 8 core cycles from a read taken at the
+west pins to its command entering the crossing, and 2 phy_clk plus 6 core_clk
+cycles (8.86 ns) from read data at the east pins to the response at the west
+pins. The interface note gives their exact measurement points.
+
+
+Power
+-----
+
+The block's power pins are VDD and VSS straps on M8 and M9, and the chip grid
+connects to them from above. Static IR drop inside the block is held to 3% per
+rail. The chip's own drop adds to the block's, so the chip grid must deliver
+the supply at these pins within the share of the limit left to the top level.
+
+For the chip's power and IR analysis use these macro figures, which are
+estimates from typical-only models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 20 25
+
+   * - macro
+     - count
+     - each
+     - total
+   * - fakeregfile_128x64
+     - 16
+     - 2.5 mW
+     - 40 mW
+   * - fakeregfile_32x46
+     - 8
+     - 1.0 mW
+     - 8 mW
+
+The power of the standard cells comes from the activity of the sustained
+workload run and is given in the run records.
+
+
+Client behaviour on cl_chan_reset
+---------------------------------
+
+``cl_chan_reset`` is 1 from the first ``core_clk`` edge of any channel reset,
+whether the chip pulsed ``core_rst_n``, ``phy_rst_n`` or both, until the edge
+at which ``cl_req_ready`` first rises again. While it is 1 the client must:
+
+* drop every outstanding read and config read from its list of expected
+  responses, since none of them will be answered
+* treat every write not yet known to have drained as lost, including writes
+  that were only staged
+* expect every configuration register at its reset value
+
+The first response after ``cl_chan_reset`` falls belongs to the first read or
+config read taken after it. A client that must know that its writes have
+drained can send a config write followed by a config read. The config write
+waits until every earlier write has reached the device, and the config read's
+response then confirms it.

@@ -1,0 +1,793 @@
+Pluvialis-RTS specification
+===========================
+
+Pluvialis-RTS is the read-write turnaround scheduler for one RLDRAM 3 channel
+of a packet-buffer line card. The chip has four channels, and each drives an
+x36 RLDRAM 3 in multiplexed-address mode at 1066 MHz through a 1:2 PHY. The
+packet-buffer manager to the west sends reads, writes and configuration
+requests over one valid/ready channel and gets read data back in request
+order. The PHY at the die edge to the east takes READ, WRITE and AREF commands
+and returns read bursts.
+
+We build the block flat in ASAP7 as one level, ``pluvialis_rts``, at 1.175 GHz,
+with about 78,000 standard cells and 24 two-clock register-file macros. The
+ports, registers and the outcomes a testbench checks are given in the
+Pluvialis-RTS interface note. This document covers how the block does it and
+the sizes, budgets and margins behind it.
+
+
+Function
+--------
+
+A write is encoded at the port as two (72,64) SEC-DED codewords and stored at
+the tail of a 256-entry staging buffer. A hashed 8-way pending-write directory
+records the address of every staged write, so every read can be checked
+against the writes that have not reached the device. A read that hits is
+forwarded from staging and never goes to the device. A read that misses waits
+in one of 16 per-bank queues.
+
+The scheduler keeps bank cycle timers, refresh timers and the state of the data
+bus, and it alternates between a read mode and write mode in which it drains
+staged writes in batches. It places every turnaround around the write latency,
+which is one tCK above the read latency, so that bursts never collide. Commands
+cross to ``phy_clk`` through a FIFO in two-clock macros, and the PHY sequencer
+issues each one at its scheduled spacing. Read bursts are written into a return
+buffer at their tag. The return unit merges device data with forwarded data in
+tag order, corrects both, and drives the response.
+
+The peak rate is one 144-bit access per PHY cycle (533 M accesses per second,
+68 Gb/s of payload). The client side can offer a request in every core cycle,
+1.175 G per second, so under load the channel, not the port, sets the rate.
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 10 48
+
+   * - unit
+     - module (instance)
+     - clock
+     - holds
+   * - client interface
+     - rts_client_if (u_client_if)
+     - core
+     - port registers, two-entry skid buffer, op and config decode, two
+       (72,64) encoders, tag allocation, back-pressure
+   * - directory
+     - rts_directory (u_directory)
+     - core
+     - 128 sets of 8 ways in 4 macros (2 ways each, 24-bit address and 8-bit
+       staging index per way), 1,024 valid bits in flops
+   * - staging buffer
+     - rts_staging (u_staging)
+     - core
+     - 256 entries of 192 bits in 6 macros (2 deep by 3 wide), encoded data in
+       [143:0] and address in [167:144], owner bit and way per entry in flops
+   * - drain window
+     - rts_drain (u_drain)
+     - core
+     - the next 4 owner writes in staging order, data and address in flops at
+       the east end
+   * - bank queues
+     - rts_bank_queue in rts_bank_group (u_bank_group0 to 3, each with
+       u_bank_queue0 to 3)
+     - core
+     - BANK_QUEUE_DEPTH reads per bank, each with device address, tag, age
+       stamp and write-after-read flag
+   * - scheduler
+     - rts_scheduler (u_scheduler)
+     - core
+     - bank and refresh timers, bus occupancy and turnaround, mode, pick and
+       command stream
+   * - command crossing
+     - rts_cmd_xing (u_cmd_xing)
+     - core to phy
+     - 32 entries of 184 bits in 4 small macros, Gray pointers
+   * - PHY sequencer
+     - rts_phy_seq (u_phy_seq)
+     - phy
+     - command spacing, PHY port registers, write-data delay, read tag FIFO,
+       return-buffer write, arrival count
+   * - return unit
+     - rts_return (u_return)
+     - core
+     - return-buffer read side (6 macros), arrival scoreboard, issued-tag FIFO,
+       forward buffer (4 small macros), in-order merge, two (72,64)
+       correctors, response registers
+   * - configuration
+     - rts_config (u_config)
+     - core
+     - configuration registers and status counters
+   * - resets and wrappers
+     - rts_reset, rts_sync, rts_clock_gate, rts_clock_mux, rts_sram_128x64,
+       rts_sram_32x46, rts_ecc_encode, rts_ecc_decode
+     - both
+     - reset synchronizers (u_core_reset, u_phy_reset), clock muxes
+       (u_core_clock_mux, u_phy_clock_mux), regional gates, macro and code
+       wrappers
+
+Every SRAM, clock gate and synchronizer sits behind its own wrapper, so that
+the rest of the RTL names no kit cell.
+
+
+Memories
+--------
+
+All 24 macros are two-clock 1R1W register files. Each read returns its data one
+cycle after the read clock edge that samples the enable. A read and a write of
+one address in the same cycle are never relied on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 20 30 22
+
+   * - macro
+     - count
+     - use
+     - organisation
+     - write, read clock
+   * - fakeregfile_128x64
+     - 6
+     - staging buffer
+     - 256 x 192, by staging index
+     - core, core
+   * - fakeregfile_128x64
+     - 4
+     - directory
+     - 128 sets x 8 ways x 32 bits
+     - core, core
+   * - fakeregfile_128x64
+     - 6
+     - return buffer
+     - 256 x 192 (144 used), by tag
+     - phy, core
+   * - fakeregfile_32x46
+     - 4
+     - forward buffer
+     - 32 x 184, FIFO in request order
+     - core, core
+   * - fakeregfile_32x46
+     - 4
+     - command crossing
+     - 32 x 184, command fields and write data
+     - core, phy
+
+The kit describes these macros with a Liberty view at the typical corner only.
+We apply a 10% derate to every path through them, and every timing or power
+figure that depends on them is an estimate. Clock to output is 218 ps (240 ps
+with the derate) and setup is 50 ps. The kit's simulation model has other
+ports than its layout view, so the project carries its own behavioural models
+of both macros.
+
+
+Ordering rules
+--------------
+
+These rules are what the two Murphi models check, and the directory, staging,
+queue and return RTL follows them.
+
+1. The order of requests is the order in which the port takes them. Reads and
+   config reads draw tags from a pool of 256 in that order, and responses
+   leave in tag order.
+2. A write goes to the staging tail and into the directory. When the directory,
+   or an older write still in the lookup pipeline, already holds its address,
+   the new write takes over that way and the older staging entry stops being
+   the owner. Otherwise the write claims a free way. Valid bits are sampled
+   together with the macro read, and a way claimed by a write still in the
+   pipeline counts as taken and is compared with that write's address, not
+   with the stale macro contents.
+3. A read that matches the directory, or an older write still in the lookup
+   pipeline, is forwarded. Its staging entry is copied into the forward buffer
+   and no READ is issued for it. Every other read goes to its bank queue.
+4. A staging entry stays allocated while a forward copy taken from it is
+   pending.
+5. A write may enter the drain window only once every older read has reached
+   its bank queue or the pick bypass. On entry its address is compared with
+   the reads queued for its bank and the one in the bypass. Matching reads are
+   flagged, and the write is held while a flagged read is still queued.
+6. Ownership is checked again when a window write is picked, and a write that
+   has lost it is retired with no WRITE. Window owners all have different
+   addresses, so they may drain in any order. A drain clears its directory way
+   only if the way still names its staging index, and a takeover in the same
+   cycle has priority.
+7. Commands enter the crossing in stream order, each carrying its minimum gap
+   in PHY cycles after the one before. The PHY sequencer never issues a
+   command early, so every real spacing is at least the scheduled one.
+8. Read data comes back in READ order. The PHY sequencer stores each burst at
+   its tag and then advances a Gray-coded arrival count, and the return unit
+   marks tags as arrived in that order from its issued-tag FIFO. A burst with
+   no READ outstanding is dropped and counted.
+9. A config write is a fence. While it waits at the head of the pipeline the
+   channel is drained: the scheduler issues the queued reads and the staged
+   writes, treating staging as full for the write-mode decision, until
+   staging, the bank queues, the crossing and the write-data delay are empty
+   and no tag is outstanding. The write then takes effect ahead of the next
+   request. A config read is answered in order through the forward buffer.
+10. Nothing that has been taken is dropped. Each resource (bank-queue slot,
+    staging entry, directory way, forward-buffer slot, tag) is checked at the
+    pipeline stage where the request first needs it, and a request that finds
+    it full holds the pipeline there. The two-entry skid buffer at the port
+    takes what the client had already offered, so ``cl_req_ready`` can be a
+    register. A full directory set or a full staging buffer forces write mode.
+
+
+Scheduler and throughput
+------------------------
+
+Device timing comes from the DEV_TIMING register: tRC 8 tCK (4 PHY cycles), RL
+10 tCK, WL = RL + 1, BL4 (one PHY cycle of data) and a 1 tCK bus turnaround.
+The scheduler counts time in PHY cycles of its own command stream. It runs at
+most STREAM_LEAD commands (8) ahead of the PHY, so its decisions are made close
+to issue. Bank timers count stream cycles. Refresh timers count core cycles,
+because the stream stops while the channel is idle, and one AREF request is
+raised every 562 core cycles (9000 >> 4) in turn for the 16 banks.
+
+The scheduler picks at most every second core cycle, so every pick sees the
+bank timers and bus state left by the one before. Two core cycles are 1.702 ns,
+below the 1.876 ns PHY cycle, so the pick rate (587 M per second) is about 10%
+above the command rate and never limits it.
+
+Flagged reads are eligible in every mode and rank above window writes. A
+write batch ends when no window write can issue, so a blocked window never
+holds write mode. While any read is queued a batch also ends after
+DRAIN.batch_limit WRITEs (16), and write mode is not forced again until
+DRAIN.min_reads READs (4) have issued or no read is left queued. This bounds
+the wait of a queued read under a steady write stream. While no read is queued
+at all, the scheduler enters write mode whenever the drain window holds a
+write, so staged writes reach the device without further traffic.
+
+Batch efficiency
+~~~~~~~~~~~~~~~~
+
+A WRITE in the PHY cycle after a READ has its burst start 1 tCK after the read
+burst ends, so the read-to-write turn is free. A READ after a WRITE must wait
+until 1 tCK after the write burst ends. With a WRITE in cycle n the write burst
+ends at tCK 2n + RL + 3, so the READ's burst start 2m + RL must be at least
+2n + RL + 4, which gives m >= n + 2. Each write-to-read turn therefore costs
+one idle PHY cycle.
+
+On the workload there are two reads for every write. A batch of B writes and
+the 2B reads around it take 3B commands and one idle cycle, so the data bus is
+busy for
+
+    3B / (3B + 1)
+
+of the cycles. That is 92% at B = 4, 96% at B = 8 and 98% at B = 16, which is
+the batch that the default watermarks (24 and 8) and batch limit (16) allow.
+
+Rate budget
+~~~~~~~~~~~
+
+The requirement is a READ or WRITE in at least 85% of PHY cycles on the
+sustained workload at the nominal queue depth.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - item
+     - share of PHY cycles
+     - basis
+   * - write-to-read turnaround
+     - 2.0%
+     - 3B / (3B + 1) at B = 16
+   * - refresh
+     - 0.4%
+     - one AREF per 562 core cycles, which is 255 PHY cycles
+   * - left for bank conflicts and port blocking
+     - 12.6%
+     - to stay at or above 85%
+
+The remaining losses are bank conflicts within tRC and the stalls of the
+request channel when one bank queue is full. Because the lookup pipeline holds
+on a full queue, one busy bank can stop reads for every other bank. The
+requirements expect the rate to fall with the queue depth for that reason (85%
+at 16, 80% at 8 and 70% at 4). The Python reference model predicts the rate at
+depths 4, 8, 16 and 24 before the RTL (``python3 model/issue_rate.py --depth 4
+8 16 24 --seeds 5``, mean of 5 seeds), and the testbench measures it on the
+workload run. The workload and the rate are defined in the interface note,
+section "Issue rate".
+
+.. list-table:: Issue rate on the sustained workload (percent)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - BANK_QUEUE_DEPTH
+     - requirements
+     - Python model
+     - testbench
+   * - 4
+     - 70
+     - 96.27
+     -
+   * - 8
+     - 80
+     - 96.34
+     -
+   * - 16
+     - 85
+     - 96.36
+     -
+   * - 24
+     -
+     - 96.36
+     -
+
+
+Latency budgets
+---------------
+
+Two bounds keep the long buses of the block from being pipelined away. Both
+are measured at the points given in the interface note, section "Latency
+bounds".
+
+Read issue
+~~~~~~~~~~
+
+A read to an idle bank, with the bus in read mode, must reach the command
+crossing within 8 core cycles, 8 x 0.851 = 6.81 ns after the port takes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - cycle
+     - step
+     - where
+   * - 1
+     - input register, head of the skid buffer
+     - west edge
+   * - 2
+     - directory macro read at the hashed set
+     - west
+   * - 3
+     - compare of 8 ways and the pipeline bypass, hit or miss
+     - west
+   * - 4
+     - bank-queue write, or bypass into the pick if the queue is empty
+     - centre
+   * - 5
+     - head ready from bank timer and bus mode
+     - centre
+   * - 6
+     - pick
+     - centre
+   * - 7
+     - command wire to the east
+     - wire
+   * - 8
+     - crossing write
+     - east
+
+Read return
+~~~~~~~~~~~
+
+Read data with no earlier read outstanding must travel from the east pins to
+the west pins within 2 phy_clk plus 6 core_clk cycles,
+2 x 1.876 + 6 x 0.851 = 8.86 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 15 25
+
+   * - step
+     - clock
+     - cycles
+   * - PHY input register
+     - phy
+     - 1
+   * - return-buffer write and arrival count update
+     - phy
+     - 1
+   * - wait for the next core edge
+     - core
+     - up to 1
+   * - arrival-count synchronizer
+     - core
+     - 2
+   * - arrival decode driving the buffer's read enable and address
+     - core
+     - 0
+   * - macro read and the westward bus into a west register
+     - core
+     - 1
+   * - correction, merge and output register
+     - core
+     - 1
+
+The sum is 2 phy plus at most 5 core cycles, 8.01 ns, so one core cycle
+(0.85 ns) is kept for a synchronizer that resolves late. The synchronizer sits
+beside the arrival-count register at the east end and the path between them
+has a 0.2 ns max delay, so the count reaches the first synchronizer stage well
+within its first core cycle.
+
+The 168-bit staging drain bus (west to east) is on neither bound. It is
+pipelined into the drain window, and the scheduler picks only writes whose
+data is already there. The 144-bit return bus (east to west) is on the return
+bound and gets one core cycle. Only M6 runs east-west over the macro columns
+(M4 is blocked by the macros, and M5 and M7 run north-south), so the bus uses
+M6 there and M4 or M6 elsewhere. That stage is 240 ps of derated macro access
+plus about 130 to 250 ps of repeated wire, about 600 to 700 ps with the
+registers, against 826 ps of period after the 25 ps uncertainty.
+
+
+Clocks and test
+---------------
+
+``core_clk`` (0.851 ns) enters at the middle of the north edge, ``phy_clk``
+(1.876 ns) at the middle of the east edge, and the two are asynchronous.
+``scan_clk`` (10 ns) is used in scan shift only.
+
+core_clk trunk and regional gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` is built as a trunk from the north pin down to the centre and out
+to east and west, with taps at the region centres. Six regions are gated at the
+taps, with eight gate instances, because a region whose logic sits at both ends
+gets one gate at each end, both driven by one enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - region
+     - contents
+     - gate instances
+   * - bank group 0 to 3
+     - four bank queues each
+     - u_cg_bank_group0 to u_cg_bank_group3
+   * - staging
+     - staging and directory at the west, drain window at the east
+     - u_cg_stage_west, u_cg_stage_east
+   * - return
+     - forward buffer, merge, correctors and response registers at the west,
+       return-buffer read side, scoreboard and issued-tag FIFO at the east
+     - u_cg_return_west, u_cg_return_east
+
+The scheduler, client interface, configuration, crossing write side and reset
+logic stay on the ungated trunk. At least 85% of ``core_clk`` flops must be
+behind a regional gate, so all wide state (queues, valid and owner bits, the
+window, the scoreboard) is kept in gated units. The per-region clock report
+gives the share.
+
+A gate at a tap sees its clock about 100 to 150 ps before the leaf flops. Its
+enable is therefore registered one cycle ahead inside ``rts_clock_gate``, next
+to the gate, from the unit's ``clock_enable_next``, and never comes from
+same-cycle scheduler state. That enable register is clocked from a balanced
+leaf like every other flop, not from the tap, so it keeps the ungated skew.
+
+Tree targets
+~~~~~~~~~~~~
+
+Each clock has at most 380 ps of insertion delay and 60 ps of skew, counted
+over gated flops, ungated flops and macro clock pins together. A macro clock
+pin loads about 25 fF against 0.45 fF for a flop, so the macro pins are sinks
+of the same tree synthesis run as the flops and are balanced with them. They
+are never given a tree of their own or attached afterwards. ``phy_clk`` has a
+small ungated tree at the east end.
+
+Crossings
+~~~~~~~~~
+
+Data crosses between the clocks only inside the two-clock macros. The Gray
+pointers of the command crossing and the Gray arrival and drop counts pass
+through two-flop synchronizers, constrained by a max delay of one core period
+(0.851 ns) and 0.2 ns for the arrival count, with no hold check. The "PHY side
+ready" flag crosses through a two-flop synchronizer.
+
+Scan
+~~~~
+
+The design is full scan in 12 chains, balanced to within one flop and stitched
+in placement order. ``scan_clk`` reaches every flop through a clock mux at each
+root (``u_core_clock_mux`` and ``u_phy_clock_mux``). A chain that passes from
+one tree to the other gets a lockup latch, and no chain ends on the first stage
+of a synchronizer. The reset synchronizer flops have an asynchronous reset and
+no scan twin, so they are kept off the chains. Every clock gate takes
+``scan_en`` on its test enable. In ``test_mode`` each reset synchronizer is
+bypassed by its own domain's pin.
+
+
+Resets
+------
+
+Each domain has one internal reset, asserted asynchronously by either pin and
+released through a two-flop synchronizer in that domain. Only the pins cross
+between the domains, never a combined reset, so the two domains cannot hold
+each other in reset. A reset of either pin therefore resets the whole channel.
+Only the synchronizer flops have an asynchronous reset. Every other flop resets
+synchronously, because the ASAP7 scan flops have no reset pin.
+
+The two fixes below came from the second review (rows S2 and S3 of the review
+table).
+
+* Regional gates are forced open while the core's internal reset is asserted,
+  through the ``force_open`` input of ``rts_clock_gate``. The logic behind the
+  gates stays in reset, and the gates stay open, for 4 more core cycles after
+  the internal reset is released. Without this, a region that was idle at the
+  reset keeps its old state (valid bits, owner bits) behind a closed gate.
+* ``cl_chan_reset`` is a core_clk register, set by every channel reset and
+  cleared at the edge at which ``cl_req_ready`` first rises afterwards. It
+  tells the client that its outstanding reads will get no response and that
+  writes not yet drained are lost. A PHY-only reset would otherwise look like
+  back-pressure to the client, and its later responses would be paired with
+  the wrong reads.
+
+After the PHY side leaves reset, the PHY sequencer drives NOP and ignores
+``phy_rdata_valid`` for QUIET_TIME (64 PHY cycles, 120 ns). That covers the
+longest read round trip (RL up to 16 tCK is 8 PHY cycles, plus the PHY's own
+latency), so bursts of READs issued before the reset can never pair with new
+tags. The sequencer then raises "PHY side ready", which crosses to
+``core_clk``. ``cl_req_ready`` stays low until the core is out of reset and that
+flag is set. The flag never feeds a reset.
+
+
+Floorplan
+---------
+
+The outline is 2:1 with its long axis east-west, between the packet-buffer
+manager to the west and the PHY at the die edge to the east. Utilization is the
+area of standard cells and macros over the core area, and it starts at 63%.
+
+Core size
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - item
+     - area (um2)
+     - basis
+   * - scan flops, about 12,000
+     - 4,400
+     - estimate
+   * - other cells, about 66,000 at 0.1 um2
+     - 6,600
+     - estimate
+   * - 16 x fakeregfile_128x64, 8.36 x 33.6 um
+     - 4,494
+     - LEF
+   * - 8 x fakeregfile_32x46, 6.08 x 16.8 um
+     - 817
+     - LEF
+   * - total
+     - 16,311
+     -
+
+At 63% the core needs 16,311 / 0.63 = 25,890 um2. With a width of twice the
+height, the height is the square root of 25,890 / 2, which is 113.8 um. We take
+a core of 228 x 114 um (25,992 um2, 62.8%). The trial synthesis replaces the
+cell estimate, and the core is resized from its count.
+
+The height must also hold a stack of three large macros. Three macros are
+100.8 um, two gaps of one 2 um halo each bring it to 104.8 um, and the outer
+halos to 108.8 um, which leaves 5.2 um of the 114 um core.
+
+Columns
+~~~~~~~
+
+Macros are placed by script in R0 or MY, never rotated. Their pins are on one
+long edge (west in R0), so each macro faces the logic that it serves. Large
+macros stand in back-to-back pairs 16.7 um wide, three high, with a 2 um halo
+and soft blockages in the channels between columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - x from west (um)
+     - contents
+   * - 0 to 25
+     - client port registers, encoders, correctors, response registers,
+       configuration
+   * - 25 to 80
+     - one column of the 6 staging macros, one column of the 4 directory
+       macros with the 4 forward-buffer macros in its third slot, and the
+       staging and directory logic between the columns
+   * - 80 to 162
+     - bank groups 0 and 1 to the north, 2 and 3 to the south, scheduler at
+       the centre
+   * - 162 to 206
+     - drain window, one column of the 6 return-buffer macros, the 4
+       command-crossing macros
+   * - 206 to 228
+     - phy_clk logic and PHY port registers
+
+Two small macros stacked with a 2 um gap are 35.6 um tall, so the directory
+column is 2 x 33.6 + 35.6 + 2 x 2 = 106.8 um, or 110.8 um with its outer halos,
+and still fits.
+
+Pins
+~~~~
+
+Client pins are on the west edge and PHY pins on the east edge, on M4 and M6,
+in the bit order of the buses that they feed. ``core_clk`` and ``core_rst_n``
+are at the middle of the north edge, ``phy_clk`` and ``phy_rst_n`` at the
+middle of the east edge. The test inputs are on the north edge and
+``scan_out`` on the south edge. The east edge carries 320 pins and the west
+edge 288 over 114 um, about one every 0.36 um, against track pitches of
+0.048 um on M4 and 0.064 um on M6.
+
+Layers and grid
+~~~~~~~~~~~~~~~
+
+Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6
+straps, and M7 to M9 straps up to the block's power pins on M8 and M9. The M6
+straps over the macro columns are spaced to leave tracks for the return bus.
+
+
+Power
+-----
+
+For IR analysis each fakeregfile_128x64 is taken at 2.5 mW and each
+fakeregfile_32x46 at 1.0 mW, which is 40 mW for the 16 large macros and 8 mW
+for the 8 small ones. The cells are taken at the activity of the sustained
+workload run. Static IR drop is held to at most 3% per rail (VDD and VSS). The
+macro figures rest on the kit's typical-only models and are estimates.
+
+
+Size and queue depth
+--------------------
+
+The first synthesis counts cells by unit. BANK_QUEUE_DEPTH is then set within
+4 to 24 to come nearest to 78,000 cells while the model and the testbench keep
+the issue rate at or above 85%. No cell is added to reach the size and no
+function is cut.
+
+.. list-table:: Cells by unit after the first synthesis
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - unit
+     - cells
+     - flops
+   * - client interface
+     -
+     -
+   * - directory
+     -
+     -
+   * - staging buffer
+     -
+     -
+   * - drain window
+     -
+     -
+   * - bank queues (16)
+     -
+     -
+   * - scheduler
+     -
+     -
+   * - command crossing
+     -
+     -
+   * - PHY sequencer
+     -
+     -
+   * - return unit
+     -
+     -
+   * - configuration, resets, gates
+     -
+     -
+   * - total
+     -
+     -
+
+.. list-table:: Chosen depth
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - value
+   * - BANK_QUEUE_DEPTH
+     -
+   * - cells at that depth
+     -
+   * - issue rate, model and testbench (%)
+     -
+
+
+Targets
+-------
+
+The targets hold at the slow corner (SS, 0.63 V, 100 C) with OCV, and hold is
+also checked at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 30 25
+
+   * - target
+     - limit
+     - checked by
+   * - setup uncertainty
+     - 25 ps core_clk, 55 ps phy_clk
+     - constraints, sign-off timing
+   * - hold uncertainty
+     - 8 ps
+     - constraints, sign-off timing
+   * - client input and output delay
+     - 340 ps
+     - sign-off port budgets
+   * - PHY input delay, output delay
+     - 940 ps, 840 ps
+     - sign-off port budgets
+   * - insertion delay, each clock
+     - at most 380 ps
+     - per-region clock report
+   * - skew, each clock, flops and macro pins
+     - at most 60 ps
+     - per-region clock report
+   * - core_clk flops behind regional gates
+     - at least 85%
+     - per-region clock report
+   * - gate enables on propagated clocks
+     - met
+     - sign-off timing
+   * - SLVT cells
+     - at most 35%
+     - cell count by threshold
+   * - static IR drop
+     - at most 3% per rail
+     - sign-off power grid
+   * - read issue, west pins to crossing
+     - at most 8 core cycles (6.81 ns)
+     - latency script
+   * - read return, east pins to west pins
+     - at most 2 phy + 6 core cycles (8.86 ns)
+     - latency script, return-latency bench run
+   * - issue rate, sustained workload
+     - at least 85%
+     - workload bench run, Python model
+
+
+Decisions made during modelling
+-------------------------------
+
+This section records what the ordering and pipeline models (Murphi) and the
+Python reference model found, and what their writers had to settle.
+
+* The model finds the rate almost flat with queue depth, unlike the
+  requirements' expectation. On the sustained workload the request channel
+  rarely stalls on a full queue. Per 4,000 measured PHY cycles at depth 16 the
+  idle cycles are about 64 write-to-read turnarounds, 51 bank conflicts with a
+  recent WRITE, 16 AREFs and 13 bank conflicts with a recent READ.
+* The DRAIN watermarks stay at 8 and 24. While reads are queued the batch
+  limit of 16 ends every batch, so wider or shifted watermarks (8 and 40, 4
+  and 20, 16 and 32) changed nothing in the model. We keep the high watermark
+  minus the low one equal to the batch limit.
+* The batch limit bounds a read's wait under a steady write stream. Without it
+  a single queued read waited 1,176, 2,180 and 4,187 PHY cycles behind streams
+  of 1,000, 2,000 and 4,000 writes. With the limit at 16 its worst wait in the
+  queue was 25 PHY cycles (15 WRITEs), against a computed bound of 38.
+* The rates assume that a drain-window entry can be picked 4 core cycles after
+  its staging read is requested. At 6 cycles the model gives about 93.7%, at
+  8 about 92% and at 12 about 88.6%, so the window refill is kept within 6 core
+  cycles.
+* STREAM_LEAD = 2 gives 65% because the crossing round trip is longer than two
+  commands, while 3 or more keeps the full rate. The legal range is therefore
+  3 to 31, and writes of 0 to 2 are stored as 3.
+* Out-of-range writes of tRC, RL and STREAM_LEAD are clamped to the nearest
+  legal value and read back clamped. Bits outside the defined fields read 0.
+* While no read is queued, write mode is entered whenever the drain window
+  holds a write, so staged writes drain on an idle channel.
+* The config fence opens only after its conditions (bank queues empty,
+  staging empty, crossing level 0 and the PHY side idle) have held for 3
+  consecutive core cycles, to cover the skew between the crossing-level and
+  PHY-busy synchronizers. An empty staging buffer implies an empty drain
+  window, since an entry is freed only after its retire.
+* Every core_clk unit takes the stretched reset (4 cycles after the internal
+  reset is released), and every regional gate is forced open for the whole of
+  it.
+* A bank group's clock enable includes a read that may be enqueued in the next
+  cycle and any read already queued, because otherwise a read to an idle group
+  arrives at a closed gate and is lost.
+* A word never written reads back as what the device holds. The testbench's
+  device model starts zeroed, which is a valid codeword, so such a read gives
+  data 0 with status clean.
