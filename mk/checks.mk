@@ -1,0 +1,74 @@
+include flow/settings.mk
+
+BUILD ?= build
+CHECKS_DIR = $(BUILD)/checks
+FLOW_DIR ?= $(BUILD)/flow
+KIT_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+# DESIGNS UNDER CHECK
+VT_DESIGN ?= $(FLOW_DIR)/6_final.def
+GATED_DESIGN ?= $(FLOW_DIR)/6_final.def
+CLOCK_DESIGN ?= $(FLOW_DIR)/6_final.def
+CLOCK_SDC ?= $(FUNC_SDC)
+CLOCK_SPEF ?= $(if $(filter $(FLOW_DIR)/6_final.def,$(CLOCK_DESIGN)),$(wildcard $(FLOW_DIR)/6_final.spef))
+SCAN_NETLIST ?= $(FLOW_DIR)/6_final.v
+LATENCY_CASE ?=
+
+# SIMULATION MODELS
+# The kit models its cells at one threshold only, so the other thresholds get
+# renamed copies, without the primitives that the first copy already defines.
+RTL_MODELS = $(addprefix $(KIT_MODEL_DIR)/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+    asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
+KIT_MODEL_FILES = asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+    asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v
+GATE_MODELS = $(addprefix $(KIT_MODEL_DIR)/,$(KIT_MODEL_FILES)) \
+    $(foreach vt,L SL,$(addprefix $(CHECKS_DIR)/cells/$(vt)/,$(KIT_MODEL_FILES)))
+MACRO_MODELS = $(wildcard rtl/macros/*.v)
+
+$(CHECKS_DIR)/cells/%.v:
+	mkdir -p $(@D)
+	sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$(notdir $(@D))/g" \
+	    $(KIT_MODEL_DIR)/$(notdir $@) > $@
+
+.PHONY: checks vt-share gated-share read-issue-latency check-cases
+
+checks: vt-share gated-share clock-report read-issue-latency xcheck scan-shift
+
+# CELL AND CLOCK SHARES
+vt-share:
+	python3 scripts/vt_share.py $(VT_DESIGN)
+
+gated-share:
+	python3 scripts/gated_share.py $(GATED_DESIGN) --lef $(CELL_LEFS) $(MACRO_LEFS)
+
+# READ-ISSUE LATENCY
+read-issue-latency:
+	python3 scripts/read_issue_latency.py --build-dir $(CHECKS_DIR)/latency \
+	    $(if $(LATENCY_CASE),--case $(LATENCY_CASE))
+
+# BAD INPUTS
+# Each check runs on its own bad case and must fail there, for the reason that
+# the case was written for.
+define expect_failure
+	@if $(MAKE) --no-print-directory -f mk/checks.mk $(1) > $(CHECKS_DIR)/cases/$(2).log 2>&1; then \
+	    echo "check-cases: $(2) passed its bad input"; exit 1; \
+	elif grep -q "$(3)" $(CHECKS_DIR)/cases/$(2).log; then \
+	    echo "check-cases: $(2) failed as expected"; grep -E "$(3)" $(CHECKS_DIR)/cases/$(2).log | head -3; \
+	else \
+	    echo "check-cases: $(2) failed for another reason"; tail -5 $(CHECKS_DIR)/cases/$(2).log; exit 1; \
+	fi
+endef
+
+check-cases:
+	@mkdir -p $(CHECKS_DIR)/cases
+	$(call expect_failure,vt-share VT_DESIGN=tests/cases/vt_share_slvt_heavy.def,vt_share,vt_share: FAIL)
+	$(call expect_failure,gated-share GATED_DESIGN=tests/cases/gated_share_trunk_heavy.v,gated_share,gated_share: FAIL)
+	$(call expect_failure,clock-report CLOCK_DESIGN=tests/cases/clock_report_no_tree.v \
+	    CLOCK_SDC=tests/cases/clock_report_small.sdc CLOCK_REPORT_FILE=$(CHECKS_DIR)/cases/clock_report_table.txt,clock_report,exceeds)
+	$(call expect_failure,read-issue-latency LATENCY_CASE=tests/cases/latency_busy_bank.args,read_issue_latency,exceeds)
+	$(call expect_failure,xcheck XCHECK_CASE=tests/cases/xcheck_reset_dropped,xcheck,unknown)
+	$(call expect_failure,scan-shift SCAN_NETLIST=tests/cases/scan_crossed_chains.v SCAN_DIR=$(CHECKS_DIR)/cases/crossed,scan_crossed,MISORDERED)
+	$(call expect_failure,scan-shift SCAN_NETLIST=tests/cases/scan_broken_chain.v SCAN_DIR=$(CHECKS_DIR)/cases/broken,scan_broken,BROKEN)
+	$(call expect_failure,scan-shift SCAN_NETLIST=tests/cases/scan_skipped_flop.v SCAN_DIR=$(CHECKS_DIR)/cases/skipped,scan_skipped,chains hold)
+
+include tools/checks.mk
