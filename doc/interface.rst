@@ -329,7 +329,7 @@ is a fence (see Outcomes where requests meet).
      - [15:0]
      - interval
      - 9000
-     - 16 to 65535
+     - 80 to 65535
      - refresh interval of each bank in core cycles
    * - REFRESH
      - [16]
@@ -359,7 +359,7 @@ is a fence (see Outcomes where requests meet).
      - [47:40]
      - min_reads
      - 4
-     - 0 to 255
+     - 1 to 255
      - READs issued after a limited batch before write mode may be forced
        again
    * - HASH_SEED
@@ -399,13 +399,13 @@ is a fence (see Outcomes where requests meet).
      -
      - reads answered with status 2
 
-A write of trc, rl or lead outside its legal range stores the nearest legal
-value (a lead of 0 to 2 is stored as 3), and a config read returns the value
-stored. For the other fields a
-value outside the legal range is not supported, and the low watermark must be
-below the high watermark. The block's behaviour with such values is not
-specified, so a testbench that writes random configurations keeps them within
-these ranges.
+A write of trc, rl, interval, min_reads or lead outside its legal range stores
+the nearest legal value (a lead of 0 to 2 is stored as 3, an interval below 80
+as 80 and a min_reads of 0 as 1), and a config read returns the value stored.
+For the other fields a value outside the legal range is not supported, and the
+low watermark must be below the high watermark. The block's behaviour with
+such values is not specified, so a testbench that writes random
+configurations keeps them within these ranges.
 The STATUS counters saturate at 0xFFFF and are cleared only by reset. A read is
 counted when its response leaves, by the status of that response.
 
@@ -416,10 +416,14 @@ ports apart from when a set fills.
 
 Refresh requests are raised every ``interval >> 4`` core cycles (562 at the
 default), in turn for banks 0 to 15, so each bank gets one request every
-``16 * (interval >> 4)`` core cycles. A pending AREF to a bank goes ahead of
-the reads and writes to that bank. Refresh time runs in core cycles and so it
-also runs while the channel is idle. Clearing the enable stops new requests,
-and a request that is already pending still issues.
+``16 * (interval >> 4)`` core cycles. At the minimum interval of 80 a request
+is raised every 5 core cycles (4.26 ns), so AREFs never take more than one
+command slot in two. A pending AREF to a bank goes ahead of the reads and
+writes to that bank. Refresh time runs in core cycles and so it also runs
+while the channel is idle. Clearing the enable stops new requests, and a
+request that is already pending still issues. While a config write waits and
+no read or write is left to issue, pending AREFs are held until the write has
+taken effect, so that the fence never waits on refresh.
 
 
 PHY interface
@@ -696,6 +700,9 @@ are.
   asserted. The logic behind them stays in reset for 4 core cycles after the
   internal reset is released, with its gates still open, so that every flop is
   reset however short the pulse and however idle the channel was.
+* The PHY side's logic likewise stays in reset for 4 phy_clk cycles after its
+  internal reset is released, so that no command taken before the reset is
+  issued after it, however short the pulse.
 * After the PHY side leaves reset it drives NOP and ignores ``phy_rdata_valid``
   for QUIET_TIME (64) PHY cycles, which covers every burst of a READ issued
   before the reset. Bursts in that time are neither stored nor counted.
@@ -721,8 +728,10 @@ request in the first cycle after recovery, are these.
    * - case
      - what the case exercises
    * - ``core_rst_n`` alone
-     - The core side is released 2 core_clk edges after the pin rises and the
-       PHY side 2 phy_clk edges after it, then the quiet time runs.
+     - The core side's internal reset is released 2 core_clk edges after the
+       pin rises and the PHY side's 2 phy_clk edges after it. The logic of
+       each side stays in reset for 4 more cycles of its own clock, then the
+       quiet time runs.
    * - ``phy_rst_n`` alone
      - The core is reset only through its synchronizer of the PHY pin, and the
        client sees ``cl_chan_reset`` exactly as for a core reset.

@@ -1,6 +1,6 @@
 // Read-write turnaround scheduler for one RLDRAM 3 channel.
 module pluvialis_rts #(
-  parameter int BANK_QUEUE_DEPTH = 16
+  parameter int BANK_QUEUE_DEPTH = 14
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -62,7 +62,11 @@ module pluvialis_rts #(
 
   // RESETS
   // Every core_clk unit leaves reset with the late release, four cycles
-  // after the regional gates have been forced open.
+  // after the regional gates have been forced open. The phy_clk units take
+  // the late release of their own domain too. A pulse shorter than a core
+  // period can end before the core clears its write pointer, and the PHY
+  // side must not start until its synchronized copy of that pointer has
+  // been refilled, or it fetches commands from before the reset.
   logic core_rst_n_int;
   logic phy_rst_n_int;
   logic gates_open;
@@ -82,8 +86,8 @@ module pluvialis_rts #(
     .test_mode   (test_mode),
     .own_rst_n   (phy_rst_n),
     .other_rst_n (core_rst_n),
-    .rst_n       (phy_rst_n_int),
-    .late_rst_n  ()
+    .rst_n       (),
+    .late_rst_n  (phy_rst_n_int)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -379,6 +383,7 @@ module pluvialis_rts #(
   logic        queues_empty;
   logic [5:0]  xing_level;
   logic        force_write;
+  logic        fence_waiting;
   logic        ecc_corrected_pulse;
   logic        ecc_uncorrectable_pulse;
   logic [3:0]  cfg_trc;
@@ -408,6 +413,7 @@ module pluvialis_rts #(
     .queues_empty            (queues_empty),
     .xing_level              (xing_level),
     .phy_busy                (phy_busy_sync),
+    .fence_waiting           (fence_waiting),
     .stage_full              (stage_full),
     .set_full_hold           (set_full_hold),
     .force_write             (force_write),
@@ -650,6 +656,7 @@ module pluvialis_rts #(
     .cfg_stream_lead      (cfg_stream_lead),
     .stage_count          (stage_count),
     .force_write          (force_write),
+    .fence_waiting        (fence_waiting),
     .queued               (queued),
     .head_valid           (head_valid),
     .head_ready           (head_ready),

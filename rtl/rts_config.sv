@@ -23,6 +23,7 @@ module rts_config (
   input  logic        queues_empty,
   input  logic [5:0]  xing_level,
   input  logic        phy_busy,         // synchronized to core_clk
+  output logic        fence_waiting,
 
   // WRITE MODE
   input  logic        stage_full,
@@ -56,6 +57,7 @@ module rts_config (
   localparam logic [7:0] REG_STATUS = 8'd6;
 
   localparam logic [15:0] QUIET_TIME = 16'd64;   // rts_phy_seq holds the same count
+  localparam logic [15:0] REFRESH_INTERVAL_MIN = 16'd80;
 
   // FENCE
   // The channel must stay empty for three cycles before the write applies,
@@ -73,6 +75,7 @@ module rts_config (
     if (!rst_n) begin
       empty_cycles <= 2'd0;
       force_write <= 1'b0;
+      fence_waiting <= 1'b0;
     end else begin
       if (!channel_empty || cfg_write) begin
         empty_cycles <= 2'd0;
@@ -80,15 +83,18 @@ module rts_config (
         empty_cycles <= empty_cycles + 2'd1;
       end
       force_write <= stage_full | set_full_hold | fence_request;
+      fence_waiting <= fence_request;
     end
   end
 
   // WRITABLE REGISTERS
   // Fields written outside their legal range are clamped to the nearest
   // legal value.
-  logic [3:0] write_trc;
-  logic [4:0] write_rl;
-  logic [4:0] write_lead;
+  logic [3:0]  write_trc;
+  logic [4:0]  write_rl;
+  logic [15:0] write_interval;
+  logic [7:0]  write_quota;
+  logic [4:0]  write_lead;
 
   always_comb begin
     write_trc = cfg_write_data[3:0];
@@ -100,6 +106,14 @@ module rts_config (
       write_rl = 5'd3;
     end else if (write_rl > 5'd16) begin
       write_rl = 5'd16;
+    end
+    write_interval = cfg_write_data[15:0];
+    if (write_interval < REFRESH_INTERVAL_MIN) begin
+      write_interval = REFRESH_INTERVAL_MIN;
+    end
+    write_quota = cfg_write_data[47:40];
+    if (write_quota == 8'd0) begin
+      write_quota = 8'd1;
     end
     write_lead = cfg_write_data[4:0];
     if (write_lead < 5'd3) begin
@@ -126,14 +140,14 @@ module rts_config (
           cfg_rl <= write_rl;
         end
         REG_REFRESH: begin
-          cfg_refresh_interval <= cfg_write_data[15:0];
+          cfg_refresh_interval <= write_interval;
           cfg_refresh_enable <= cfg_write_data[16];
         end
         REG_DRAIN: begin
           cfg_drain_low <= cfg_write_data[8:0];
           cfg_drain_high <= cfg_write_data[24:16];
           cfg_batch_limit <= cfg_write_data[39:32];
-          cfg_read_quota <= cfg_write_data[47:40];
+          cfg_read_quota <= write_quota;
         end
         REG_HASH_SEED: begin
           cfg_hash_seed <= cfg_write_data[6:0];

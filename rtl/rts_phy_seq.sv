@@ -62,6 +62,7 @@ module rts_phy_seq (
   logic [2:0]   write_tap;
   logic         write_odd;
   logic [7:0]   write_mark;
+  logic [6:0]   write_mark_left;
   logic         write_due;
   logic [143:0] write_buffer [8];
   logic [2:0]   write_in;
@@ -145,8 +146,11 @@ module rts_phy_seq (
 
   // WRITE DATA DELAY
   // Data of a WRITE issued in cycle n leaves in cycle n + (RL + 1) / 2. Eight
-  // entries cover the longest delay at one WRITE per cycle.
+  // entries cover the longest delay at one WRITE per cycle. A mark is cleared
+  // when it falls due, because after a fence raises RL the new tap lies
+  // further down the same shift register and would send the burst again.
   assign write_due = write_mark[write_tap];
+  assign write_mark_left = write_mark[6:0] & ~(7'd1 << write_tap);
   assign write_pending_next = write_pending + {3'd0, issue_write} - {3'd0, write_due};
 
   always_ff @(posedge phy_clk) begin
@@ -165,7 +169,7 @@ module rts_phy_seq (
       phy_wdata_phase <= 1'b0;
       phy_wdata <= 144'd0;
     end else begin
-      write_mark <= {write_mark[6:0], issue_write};
+      write_mark <= {write_mark_left, issue_write};
       write_in <= write_in + {2'd0, issue_write};
       write_out <= write_out + {2'd0, write_due};
       write_pending <= write_pending_next;

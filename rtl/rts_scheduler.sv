@@ -16,6 +16,7 @@ module rts_scheduler (
 
   input  logic [8:0]        stage_count,
   input  logic              force_write,
+  input  logic              fence_waiting,
 
   input  logic [15:0]       queued,
   input  logic [15:0]       head_valid,
@@ -75,6 +76,7 @@ module rts_scheduler (
 
   logic              aref_ok;
   logic [3:0]        aref_bank;
+  logic              refresh_hold;
   logic              write_ok;
   logic              write_waiting;
   logic [1:0]        write_slot;
@@ -178,13 +180,19 @@ module rts_scheduler (
     end
   end
 
+  // A waiting config fence holds new AREFs back once no read or write is
+  // left, so that the crossing empties and the fence does not wait on
+  // refresh. The hold starts only then, because a pending AREF blocks its
+  // bank and holding it earlier would deadlock the fence.
+  assign refresh_hold = fence_waiting && (stage_count == 9'd0) && !reads_queued;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aref_ok <= 1'b0;
       write_ok <= 1'b0;
       write_waiting <= 1'b0;
     end else begin
-      aref_ok <= aref_ok_next;
+      aref_ok <= aref_ok_next && !refresh_hold;
       write_ok <= write_allowed && (write_candidates != 4'b0);
       write_waiting <= write_allowed && (slot_clear != 4'b0);
     end
