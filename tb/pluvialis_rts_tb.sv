@@ -272,13 +272,15 @@ module pluvialis_rts_tb;
     if (register_number >= REGISTER_COUNT) return;
     previous = shadow[register_number];
     shadow[register_number] = (previous & ~WRITABLE_BITS[register_number]) | (value & WRITABLE_BITS[register_number]);
-    // out-of-range timing and lead values are stored clamped
+    // out-of-range timing, lead, refresh and read-quota values are stored clamped
     if (register_number == REG_DEV_TIMING) begin
       if (shadow[REG_DEV_TIMING][3:0] < 2) shadow[REG_DEV_TIMING][3:0] = 2;
       if (shadow[REG_DEV_TIMING][12:8] < 3) shadow[REG_DEV_TIMING][12:8] = 3;
       if (shadow[REG_DEV_TIMING][12:8] > 16) shadow[REG_DEV_TIMING][12:8] = 16;
     end
     if (register_number == REG_STREAM_LEAD && shadow[REG_STREAM_LEAD][4:0] < 3) shadow[REG_STREAM_LEAD][4:0] = 3;
+    if (register_number == REG_REFRESH && shadow[REG_REFRESH][15:0] < 80) shadow[REG_REFRESH][15:0] = 80;
+    if (register_number == REG_DRAIN && shadow[REG_DRAIN][47:40] < 1) shadow[REG_DRAIN][47:40] = 1;
     // until the change is seen applied, hold the device to the looser of the two settings
     if (register_number == REG_DEV_TIMING) begin
       int new_trc;
