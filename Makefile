@@ -8,8 +8,10 @@ BUILD := build
 all: place
 
 -include tools/flow.mk
+-include tools/flow_back.mk
 -include tools/sim.mk
 -include mk/model.mk
+-include mk/checks.mk
 
 # SIGN-OFF GROUPS
 bench:

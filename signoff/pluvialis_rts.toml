@@ -28,3 +28,36 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the twelve chains are stitched by placement after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where the two easternmost scan chains pass between the core_clk and phy_clk trees; transparent only in shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_xing.read_gray", "u_cmd_xing.write_gray", "u_phy_seq.arrival_gray", "u_phy_seq.dropped_count_gray"]
+reason = "Gray-coded pointers and counts, one bit changes per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_phy_seq.phy_busy", "u_phy_seq.phy_side_ready"]
+reason = "single-bit levels that hold for many cycles; the fence waits three cycles for them"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.own_stage", "u_phy_reset.other_stage"]
+reason = "asynchronous reset pin, asserted asynchronously and released through two flops in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["phy_rst_n"]
+to = ["u_core_reset.other_stage", "u_phy_reset.own_stage"]
+reason = "asynchronous reset pin, asserted asynchronously and released through two flops in each domain"
+
+[[crossing]]
+scheme = "static"
+from = ["u_config.cfg_rl"]
+to = ["u_phy_seq.write_odd", "u_phy_seq.write_tap"]
+reason = "RL changes only under the config fence, when no command is held and no write data is pending on the PHY side"
