@@ -4,11 +4,17 @@ Pluvialis-RTS design review
 The plan was reviewed twice before design work, each time by readers who had
 only the requirements and the plan and who worked concrete cases through it.
 Rows R1 to R14 are the first review's findings and rows S1 to S3 the second's.
-Every finding below held for the plan, and the fix is now part of the
+Every one of them held for the plan, and the fix is now part of the
 specification.
 
-Bench runs are named by their ``test=`` plusarg. The ordering model and the
-pipeline model are the Murphi models run by ``make model``.
+Rows P1 to P5 are faults that our own verification found later. P1 and P2 are
+faults of the ordering rules that the Murphi models found, and P3 to P5 are
+faults of the RTL that the testbench found. Each is fixed in the
+specification and the RTL.
+
+Bench runs are named by their ``test=`` plusarg, and a directed case by its
+file in ``tests/cases``, which the ordering run replays. The ordering model
+and the pipeline model are the Murphi models run by ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +99,7 @@ pipeline model are the Murphi models run by ``make model``.
      - serious
      - Macro clock pins are sinks of the register tree in the same run and are
        balanced with the flops.
-     - per-region clock report
+     - per-region clock report (``make clock-report``)
    * - R9
      - The outline was sized without halos and from too small a cell area.
        216 x 108 um starts at 70 to 71%, and three stacked large macros with
@@ -102,7 +108,7 @@ pipeline model are the Murphi models run by ``make model``.
      - Utilization is cells and macros over the core, the area is built from
        per-type cell estimates (228 x 114 um), and the core height holds a
        three-high stack with halos.
-     - floorplan check
+     - floorplan check (``make check-floorplan``)
    * - R10
      - Cross-coupled combined resets hold each domain in reset for ever. With
        only pin resets crossing, the core leaves reset before the PHY side and
@@ -126,13 +132,13 @@ pipeline model are the Murphi models run by ``make model``.
      - minor
      - The bus takes M6 over the macros and the M6 straps there leave tracks.
        The stage still closes at about 600 to 700 ps.
-     - placed timing at the slow corner
+     - sign-off timing at the slow corner
    * - R13
      - A regional gate's enable register clocked at the tap is 100 to 150 ps
        early and breaks the skew target for ungated flops.
      - minor
      - Enable registers are clocked from a balanced leaf.
-     - per-region clock report
+     - per-region clock report (``make clock-report``)
    * - R14
      - WL of 11 tCK is 5.5 PHY cycles, but write data was timed in whole PHY
        cycles, so the free read-to-write turn was 1 tCK off either way.
@@ -168,6 +174,50 @@ pipeline model are the Murphi models run by ``make model``.
        get no clock and survive, so a read of an old address hits a way that
        names a reused staging entry and returns another write's data.
      - serious
-     - Regional gates are forced open during reset, and the logic behind them
-       stays in reset with the gates open for 4 more core cycles.
+     - Every core unit stays in reset for 4 core cycles after the internal
+       reset is released, and the regional gates are forced open until
+       then.
      - test=reset_idle
+   * - P1
+     - A write right behind a config write that changes HASH_SEED reads the
+       directory with the old seed and writes its way in the cycle the seed
+       changes. A later read of that address looks in the new set, misses and
+       returns the device's old data.
+     - serious
+     - No request enters the directory read while a config write is in stages
+       2 to 4 of the lookup pipeline.
+     - pipeline model, ``murphi_fence_hash_seed.txt`` in test=ordering
+   * - P2
+     - A write held in the compare stage by a full staging buffer keeps its
+       directory sample while the write ahead, to the same address, leaves
+       the queue stage. It misses that write's way and claims a second one,
+       so the address has two owners.
+     - serious
+     - A held compare stage reads its set again in every cycle.
+     - pipeline model, ``murphi_held_compare_reread.txt`` in test=ordering
+   * - P3
+     - A WRITE issues at RL 3 and a config write then raises RL to 16. The
+       WRITE's mark in the write-data delay is not cleared when it falls due,
+       so the larger RL tap reaches it again and the burst is sent a second
+       time.
+     - serious
+     - A write-data mark is cleared in the cycle it falls due.
+     - ``dev_timing_rl_raise.txt`` in test=ordering, test=random
+   * - P4
+     - A ``core_rst_n`` pulse shorter than a core cycle ends before the core
+       clears the crossing's write pointer. The PHY side leaves reset 2 PHY
+       cycles after the pin, still sees the old pointer and issues stale
+       READs and WRITEs from the crossing.
+     - serious
+     - The PHY-side units take the PHY domain's stretched reset, released 4
+       PHY cycles after the synchronizer.
+     - test=reset_idle (32 pulses shorter than a clock period at different
+       phases)
+   * - P5
+     - REFRESH.interval is set to a value from 80 to 200 and a config write
+       follows. AREFs keep the crossing busy, so the empty-channel condition
+       never holds for the 3 core cycles the fence needs and it never opens.
+     - serious
+     - No new AREF is raised while a config write waits, staging is empty and
+       no read is queued.
+     - ``refresh_interval_fence.txt`` in test=ordering

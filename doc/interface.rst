@@ -16,8 +16,8 @@ Ports
 -----
 
 The block is ``pluvialis_rts`` with one parameter, ``BANK_QUEUE_DEPTH`` (reads
-held per bank, 4 to 24, nominal 16). The value that is built is given in the
-Pluvialis-RTS specification, section "Size and queue depth".
+held per bank, 4 to 24, default 14). The Pluvialis-RTS specification derives
+the default in section "Size and queue depth".
 
 .. list-table::
    :header-rows: 1
@@ -696,10 +696,10 @@ are.
   lost, and a device word whose WRITE was issued but whose data had not gone
   out is left undefined. The configuration registers return to their reset
   values and STATUS is cleared.
-* The regional clock gates are held open while the core's internal reset is
-  asserted. The logic behind them stays in reset for 4 core cycles after the
-  internal reset is released, with its gates still open, so that every flop is
-  reset however short the pulse and however idle the channel was.
+* The core side's logic stays in reset for 4 core cycles after its internal
+  reset is released, and the regional clock gates are held open until then,
+  so that every flop is reset however short the pulse and however idle the
+  channel was.
 * The PHY side's logic likewise stays in reset for 4 phy_clk cycles after its
   internal reset is released, so that no command taken before the reset is
   issued after it, however short the pulse.

@@ -178,12 +178,14 @@ queue and return RTL follows them.
    the owner. Otherwise the write claims a free way. Valid bits are sampled
    together with the macro read, and a way claimed by a write still in the
    pipeline counts as taken and is compared with that write's address, not
-   with the stale macro contents.
+   with the stale macro contents. A request held in the compare stage reads
+   its set again in every cycle that it holds.
 3. A read that matches the directory, or an older write still in the lookup
    pipeline, is forwarded. Its staging entry is copied into the forward buffer
    and no READ is issued for it. Every other read goes to its bank queue.
 4. A staging entry stays allocated while a forward copy taken from it is
-   pending.
+   pending. The copy is counted at the compare stage, where the hit is found,
+   and staging allocation skips every entry whose count is not zero.
 5. A write may enter the drain window only once every older read has reached
    its bank queue or the pick bypass. On entry its address is compared with
    the reads queued for its bank and the one in the bypass. Matching reads are
@@ -205,13 +207,17 @@ queue and return RTL follows them.
    writes, treating staging as full for the write-mode decision, until
    staging, the bank queues, the crossing and the write-data delay are empty
    and no tag is outstanding. The write then takes effect ahead of the next
-   request. A config read is answered in order through the forward buffer.
+   request. No request enters the directory read while a config write is in
+   stages 2 to 4 of the lookup pipeline (directory read, compare and queue),
+   so every later request uses the new hash seed. A config read is answered
+   in order through the forward buffer.
 10. Nothing that has been taken is dropped. Each resource (bank-queue slot,
     staging entry, directory way, forward-buffer slot, tag) is checked at the
     pipeline stage where the request first needs it, and a request that finds
     it full holds the pipeline there. The two-entry skid buffer at the port
     takes what the client had already offered, so ``cl_req_ready`` can be a
-    register. A full directory set or a full staging buffer forces write mode.
+    register. A full directory set or a full staging buffer forces write mode,
+    and forced write mode is entered only while a write is staged.
 
 
 Scheduler and throughput
@@ -239,6 +245,16 @@ the wait of a queued read under a steady write stream. While no read is queued
 at all, the scheduler enters write mode whenever the drain window holds a
 write, so staged writes reach the device without further traffic.
 
+A pending AREF ranks above the reads and writes of its bank, so a very short
+refresh interval could take every command slot. REFRESH.interval therefore
+has a legal minimum at which AREFs take at most one slot in two, and
+DRAIN.min_reads has a minimum of 1 so that a limited batch is always followed
+by a read. Both limits are given in the interface note, section
+"Configuration registers". At intervals of 80 to 200 core cycles, AREFs alone
+kept the crossing busy and a config fence never opened. The scheduler
+therefore raises no new AREF while a config write waits, staging is empty and
+no read is queued.
+
 Batch efficiency
 ~~~~~~~~~~~~~~~~
 
@@ -262,7 +278,7 @@ Rate budget
 ~~~~~~~~~~~
 
 The requirement is a READ or WRITE in at least 85% of PHY cycles on the
-sustained workload at the nominal queue depth.
+sustained workload at the queue depth that is built.
 
 .. list-table::
    :header-rows: 1
@@ -289,7 +305,8 @@ at 16, 80% at 8 and 70% at 4). The Python reference model predicts the rate at
 depths 4, 8, 16 and 24 before the RTL (``python3 model/issue_rate.py --depth 4
 8 16 24 --seeds 5``, mean of 5 seeds), and the testbench measures it on the
 workload run. The workload and the rate are defined in the interface note,
-section "Issue rate".
+section "Issue rate". Neither shows that fall on this workload, for the reason
+given in section "Size and queue depth".
 
 .. list-table:: Issue rate on the sustained workload (percent)
    :header-rows: 1
@@ -307,6 +324,10 @@ section "Issue rate".
      - 80
      - 96.34
      -
+   * - 14
+     - 85
+     -
+     - 95.9
    * - 16
      - 85
      - 96.36
@@ -476,7 +497,7 @@ Data crosses between the clocks only inside the two-clock macros. The Gray
 pointers of the command crossing and the Gray arrival and drop counts pass
 through two-flop synchronizers, constrained by a max delay of one core period
 (0.851 ns) and 0.2 ns for the arrival count, with no hold check. The "PHY side
-ready" flag crosses through a two-flop synchronizer.
+ready" and "PHY busy" flags each cross through a two-flop synchronizer.
 
 Scan
 ~~~~
@@ -501,20 +522,30 @@ each other in reset. A reset of either pin therefore resets the whole channel.
 Only the synchronizer flops have an asynchronous reset. Every other flop resets
 synchronously, because the ASAP7 scan flops have no reset pin.
 
-The two fixes below came from the second review (rows S2 and S3 of the review
-table).
+Neither domain's logic leaves reset when its synchronizer releases. Each
+reset unit (``u_core_reset``, ``u_phy_reset``) stretches the internal reset by
+4 cycles of its own clock into ``late_rst_n``, and every unit of that domain
+takes ``late_rst_n`` as its reset. The early release is left unconnected. Two
+faults are behind this.
 
-* Regional gates are forced open while the core's internal reset is asserted,
-  through the ``force_open`` input of ``rts_clock_gate``. The logic behind the
-  gates stays in reset, and the gates stay open, for 4 more core cycles after
-  the internal reset is released. Without this, a region that was idle at the
-  reset keeps its old state (valid bits, owner bits) behind a closed gate.
-* ``cl_chan_reset`` is a core_clk register, set by every channel reset and
-  cleared at the edge at which ``cl_req_ready`` first rises afterwards. It
-  tells the client that its outstanding reads will get no response and that
-  writes not yet drained are lost. A PHY-only reset would otherwise look like
-  back-pressure to the client, and its later responses would be paired with
-  the wrong reads.
+* Regional gates are forced open while the core's ``late_rst_n`` is asserted,
+  through the ``force_open`` input of ``rts_clock_gate``. Gated logic is
+  therefore clocked for the whole of its reset, and stays in reset with its
+  gate open for 4 core cycles after the internal reset is released. Without
+  this, a region that was idle at the reset keeps its old state (valid bits,
+  owner bits) behind a closed gate (design review, row S3).
+* The PHY-side units (``u_phy_seq`` and the read side of ``u_cmd_xing``) use
+  the PHY domain's ``late_rst_n`` too. A ``core_rst_n`` pulse shorter than a
+  core cycle could end before the core had cleared the crossing's write
+  pointer, and the PHY side, released 2 cycles after the pin, then fetched old
+  crossing entries again and issued them (design review, row P4).
+
+``cl_chan_reset`` is a core_clk register, set by every channel reset and
+cleared at the edge at which ``cl_req_ready`` first rises afterwards. It tells
+the client that its outstanding reads will get no response and that writes not
+yet drained are lost. A PHY-only reset would otherwise look like back-pressure
+to the client, and its later responses would be paired with the wrong reads
+(design review, row S2).
 
 After the PHY side leaves reset, the PHY sequencer drives NOP and ignores
 ``phy_rdata_valid`` for QUIET_TIME (64 PHY cycles, 120 ns). That covers the
@@ -633,51 +664,73 @@ macro figures rest on the kit's typical-only models and are estimates.
 Size and queue depth
 --------------------
 
-The first synthesis counts cells by unit. BANK_QUEUE_DEPTH is then set within
-4 to 24 to come nearest to 78,000 cells while the model and the testbench keep
-the issue rate at or above 85%. No cell is added to reach the size and no
-function is cut.
+BANK_QUEUE_DEPTH is set within 4 to 24 to come nearest to 78,000 cells while
+the model and the testbench keep the issue rate at or above 85%. No cell is
+added to reach the size and no function is cut.
 
-.. list-table:: Cells by unit after the first synthesis
+The first full synthesis, at a depth of 16, gave 82,384 cells and 19,479
+flops.
+
+.. list-table:: Cells by unit, BANK_QUEUE_DEPTH 16
    :header-rows: 1
    :widths: 50 25 25
 
-   * - unit
+   * - instance
      - cells
      - flops
-   * - client interface
-     -
-     -
-   * - directory
-     -
-     -
-   * - staging buffer
-     -
-     -
-   * - drain window
-     -
-     -
-   * - bank queues (16)
-     -
-     -
-   * - scheduler
-     -
-     -
-   * - command crossing
-     -
-     -
-   * - PHY sequencer
-     -
-     -
-   * - return unit
-     -
-     -
-   * - configuration, resets, gates
-     -
-     -
+   * - u_bank_group0
+     - 10,449
+     - 2,280
+   * - u_bank_group1
+     - 10,505
+     - 2,280
+   * - u_bank_group2
+     - 10,606
+     - 2,280
+   * - u_bank_group3
+     - 10,623
+     - 2,280
+   * - u_staging
+     - 8,465
+     - 3,581
+   * - u_directory
+     - 6,806
+     - 1,484
+   * - u_phy_seq
+     - 5,523
+     - 1,683
+   * - u_return
+     - 5,450
+     - 1,414
+   * - u_scheduler
+     - 3,892
+     - 378
+   * - u_drain
+     - 2,469
+     - 886
+   * - u_client_if
+     - 1,638
+     - 709
+   * - u_config
+     - 448
+     - 107
+   * - u_cmd_xing
+     - 196
+     - 61
+   * - clock gates, resets and synchronizers
+     - 155
+     - 57
+   * - top-level glue and buffers
+     - 5,155
+     - 0
    * - total
-     -
-     -
+     - 82,384
+     - 19,479
+
+Each step of depth changes the four bank groups together by about 2,500
+cells. Depth 15 would give about 79,900 cells and depth 14 about 77,400, so we
+build depth 14, which is nearest to 78,000. Its cell count is given in the run
+record of the synthesis at that depth.
 
 .. list-table:: Chosen depth
    :header-rows: 1
@@ -686,11 +739,19 @@ function is cut.
    * - item
      - value
    * - BANK_QUEUE_DEPTH
-     -
-   * - cells at that depth
-     -
-   * - issue rate, model and testbench (%)
-     -
+     - 14
+   * - issue rate, Python model (%)
+     - 96.27 to 96.36 at depths 4, 8, 16 and 24
+   * - issue rate, testbench at depth 14 (%)
+     - 95.9
+
+Note that neither the model nor the testbench shows the fall in issue rate at
+small depths that the requirements expect (80% at 8 and 70% at 4). On this
+workload the client offers about 2.2 requests per PHY cycle, so a queue that
+stops the port is refilled as soon as the port opens again. Even at depth 4
+the queues hold reads for about 13 of the 16 banks. The idle cycles are set by
+turnarounds, bank conflicts after a WRITE and refresh, not by the depth (see
+section "Decisions made during modelling").
 
 
 Targets
@@ -750,14 +811,162 @@ also checked at the fast corner.
 Decisions made during modelling
 -------------------------------
 
-This section records what the ordering and pipeline models (Murphi) and the
-Python reference model found, and what their writers had to settle.
+We model-check the ordering rules in Murphi with two models. The ordering
+model is atomic per message, and the pipeline model runs the lookup pipeline
+and the pick cycle by cycle with the tables, stalls and bypasses of the plan. The write-stream case needs a third address, so it runs
+as its own configuration of the ordering model (stream). ``make model`` runs
+the three with rumur on 4 threads (C compiled with ``-O2 -mcx16``).
+``make model-faults`` runs each rule as it stood before its fix, and every one
+of those must fail. The two targets together take 7 min 21 s.
 
-* The model finds the rate almost flat with queue depth, unlike the
-  requirements' expectation. On the sustained workload the request channel
-  rarely stalls on a full queue. Per 4,000 measured PHY cycles at depth 16 the
-  idle cycles are about 64 write-to-read turnarounds, 51 bank conflicts with a
-  recent WRITE, 16 AREFs and 13 bank conflicts with a recent READ.
+.. list-table:: Murphi results
+   :header-rows: 1
+   :widths: 11 43 13 13 8 12
+
+   * - model
+     - configuration
+     - states
+     - rules fired
+     - time
+     - verdict
+   * - ordering
+     - 2 addresses, 2 ways, staging 3, window 2, queue 1, forward buffer 1,
+       3 tags
+     - 16,255,392
+     - 65,346,936
+     - 175 s
+     - no error
+   * - stream
+     - ordering model with 3 addresses, 1 tag, no data
+     - 527,302
+     - 1,753,366
+     - 5 s
+     - no error
+   * - pipeline
+     - 2 addresses, 2 ways, staging 3, window 2, queue 1 and bypass,
+       forward buffer 1, 3 tags, skid buffer 2, 5 requests per run, tRC 2
+       cycles
+     - 868,733
+     - 4,985,955
+     - 29 s
+     - no error
+
+.. list-table:: Rule versions from before each fix (make model-faults)
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - model, version
+     - rule as it stood
+     - failure reported
+   * - ordering 1
+     - rule 6 without the check at the pick, drain always invalidates
+     - owner entry is in the directory (read returns stale data with the
+       structural invariants removed)
+   * - ordering 4
+     - flagged reads not eligible in write mode, batch does not end on a
+       blocked window
+     - deadlock in 8 steps
+   * - ordering 5
+     - fence does not force write mode
+     - deadlock
+   * - ordering 6
+     - fence ignores staged writes
+     - hash seed changes under a valid way
+   * - stream 9
+     - no write batch limit
+     - write stream holds a queued read
+   * - pipeline 1
+     - rule 6 as in ordering 1
+     - owner entry is in the directory
+   * - pipeline 2
+     - no compare with the write ahead
+     - one directory owner per address
+   * - pipeline 3
+     - bank-queue check at the port, no hold
+     - bank queue overflow drops a read
+   * - pipeline 4
+     - as ordering 4
+     - channel does not drain
+   * - pipeline 5
+     - fence without forced write mode
+     - channel does not drain
+   * - pipeline 6
+     - requests follow a config write into the lookup
+     - hash seed changes under a valid way
+   * - pipeline 7
+     - picks in consecutive cycles
+     - two commands to one bank within tRC
+   * - pipeline 8
+     - pick bypass not counted as queued
+     - a read in the pick bypass is overwritten
+
+Every counterexample is a directed case that the ordering bench run replays.
+
+Faults found
+~~~~~~~~~~~~
+
+These faults were in the fixed rules as first modelled, and the rules above
+now include their fixes.
+
+* A fence with an empty staging buffer forced write mode with nothing to
+  write while a read was queued, so nothing could issue. Forced write mode is
+  now entered only while a write is staged, and every exit condition is tested
+  in the same cycle.
+* A request right behind a config write read the directory with the old hash
+  seed and wrote its way in the cycle the seed changed. No request now enters
+  the directory read while a config write is in stages 2 to 4.
+* A write held in the compare stage by a full staging buffer kept its
+  directory sample while the write ahead left the queue stage. It missed that
+  write's way and became a second owner of the address. A held compare stage
+  now reads its set again every cycle.
+* The forward copy count of a staging entry exceeded the forward buffer depth.
+  It is raised at the compare stage, so its range is the forward buffer depth
+  plus one.
+* A read that reads the directory in the cycle its owner drains hits the
+  freed entry. This is safe and is kept, because the entry cannot be reused
+  before the read's copy is counted at the compare.
+
+Decisions the plan left open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A bank queue issues in order. In write mode a bank's head read is eligible
+  while any read of that bank is flagged, since the flagged read may sit
+  behind it.
+* A window write waits while a flagged read of its address is queued or in
+  the pick bypass. A write that has lost ownership also waits for that read
+  and is retired as soon as the read issues.
+* Retiring a write that lost ownership takes a pick slot, issues no command
+  and does not start tRC. Retirements do not count towards the batch limit,
+  which counts WRITEs issued while a read is queued.
+* A write batch ends when no window write can issue and none is on its way
+  into the window (window empty with nothing staged, or full of blocked
+  writes). After that, write mode is forced again only after DRAIN.min_reads
+  READs or when no read waits.
+* Staging entries and the directory way are claimed at the compare stage. The
+  directory is written at the end of that cycle and the staging word at the
+  queue stage. A forward copy never reads an entry whose word is not yet
+  written.
+* The directory read port reads the set of stage 3 while it holds and the set
+  of stage 2 otherwise. The staging read port serves a pending forward copy
+  before the window fill.
+* When a drain and a takeover hit one way in the same cycle, the drain's
+  invalidation is dropped and the takeover's directory write lands. The
+  drained write still issues its WRITE, because its ownership is sampled at
+  the start of the cycle, so the device gets the old word before the new one.
+* A config write waits at the queue stage until staging, the window, the bank
+  queues and bypass, the forward buffer and the tags are empty. Requests taken
+  after it see its effect, since a config read reads the registers at the
+  queue stage.
+* The skid buffer has two entries, and ``cl_req_ready`` is registered as
+  "second entry free after this cycle".
+
+Python model and other decisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Per 4,000 measured PHY cycles at depth 16 the idle cycles are about 64
+  write-to-read turnarounds, 51 bank conflicts with a recent WRITE, 16 AREFs
+  and 13 bank conflicts with a recent READ. These change little between
+  depths 4 and 24.
 * The DRAIN watermarks stay at 8 and 24. While reads are queued the batch
   limit of 16 ends every batch, so wider or shifted watermarks (8 and 40, 4
   and 20, 16 and 32) changed nothing in the model. We keep the high watermark
@@ -771,23 +980,44 @@ Python reference model found, and what their writers had to settle.
   8 about 92% and at 12 about 88.6%, so the window refill is kept within 6 core
   cycles.
 * STREAM_LEAD = 2 gives 65% because the crossing round trip is longer than two
-  commands, while 3 or more keeps the full rate. The legal range is therefore
-  3 to 31, and writes of 0 to 2 are stored as 3.
-* Out-of-range writes of tRC, RL and STREAM_LEAD are clamped to the nearest
-  legal value and read back clamped. Bits outside the defined fields read 0.
-* While no read is queued, write mode is entered whenever the drain window
-  holds a write, so staged writes drain on an idle channel.
-* The config fence opens only after its conditions (bank queues empty,
-  staging empty, crossing level 0 and the PHY side idle) have held for 3
-  consecutive core cycles, to cover the skew between the crossing-level and
-  PHY-busy synchronizers. An empty staging buffer implies an empty drain
-  window, since an entry is freed only after its retire.
-* Every core_clk unit takes the stretched reset (4 cycles after the internal
-  reset is released), and every regional gate is forced open for the whole of
-  it.
+  commands, while 3 or more keeps the full rate. The legal range of
+  STREAM_LEAD therefore starts at 3.
+* A write of a field with a legal range (tRC, RL, REFRESH.interval,
+  DRAIN.min_reads, STREAM_LEAD) outside that range stores the nearest legal
+  value, and a read returns what was stored. Bits outside the defined fields
+  read 0.
+* The config fence opens only after its conditions (lookup pipeline and bank
+  queues empty, staging empty, no tag outstanding, crossing level 0 and the
+  PHY side idle) have held for 3 consecutive core cycles, to cover the skew
+  between the crossing-level and PHY-busy synchronizers. An empty staging
+  buffer implies an empty drain window, since an entry is freed only after
+  its retire.
 * A bank group's clock enable includes a read that may be enqueued in the next
   cycle and any read already queued, because otherwise a read to an idle group
   arrives at a closed gate and is lost.
 * A word never written reads back as what the device holds. The testbench's
   device model starts zeroed, which is a valid codeword, so such a read gives
   data 0 with status clean.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* There is one directory set and one bank, and no hash. A seed change is
+  checked by requiring an empty directory when it applies.
+* Sizes are cut to staging 3, window 2, bank queue 1 (with the bypass in the
+  pipeline model), forward buffer 1, 3 tags (1 in the stream run) and 2
+  directory ways.
+* A write carries one bit and only address 0 carries data (none in the stream
+  run). Two values are enough to tell a stale copy from the newest.
+* The ordering model has no config read and one crossing slot, and the PHY
+  issues a command and returns its read data in one step.
+* The pipeline model runs 5 requests per run with work-conserving picks and a
+  bank timer of 2 core cycles. A READ checks its data when it is picked,
+  because stream order is device order. There is no command crossing, PHY
+  latency, return-buffer timing, refresh, bus turnaround, reset or ECC.
+* Age order across banks is not modelled.
+* Deadlock in the ordering model is a state with a held request or a missing
+  response and no enabled rule, with the client free to stop at any time. The
+  pipeline model calls 6 cycles without progress after the client stops a
+  deadlock. Rumur's liveness check did not finish at this size (47 M
+  constraints left after 5 minutes), so it is not used.
