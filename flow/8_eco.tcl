@@ -1,0 +1,79 @@
+source flow/load.tcl
+source flow/timing_report.tcl
+
+# One round for each mode, scan shift first, so that the functional round has the last
+# word. ECO_FROM and ECO_TO name the databases of the round.
+set mode $::env(ECO_MODE)
+set ::clock_tree_built 1
+load_stage $::env(ECO_FROM) {slow fast} 0
+read_sdc [expr {$mode eq "shift" ? $::env(SHIFT_SDC) : $::env(FUNC_SDC)}]
+set block [ord::get_db_block]
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+report_corners 8_eco.$mode.before
+
+proc worst {delay} {
+    set worst 1e9
+    foreach corner {slow fast} {
+        foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
+            set worst [expr {min($worst, [get_property $path slack])}]
+        }
+    }
+    return $worst
+}
+
+# REPAIR ON THE ROUTED DESIGN
+# A design without violations passes through unchanged. Otherwise the fill makes room,
+# hold and setup are repaired on extracted wires, and only new and resized cells may
+# move while the others are locked.
+set hold_slack [worst min]
+set setup_slack [worst max]
+puts [format "ECO: %s mode, worst setup %.1f ps, worst hold %.1f ps" $mode $setup_slack $hold_slack]
+if {$hold_slack < 0 || $setup_slack < 0} {
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    remove_fillers
+    global_route -start_incremental
+    # Only the ends that miss are mended. A hold margin just below zero keeps the repair
+    # from padding ends that meet hold narrowly, which in shift would take setup slack
+    # from functional paths that this round cannot see.
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    if {$mode eq "func" && $setup_slack < 0} {
+        repair_timing -setup -setup_margin 0
+    }
+
+    set locked {}
+    set added 0
+    set resized 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
+            incr added
+            continue
+        }
+        lassign [dict get $before $name] master location
+        if {$master ne [[$inst getMaster] getName]} {
+            incr resized
+        } elseif {[$inst getPlacementStatus] eq "PLACED" && $location eq [$inst getLocation]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    puts "ECO: $added cells added, $resized resized"
+
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+        -output_drc $::env(FLOW_DIR)/reports/8_eco.drc.rpt
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+}
+
+report_corners 8_eco.$mode
+save_stage $::env(ECO_TO)

@@ -1,0 +1,101 @@
+# PLATFORM
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+KIT_LEF_DIR = $(PLATFORM_DIR)/lef
+
+# SLVT is left out, so the SLVT share of cells is zero by construction.
+VT_LIST = L R
+VT_NAMES = LVT RVT
+
+TECH_LEF = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach vt,$(VT_LIST),$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_NAMES = fakeregfile_128x64 fakeregfile_32x46
+MACRO_LEFS = $(foreach m,$(MACRO_NAMES),$(KIT_LEF_DIR)/$(m).lef)
+
+slow_libs = $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+            $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+            $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+            $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
+            $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
+fast_libs = $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(1)_FF_nldm_211120.lib.gz \
+            $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_FF_nldm_220122.lib.gz \
+            $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(1)_FF_nldm_211120.lib.gz \
+            $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_FF_nldm_211120.lib.gz \
+            $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(1)_FF_nldm_220123.lib
+
+# The register files have a typical view only, so it stands in at every corner.
+MACRO_LIBS = $(foreach m,$(MACRO_NAMES),$(KIT_LIB_DIR)/$(m).lib)
+SLOW_LIBS = $(foreach vt,$(VT_NAMES),$(call slow_libs,$(vt))) $(MACRO_LIBS)
+FAST_LIBS = $(foreach vt,$(VT_NAMES),$(call fast_libs,$(vt))) $(MACRO_LIBS)
+RC_SCRIPT = $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+TRACKS_SCRIPT = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# SYNTHESIS
+DESIGN_TOP = pluvialis_rts
+FUNC_SDC = constraints/pluvialis_rts.func.sdc
+SHIFT_SDC = constraints/pluvialis_rts.shift.sdc
+RTL_FILES = $(sort $(wildcard rtl/*.sv))
+
+# DFFHQx4 and the negative-edge flops have no scan twin that the swap uses.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* DHLx* DLLx* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+# Local gates only for enables shared by at least this many bits, to keep the gated branches few
+CLOCK_GATE_MIN_BITS = 8
+
+# FLOORPLAN
+CORE_UTILIZATION = 63
+CORE_ASPECT_RATIO = 0.5
+CORE_MARGIN = 1.08
+MACRO_HALO = 2
+# A three-high stack of 128x64 register files with halos between them
+MACRO_STACK_HEIGHT = 104.8
+PIN_LAYERS_SIDE = M4 M6
+PIN_LAYER_TOP = M5
+PLACE_SITE = asap7sc7p5t
+
+# Column edges in um from the west, for a core 228 um wide; they scale with the core.
+PLAN_WIDTH = 228
+WEST_LOGIC_END = 25
+WEST_MACROS_END = 80
+CENTRE_END = 162
+EAST_MACROS_END = 206
+
+# POWER GRID
+RAIL_WIDTH = 0.018
+M5_STRAP_WIDTH = 0.12
+M5_STRAP_PITCH = 5.4
+M6_STRAP_WIDTH = 0.288
+M6_STRAP_PITCH = 10.8
+M7_STRAP_WIDTH = 0.544
+M7_STRAP_PITCH = 21.6
+M8_STRAP_WIDTH = 1.6
+M8_STRAP_PITCH = 27.0
+M9_STRAP_WIDTH = 1.6
+M9_STRAP_PITCH = 43.2
+
+# PLACEMENT
+TAP_CELL = TAPCELL_ASAP7_75t_R
+TAP_DISTANCE = 25
+PLACE_DENSITY = 0.72
+SCAN_CHAINS = 12
+PLACED_UTILIZATION_MAX = 75
+
+# CLOCK TREES
+CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+CTS_MAX_SKEW = 40
+CTS_CLUSTER_SIZE = 24
+CTS_CLOCK_LAYER = M5
+MIN_CLOCK_ROUTING_LAYER = M4
+HOLD_MARGIN = 10
+
+# ROUTING
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M7
+TOP_SUPPLY_LAYER = M9
+FILL_CELLS = $(foreach vt,$(VT_LIST),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+
+# RUN
+FLOW_THREADS = 8
+FLOW_CPUS = 0-7
