@@ -3,7 +3,7 @@ TOP := pluvialis_rts
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 BUILD := build
 
-.PHONY: all ci bench mutants early check-floorplan signoff model clean
+.PHONY: all ci bench function early check-floorplan signoff model clean
 
 all: place
 
@@ -17,8 +17,8 @@ all: place
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8
 
 early: $(BUILD)/flow/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/4_place.def

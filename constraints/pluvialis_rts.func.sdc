@@ -73,7 +73,7 @@ if {[llength $lockup_latches]} {
 # The bound keeps assertion within about half a core cycle of the pins. Release is timed
 # inside each domain by its synchronizer, so no hold check is needed on the pins.
 set reset_pins [get_ports {core_rst_n phy_rst_n}]
-set_max_delay 450 -from $reset_pins
+set_max_delay 450 -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
 
 # CLOCK DOMAIN CROSSINGS

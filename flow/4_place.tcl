@@ -1,5 +1,6 @@
 source flow/load.tcl
 source flow/scan.tcl
+source flow/timing_report.tcl
 
 load_stage 3_pdn slow 0
 set block [ord::get_db_block]
@@ -29,6 +30,36 @@ puts [join $chains \n]
 global_connect
 read_sdc $::env(FUNC_SDC)
 
+# PORT BUFFERS
+# Every input port that meets logic gets a buffer of its own, which repair may not take
+# out. Clocks get theirs from the tree builder, and ports held by case analysis keep one
+# value in both modes (scan_en gets its buffer tree from repair_design).
+set port_buffers 0
+foreach term [$block getBTerms] {
+    if {[$term getIoType] ne "INPUT" || [$term getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set name [$term getName]
+    if {[sta::pin_case_logic_value [sta::find_pin $name]] ne "X"} {
+        continue
+    }
+    set bare 0
+    foreach load [[$term getNet] getITerms] {
+        if {![string match BUF* [[[$load getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {!$bare} {
+        continue
+    }
+    regsub -all {\W} $name _ base
+    set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [[$term getNet] getName] \
+        -buffer_name port_buffer_$base -net_name ${base}_buffered]
+    set_dont_touch $buffer
+    incr port_buffers
+}
+puts "Placement: $port_buffers input port buffers"
+
 # REPAIR AND LEGALIZATION
 # repair_design also builds the buffer tree of scan_en.
 estimate_parasitics -placement
@@ -41,5 +72,5 @@ optimize_mirroring
 check_placement
 
 estimate_parasitics -placement
-report_stage 4_place
+report_corners 4_place
 save_stage 4_place

@@ -50,7 +50,9 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# The stage is saved ahead of extraction, which drops the router's patches.
+save_stage 6_route
+
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 report_corners 6_route
-save_stage 6_route

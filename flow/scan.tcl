@@ -111,7 +111,7 @@ proc output_net {inst pin} {
 proc stitch_scan_chains {chains} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set latch [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
+    set latch [[ord::get_db] findMaster $::env(SCAN_LOCKUP)]
 
     set flops {}
     foreach inst [scan_flops] {

@@ -22,11 +22,17 @@ fast_libs = $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(1)_FF_nldm_211120.lib.gz \
             $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(1)_FF_nldm_211120.lib.gz \
             $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_FF_nldm_211120.lib.gz \
             $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(1)_FF_nldm_220123.lib
+typical_libs = $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(1)_TT_nldm_211120.lib.gz \
+            $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_TT_nldm_220122.lib.gz \
+            $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(1)_TT_nldm_211120.lib.gz \
+            $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_TT_nldm_211120.lib.gz \
+            $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(1)_TT_nldm_220123.lib
 
 # The register files have a typical view only, so it stands in at every corner.
 MACRO_LIBS = $(foreach m,$(MACRO_NAMES),$(KIT_LIB_DIR)/$(m).lib)
 SLOW_LIBS = $(foreach vt,$(VT_NAMES),$(call slow_libs,$(vt))) $(MACRO_LIBS)
 FAST_LIBS = $(foreach vt,$(VT_NAMES),$(call fast_libs,$(vt))) $(MACRO_LIBS)
+TYPICAL_LIBS = $(foreach vt,$(VT_NAMES),$(call typical_libs,$(vt))) $(MACRO_LIBS)
 RC_SCRIPT = $(PLATFORM_DIR)/setRC.tcl
 RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 TRACKS_SCRIPT = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
@@ -78,23 +84,46 @@ M9_STRAP_PITCH = 43.2
 TAP_CELL = TAPCELL_ASAP7_75t_R
 TAP_DISTANCE = 25
 PLACE_DENSITY = 0.72
-SCAN_CHAINS = 12
 PLACED_UTILIZATION_MAX = 75
+SCAN_CHAINS = 12
+SCAN_LOCKUP = DLLx1_ASAP7_75t_R
+PORT_BUFFER = BUFx4_ASAP7_75t_R
 
 # CLOCK TREES
+# Times and margins are in ps, the unit of the constraints.
+CTS_GATE_CELL = ICGx4_ASAP7_75t_L
+CTS_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 CTS_MAX_SKEW = 40
-CTS_CLUSTER_SIZE = 24
+# Clusters of 16 sinks gave 13 ps less insertion delay than 24, for the same skew.
+CTS_SINK_CLUSTER = 16
 CTS_CLOCK_LAYER = M5
 MIN_CLOCK_ROUTING_LAYER = M4
+# How far the mean phy_clk arrival may stay ahead of the core_clk one
+CTS_ROOT_BALANCE = 5
+SETUP_MARGIN = 5
 HOLD_MARGIN = 10
 
 # ROUTING
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
 TOP_SUPPLY_LAYER = M9
+# M2 and M3 reach the cell pins and lose the most to them.
+ROUTE_ADJUSTMENT = 0.25
+ROUTE_LAYER_ADJUSTMENTS = M2 0.5 M3 0.35
 FILL_CELLS = $(foreach vt,$(VT_LIST),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+
+# ECO
+# Just below zero, so that ends which meet hold narrowly get no padding.
+ECO_HOLD_MARGIN = -0.01
+
+# FINISHING
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The register files come as abstracts only.
+GDS_ALLOW_EMPTY = ^fakeregfile_
 
 # RUN
 FLOW_THREADS = 8

@@ -1,40 +1,34 @@
 # DESIGN
-# Either a stage of the flow, loaded as the flow loads it, or any DEF, database
-# or netlist with the libraries and SDC named in the environment.
-if {[info exists ::env(CLOCK_REPORT_STAGE)] && $::env(CLOCK_REPORT_STAGE) ne ""} {
-    source flow/load.tcl
-    load_stage $::env(CLOCK_REPORT_STAGE)
-    set design $::env(CLOCK_REPORT_STAGE).odb
-} else {
-    read_lef $::env(TECH_LEF)
-    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-        read_lef $lef
+# Any DEF, database or netlist, with the libraries and SDC named in the environment.
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty $lib
+}
+set design $::env(CLOCK_DESIGN)
+switch -glob -- $design {
+    *.odb {
+        read_db $design
     }
-    foreach lib $::env(SLOW_LIBS) {
-        read_liberty $lib
+    *.def {
+        read_def $design
     }
-    set design $::env(CLOCK_DESIGN)
-    switch -glob -- $design {
-        *.odb {
-            read_db $design
-        }
-        *.def {
-            read_def $design
-        }
-        default {
-            read_verilog $design
-            link_design $::env(DESIGN_TOP)
-        }
+    default {
+        read_verilog $design
+        link_design $::env(DESIGN_TOP)
     }
-    # The SDC propagates its clocks once it sees a built tree.
-    set ::clock_tree_built 1
-    read_sdc $::env(CLOCK_SDC)
-    if {![string match *.v $design]} {
-        source $::env(RC_SCRIPT)
-        # Clock wires are estimated on the layer that the tree is routed on, as the flow does.
-        if {[info exists ::env(CTS_CLOCK_LAYER)] && $::env(CTS_CLOCK_LAYER) ne ""} {
-            set_wire_rc -clock -layer $::env(CTS_CLOCK_LAYER)
-        }
+}
+
+# The SDC propagates its clocks once it sees a built tree.
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+if {![string match *.v $design]} {
+    source $::env(RC_SCRIPT)
+    # Clock wires are estimated on the layer that the tree is routed on, as the flow does.
+    if {[info exists ::env(CTS_CLOCK_LAYER)] && $::env(CTS_CLOCK_LAYER) ne ""} {
+        set_wire_rc -clock -layer $::env(CTS_CLOCK_LAYER)
     }
 }
 set_propagated_clock [all_clocks]

@@ -4,16 +4,23 @@ source flow/timing_report.tcl
 # One round for each mode, scan shift first, so that the functional round has the last
 # word. ECO_FROM and ECO_TO name the databases of the round.
 set mode $::env(ECO_MODE)
+set round $::env(ECO_TO)
 set ::clock_tree_built 1
-load_stage $::env(ECO_FROM) {slow fast} 0
+load_stage $::env(ECO_FROM) {slow typical fast} 0
 read_sdc [expr {$mode eq "shift" ? $::env(SHIFT_SDC) : $::env(FUNC_SDC)}]
 set block [ord::get_db_block]
+set drc_report $::env(FLOW_DIR)/reports/$round.drc.rpt
+file delete $drc_report
+
+# The round's database is written ahead of any extraction, which drops the router's
+# patches, and again after a repair.
+save_stage $round
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-report_corners 8_eco.$mode.before
+report_corners $round.before
 
 proc worst {delay} {
     set worst 1e9
-    foreach corner {slow fast} {
+    foreach corner $::corners {
         foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
             set worst [expr {min($worst, [get_property $path slack])}]
         }
@@ -68,12 +75,12 @@ if {$hold_slack < 0 || $setup_slack < 0} {
 
     global_route -end_incremental
     detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-        -output_drc $::env(FLOW_DIR)/reports/8_eco.drc.rpt
+        -output_drc $drc_report
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement
+    save_stage $round
     extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 }
 
-report_corners 8_eco.$mode
-save_stage $::env(ECO_TO)
+report_corners $round

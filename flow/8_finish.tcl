@@ -2,11 +2,12 @@ source flow/load.tcl
 source flow/timing_report.tcl
 
 set ::clock_tree_built 1
-load_stage $::env(FINISH_FROM) {slow fast}
+load_stage 7_eco {slow typical fast}
 
 # FINAL VIEWS
-# The netlist leaves out the cells that have no function, so that it simulates with
-# the kit's models.
+# The final views keep the names 6_final.*, which sign-off and the checks read. The
+# netlist leaves out the cells that have no function, so that it simulates with the
+# kit's models.
 set physical_only {}
 foreach pattern [concat $::env(FILL_CELLS) $::env(TAP_CELL)] {
     foreach master [get_lib_cells -quiet */$pattern] {
@@ -21,7 +22,7 @@ write_verilog -remove_cells [lsort -unique $physical_only] $::env(FLOW_DIR)/6_fi
 # Each corner reads the extracted file on its own, as sign-off does.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(FLOW_DIR)/6_final.spef
-foreach corner {slow fast} {
+foreach corner $::corners {
     read_spef -corner $corner $::env(FLOW_DIR)/6_final.spef
 }
 report_corners 6_final
