@@ -1,34 +1,35 @@
-include flow/backend.mk
-
-BACKEND_SETTINGS = $(shell sed -n 's/^\([A-Z0-9_]*\) *?*=.*/\1/p' flow/backend.mk)
-export $(BACKEND_SETTINGS)
-
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: eco finish shift-timing gds final-picture cts-clock-report route-clock-report
+.PHONY: cts route eco finish shift-timing gds final-picture route-gate cts-clock-report route-clock-report
 
-eco: $(FLOW_DIR)/8_eco.odb
+cts: $(FLOW_DIR)/5_cts.odb
+route: $(FLOW_DIR)/6_route.odb
+eco: $(FLOW_DIR)/7_eco.odb
 finish: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/reports/6_final.shift.corners.txt
 shift-timing: $(FLOW_DIR)/reports/6_final.shift.corners.txt
 gds: $(FLOW_DIR)/6_final.gds
 final-picture: $(FLOW_DIR)/6_final.png
 
-# STAGES AFTER PLACEMENT
-# The stage recipe is the one of flow.mk, but for the two rounds of the ECO stage. Scan
-# chains are stitched inside placement.
-$(FLOW_DIR)/5_cts.odb: flow/timing_report.tcl flow/backend.mk
-$(FLOW_DIR)/6_route.odb: flow/timing_report.tcl flow/backend.mk
-$(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/6_route.odb flow/8_eco.tcl flow/timing_report.tcl $(FUNC_SDC) $(SHIFT_SDC)
-	mkdir -p $(LOG_DIR)
-	ECO_MODE=shift ECO_FROM=6_route ECO_TO=8_eco_shift \
-	    $(LAYOUT) -log $(LOG_DIR)/8_eco_shift.log flow/8_eco.tcl > /dev/null 2>&1 || (tail -30 $(LOG_DIR)/8_eco_shift.log; exit 1)
-	ECO_MODE=func ECO_FROM=8_eco_shift ECO_TO=8_eco \
-	    $(LAYOUT) -log $(LOG_DIR)/8_eco.log flow/8_eco.tcl > /dev/null 2>&1 || (tail -30 $(LOG_DIR)/8_eco.log; exit 1)
-	grep -h "^ECO:" $(LOG_DIR)/8_eco_shift.log $(LOG_DIR)/8_eco.log
+# CLOCK TREES AND ROUTING
+# Scan chains are stitched inside placement. Both stages take the recipe of flow.mk.
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb flow/5_cts.tcl flow/timing_report.tcl
+$(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/5_cts.odb flow/6_route.tcl flow/timing_report.tcl
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/$(FINISH_FROM).odb flow/7_finish.tcl flow/timing_report.tcl
+# ECO
+# One round in each mode on the routed design, scan shift first.
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_route.odb flow/7_eco.tcl flow/load.tcl flow/timing_report.tcl flow/settings.mk \
+    $(FUNC_SDC) $(SHIFT_SDC)
 	mkdir -p $(LOG_DIR)
-	$(LAYOUT) -log $(LOG_DIR)/7_finish.log flow/7_finish.tcl > /dev/null 2>&1 || (tail -30 $(LOG_DIR)/7_finish.log; exit 1)
+	ECO_MODE=shift ECO_FROM=6_route ECO_TO=7_eco_shift \
+	    $(LAYOUT) -log $(LOG_DIR)/7_eco_shift.log flow/7_eco.tcl > /dev/null 2>&1 || (tail -30 $(LOG_DIR)/7_eco_shift.log; exit 1)
+	ECO_MODE=func ECO_FROM=7_eco_shift ECO_TO=7_eco \
+	    $(LAYOUT) -log $(LOG_DIR)/7_eco.log flow/7_eco.tcl > /dev/null 2>&1 || (tail -30 $(LOG_DIR)/7_eco.log; exit 1)
+	grep -h "^ECO:" $(LOG_DIR)/7_eco_shift.log $(LOG_DIR)/7_eco.log
+
+# FINISHING
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/7_eco.odb flow/8_finish.tcl flow/load.tcl flow/timing_report.tcl
+	mkdir -p $(LOG_DIR)
+	$(LAYOUT) -log $(LOG_DIR)/8_finish.log flow/8_finish.tcl > /dev/null 2>&1 || (tail -30 $(LOG_DIR)/8_finish.log; exit 1)
 	cat $(FLOW_DIR)/reports/6_final.corners.txt
 
 $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.odb ;
@@ -47,6 +48,14 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/stream_gds.py
 
 $(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.def scripts/layout_picture.tcl
 	LAYOUT_DEF=$< LAYOUT_PNG=$@ $(OPENROAD) scripts/layout_picture.tcl > $(LOG_DIR)/final_picture.log 2>&1 || (tail -20 $(LOG_DIR)/final_picture.log; exit 1)
+
+# ROUTE GATE
+# Negative slack in either mode and router markers fail, unless signoff/pending lists them.
+# The markers are those of the last detailed route, in the ECO if it made any change.
+route-gate: $(FLOW_DIR)/reports/6_final.shift.corners.txt
+	python3 scripts/route_gate.py --corners func=$(FLOW_DIR)/reports/6_final.corners.txt \
+	    shift=$(FLOW_DIR)/reports/6_final.shift.corners.txt \
+	    --drc $(lastword $(wildcard $(addprefix $(FLOW_DIR)/reports/,6_route.drc.rpt 7_eco_shift.drc.rpt 7_eco.drc.rpt)))
 
 # CLOCK REPORTS
 # Per region insertion delay, skew and gated share, after the tree and on the routed design.
