@@ -21,6 +21,7 @@ module pluvialis_rts_tb;
   logic phy_clk = 1'b0;
   logic core_rst_n = 1'b0;
   logic phy_rst_n = 1'b0;
+  logic test_mode = 1'b0;
 
   logic         cl_req_valid = 1'b0;
   logic [1:0]   cl_req_op = '0;
@@ -69,7 +70,7 @@ module pluvialis_rts_tb;
     .phy_rdata_valid (phy_rdata_valid),
     .phy_rdata       (phy_rdata),
     .scan_clk        (1'b0),
-    .test_mode       (1'b0),
+    .test_mode       (test_mode),
     .scan_en         (1'b0),
     .scan_in         (12'd0),
     .scan_out        (scan_out)
@@ -1017,6 +1018,62 @@ module pluvialis_rts_tb;
     run_case_index();
   endtask
 
+  // EVERY WAY OF EVERY SET
+  // Eight filler writes are picked into the held command path first, so that
+  // nothing more can be picked and every write of the round stays staged. Each
+  // set then gets eight writes, one a way, and reads of all of them, which
+  // must be answered from staging. A takeover of each way-0 address follows,
+  // so that a younger write sits below older ones in its set.
+  task automatic fill_sets(int first, bit descending, bit reset_after);
+    bit [23:0] addresses [$];
+    bit [6:0] set;
+    bit [6:0] filler_set;
+    int limit;
+
+    filler_set = 7'(first + 64);
+    set_ready(0);
+    for (int i = 0; i < 8; i++) write_new(fresh_in_set(filler_set));
+    wait_offered();
+    wait_core(60);
+
+    for (int k = 0; k < 16; k++) begin
+      set = 7'(descending ? first - k : first + k);
+      for (int way = 0; way < DIRECTORY_WAYS; way++) begin
+        addresses.push_back(fresh_in_set(set));
+        write_new(addresses[$]);
+      end
+      for (int way = 0; way < DIRECTORY_WAYS; way++) read(addresses[8 * k + way]);
+    end
+    for (int k = 0; k < 16; k++) write_new(addresses[8 * k]);
+
+    limit = 3000;
+    while ((requests.size() > 0 || expected.size() > 0) && limit > 0) begin
+      core_edge();
+      limit--;
+    end
+    if (limit == 0)
+      bench_fail($sformatf("sets %0d to %0d: %0d requests not taken and %0d reads not answered with the stream held",
+                           first, descending ? first - 15 : first + 15, requests.size(), expected.size()));
+
+    if (reset_after) begin
+      reset_seen_after(1, 0, core_period_ns);
+      wait_recovered();
+      set_ready(1);
+      foreach (addresses[i]) read(addresses[i]);
+      wait_quiet();
+      return;
+    end
+
+    // reads while the round drains, newest sets first and then oldest first
+    set_ready(1);
+    wait_core(30);
+    for (int i = addresses.size() - 1; i >= 0; i--) read(addresses[i]);
+    wait_core(100);
+    foreach (addresses[i]) read(addresses[i]);
+    wait_quiet();
+    checkpoint();
+  endtask
+
   // RUN 3: FULL RESOURCES
   task automatic test_resources();
     bit [23:0] a;
@@ -1109,6 +1166,12 @@ module pluvialis_rts_tb;
     set_ready(1);
     wait_quiet();
     checkpoint();
+
+    step("every way of every set, held and cleared by a core reset");
+    for (int round = 0; round < 8; round++) fill_sets(16 * round, 0, 1);
+    checkpoint();
+    step("every way of every set, held and then drained");
+    for (int round = 0; round < 8; round++) fill_sets(16 * round + 15, 1, 0);
   endtask
 
   // RUN 4: DEADLOCK AND STARVATION
@@ -1140,6 +1203,21 @@ module pluvialis_rts_tb;
     wait_quiet();
   endtask
 
+  // In write mode only flagged reads may issue, so once the batch has started
+  // no READ appears until the given number of WRITEs has issued.
+  task automatic expect_batch_without_reads(int batch);
+    int writes;
+    writes = 0;
+    device.ready_request = 1;
+    for (int i = 0; i < 400 && writes < batch; i++) begin
+      phy_edge();
+      if (phy_cmd === CMD_WRITE) writes++;
+      else if (phy_cmd === CMD_READ && writes > 0)
+        bench_fail($sformatf("READ to bank %0d after %0d WRITEs of a batch, with no read flagged", phy_bank, writes));
+    end
+    if (writes < batch) bench_fail($sformatf("only %0d WRITEs in the batch after phy_ready rose", writes));
+  endtask
+
   task automatic test_starvation();
     bit [23:0] flagged [$];
 
@@ -1160,6 +1238,47 @@ module pluvialis_rts_tb;
       wait_quiet();
       checkpoint();
     end
+
+    step("write after read in every bank, one write in each window slot");
+    for (int bank = 0; bank < 16; bank++) begin
+      bit [23:0] pair [4];
+      stall_stream();
+      foreach (pair[k]) begin
+        pair[k] = fresh_in_bank(bank);
+        read(pair[k]);
+      end
+      foreach (pair[k]) write_new(pair[k]);
+      for (int i = 0; i < 30; i++) write_new(fresh_address());
+      wait_offered();
+      wait_core(100);
+      set_ready(1);
+      wait_quiet();
+      checkpoint();
+    end
+
+    step("write batches with a read queued in every bank and none flagged");
+    stall_stream();
+    for (int b = 0; b < 16; b++) read(fresh_in_bank(b));
+    for (int i = 0; i < 40; i++) write_new(fresh_address());
+    wait_offered();
+    wait_core(100);
+    expect_batch_without_reads(int'(shadow[REG_DRAIN][39:32]));
+    wait_quiet();
+    checkpoint();
+
+    // With no batch limit and a low watermark of 0 the batch drains staging.
+    // The writes share two banks, so tRC leaves idle cycles in which a read
+    // could be picked, and every bank queue holds reads deep into its entries.
+    set_register(REG_DRAIN, 64'h0000_04FF_0018_0000);
+    stall_stream();
+    for (int b = 0; b < 16; b++)
+      for (int k = 0; k < 12; k++) read(fresh_in_bank(b));
+    for (int i = 0; i < 48; i++) write_new(fresh_in_bank(i % 2));
+    wait_offered();
+    wait_core(100);
+    expect_batch_without_reads(40);
+    wait_quiet();
+    set_register(REG_DRAIN, RESET_VALUE[REG_DRAIN]);
 
     step("a steady write stream with one queued read");
     measure_read_wait(6, 600);
@@ -1346,6 +1465,47 @@ module pluvialis_rts_tb;
     $display("ECC: %0d corrected and %0d uncorrectable responses", corrected_responses, uncorrectable_responses);
   endtask
 
+  // TEST MODE
+  // test_mode is switched only while both functional clocks are low, so the
+  // root muxes make no short pulse.
+  task automatic set_test_mode(bit value);
+    do begin
+      @(negedge core_clk);
+      #(0.01);
+    end while (phy_clk !== 1'b0);
+    test_mode = value;
+  endtask
+
+  // with test_mode set and scan_clk stopped, no flop of either domain may move
+  task automatic expect_frozen_in_test_mode();
+    logic [1:0] command;
+    logic write_valid;
+    logic ready;
+    logic channel_reset;
+    set_ready(0);
+    for (int b = 0; b < 16; b++) read(fresh_in_bank(b));
+    wait_offered();
+    wait_core(100);
+    set_test_mode(1);
+    command = phy_cmd;
+    write_valid = phy_wdata_valid;
+    ready = cl_req_ready;
+    channel_reset = cl_chan_reset;
+    device.ready_request = 1;
+    repeat (40) begin
+      phy_edge();
+      if (phy_cmd !== command || phy_wdata_valid !== write_valid || cl_req_ready !== ready ||
+          cl_chan_reset !== channel_reset || cl_rsp_valid !== 1'b0)
+        bench_fail("a port register moved while test_mode held both clock roots on a stopped scan_clk");
+    end
+    device.ready_request = 0;
+    wait_phy(3);
+    set_test_mode(0);
+    set_ready(1);
+    wait_quiet();
+    checkpoint();
+  endtask
+
   // RUN 7: REFRESH AND PHY_READY
   task automatic test_refresh_phy_ready();
     int counted [16];
@@ -1385,6 +1545,17 @@ module pluvialis_rts_tb;
     wait_quiet();
     set_register(REG_REFRESH, RESET_VALUE[REG_REFRESH]);
     checkpoint();
+
+    step("a fence that waits on slow read data while refresh requests are held");
+    set_register(REG_REFRESH, 64'h1_0050);
+    device.return_latency = 40;
+    for (int i = 0; i < 4; i++) read(fresh_in_bank(i));
+    checkpoint();
+    device.return_latency = 4;
+    set_register(REG_REFRESH, RESET_VALUE[REG_REFRESH]);
+
+    step("test mode with scan_clk stopped, commands held and phy_ready rising");
+    expect_frozen_in_test_mode();
   endtask
 
   // RUNS 8 TO 10: RESETS
