@@ -3,7 +3,7 @@ TOP := pluvialis_rts
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 BUILD := build
 
-.PHONY: all ci bench function early check-floorplan signoff model clean
+.PHONY: all ci bench function early check-floorplan signoff model readme-picture clean
 
 all: place
 
@@ -32,6 +32,10 @@ signoff:
 
 ci:
 	bash .ci/run
+
+# The README's picture is the final layout, reduced to 640 pixels and 64 colours.
+readme-picture: $(BUILD)/flow/6_final.png
+	convert $< -resize 640x -colors 64 runs/layout.png
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff

@@ -1,0 +1,55 @@
+Runs
+====
+
+Each row is a layout or sign-off run that decided something. Slack is in ps at the
+slow corner (setup) and the fast corner (hold), on core_clk unless noted; area is the
+standard-cell area with macros and the utilization of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - design
+     - stage reached
+     - WNS setup
+     - TNS setup
+     - hold
+     - overflow
+     - router DRC
+     - area, utilization
+   * - `01 <r01_trial_depth16.rst>`_
+     - depth 16, 82,384 cells
+     - GDS
+     - +37.8
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 20,356 um2, 67%
+   * - `02 <r02_signoff_depth16.rst>`_
+     - run 01's layout
+     - whole sign-off, stopped in the timing group
+     - func: every slack item passes
+     - 0
+     - shift: -76 removal, -17 hold
+     -
+     -
+     -
+   * - `03 <r03_layout_depth14.rst>`_
+     - depth 14, 76,897 cells
+     - GDS
+     - +32.0
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 19,558 um2, 68%
+   * - `04 <r04_signoff_timing_layout.rst>`_
+     - run 03's layout
+     - sign-off timing and layout groups
+     - every slack item passes (48 of 48)
+     - 0
+     - passes
+     -
+     - 0 (routing passes)
+     - IR drop 17.0% (open)
