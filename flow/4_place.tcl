@@ -39,8 +39,8 @@ foreach term [$block getBTerms] {
     if {[$term getIoType] ne "INPUT" || [$term getSigType] ne "SIGNAL"} {
         continue
     }
-    set name [$term getName]
-    if {[sta::pin_case_logic_value [sta::find_pin $name]] ne "X"} {
+    set pin [sta::find_pin [$term getName]]
+    if {[sta::is_clock_src $pin] || [sta::pin_case_logic_value $pin] ne "X"} {
         continue
     }
     set bare 0
@@ -52,7 +52,7 @@ foreach term [$block getBTerms] {
     if {!$bare} {
         continue
     }
-    regsub -all {\W} $name _ base
+    regsub -all {\W} [$term getName] _ base
     set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [[$term getNet] getName] \
         -buffer_name port_buffer_$base -net_name ${base}_buffered]
     set_dont_touch $buffer
@@ -61,9 +61,9 @@ foreach term [$block getBTerms] {
 puts "Placement: $port_buffers input port buffers"
 
 # REPAIR AND LEGALIZATION
-# repair_design also builds the buffer tree of scan_en.
+# The repair also builds the buffer tree of scan_en.
 estimate_parasitics -placement
-repair_design
+repair_design_with_scan
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup

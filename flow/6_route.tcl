@@ -22,7 +22,7 @@ estimate_parasitics -global_routing
 report_corners 6_global_route
 
 # REPAIR ON GLOBAL ROUTES
-repair_design
+repair_design_with_scan
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

@@ -31,3 +31,19 @@ proc save_stage {stage} {
     write_db $::env(FLOW_DIR)/$stage.odb
     write_def $::env(FLOW_DIR)/$stage.def
 }
+
+# ELECTRICAL REPAIR
+# scan_en is held by case analysis in both modes, which hides its slews from repair_design.
+# The case is lifted for the repair, so that the buffer tree of scan_en is sized like any
+# other net.
+proc repair_design_with_scan {} {
+    set scan_enable [get_ports scan_en]
+    set value [sta::pin_case_logic_value [sta::find_pin scan_en]]
+    if {$value eq "X"} {
+        repair_design
+        return
+    }
+    unset_case_analysis $scan_enable
+    repair_design
+    set_case_analysis $value $scan_enable
+}
