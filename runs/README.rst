@@ -53,3 +53,12 @@ standard-cell area with macros and the utilization of the core.
      -
      - 0 (routing passes)
      - IR drop 17.0% (open)
+   * - `05 <r05_signoff_scan_enable.rst>`_
+     - depth 14, commit 9452dc3
+     - GDS, sign-off timing and layout groups
+     - +19.8 (sign-off +34.1)
+     - 0
+     - +9.4 (sign-off +8.9)
+     - 0
+     - 0
+     - 19,521 um2, 67.4%

@@ -11,14 +11,14 @@ data is corrected and returned in request order. The block is built flat in ASAP
 
 ![Routed layout, 240 x 120 um core](runs/layout.png)
 
-The routed layout of run 03: staging and directory columns at the west, the bank
+The routed layout of run 05: staging and directory columns at the west, the bank
 queues and scheduler in the middle, the return buffer and command crossing at the east.
 
 ## Status
 
-The design is **not signed off**. The figures below come from the layout of run 03,
-which the CI script rebuilt unchanged from a clean clone of commit `ed6a0dc`, and from
-the runs named in each row (records in [runs/](runs/)).
+The design is **not signed off**. The layout figures below come from run 05 (the flow of
+commit `9452dc3`, whose CI run rebuilds it from a clean clone), the others from the runs
+named in each row (records in [runs/](runs/)).
 
 Closed: the RTL and its testbench (twelve runs, 100% line and branch coverage, 27 of 30
 and 15 of 20 mutants caught), both Murphi models, the Python model, synthesis and
@@ -27,40 +27,40 @@ and hold in both modes at the slow, typical and fast corners with no router DRC 
 
 Open (each is a row of [signoff/pending](signoff/pending)):
 
-- IR drop: 17.0% on VDD and 16.7% on VSS against 3% (run 04). The grid is fed through
-  six pin shapes on M9 only.
-- Electrical: the scan_en tree misses the 320 ps slew limit at 21 clock-gate SE pins (run 04).
-- Clock insertion delay: 413.8 ps on core_clk and 415.9 ps on phy_clk against 380 ps (run 03).
-  The depth-16 layout of run 01 had 368 ps; the tree of the depth-14 layout has not been
-  tuned again.
+- IR drop: 17.0% on VDD and 16.7% on VSS against 3% (run 05). The grid is fed through
+  six pin shapes on M9 only. A denser grid gave 1.8% and 2.0% in our own analysis (run 05)
+  but has not been judged by the sign-off and is not in the flow yet.
 - STREAM_LEAD: the specification says a lead of 3 or more keeps the full issue rate, but
   the testbench measured 57% at 3, 71% at 4 and 85% at 5 (96% at the default of 8). Either
   the legal range or the pick pipeline has to change.
 - Two mutants in control logic survive (write-after-read flags of banks 10 and 12) although
   the check's bar is met; the testbench does not yet make write mode start in that case.
-- The full sign-off (drc, gatesim, equiv, rtl, crossings, clocks, sdc, constrained,
-  exceptions) has not been run on this layout; the last whole run (run 02) was on the
-  depth-16 layout and was stopped by memory before the timing group ended.
+- No whole sign-off has run on the depth-14 layout: drc, lvs, gatesim, equiv, rtl,
+  structure and crossings were last judged on the depth-16 layout (run 02, stopped by
+  memory; lvs passed there, drc, gatesim, equiv and rtl gave no verdict). The timing and
+  layout groups pass on run 05 except ir.
+- RTL freeze has not been declared, and coverage is not yet part of CI.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk setup, SS with 5% OCV | 0.851 ns period | +32.0 ps WNS, 0 failing | 03 (flow), 04 (sign-off slack: 48 of 48 items pass) |
-| phy_clk setup | 1.876 ns period | +648.8 ps | 03, 04 |
-| hold, FF | 8 ps uncertainty | +9.6 ps core_clk, +9.8 ps phy_clk, +9.6 ps scan_clk | 03, 04 |
+| core_clk setup, SS with 5% OCV | 0.851 ns period | +34.1 ps WNS (sign-off), 0 failing | 05 (sign-off slack: 48 of 48 items pass) |
+| phy_clk setup | 1.876 ns period | +443.1 ps (sign-off) | 05 |
+| hold, both modes, SS/TT/FF | 8 ps uncertainty | +8.9 ps worst (sign-off) | 05 |
+| slew, capacitance, port buffers | Liberty and SDC limits | all pass | 05 (sign-off electrical) |
 | issue rate, sustained workload | at least 85% | 95.9% (testbench, depth 14), 96.4% (model, depth 16) | bench `test=workload`, `model/issue_rate.py` |
 | read issue, west pins to crossing write | at most 8 core_clk cycles | 8 cycles | `make read-issue-latency` |
 | read return, east to west pins | 2 phy_clk + 6 core_clk (8.86 ns) | 6.13 ns worst over 8 phase bins | bench `test=return_latency` |
-| insertion delay per clock | at most 380 ps | 413.8 ps core_clk, 415.9 ps phy_clk | 03, `make route-clock-report`, **open** |
-| skew per clock, flops and macro pins | at most 60 ps | 46.6 ps core_clk, 18.0 ps phy_clk | 03, `make route-clock-report` |
-| core_clk flops behind regional gates | at least 85% | 92.1% (15,391 of 16,712) | 03, `make route-clock-report` |
-| regional gate enables on propagated clocks | met | at least 361 ps of setup slack | 03, `make route-clock-report` |
+| insertion delay per clock | at most 380 ps | 360.0 ps core_clk, 361.4 ps phy_clk | 05, `make route-clock-report` |
+| skew per clock, flops and macro pins | at most 60 ps | 41.9 ps core_clk, 17.7 ps phy_clk | 05, `make route-clock-report` |
+| core_clk flops behind regional gates | at least 85% | 92.1% (15,391 of 16,712) | 05, `make route-clock-report` |
+| regional gate enables on propagated clocks | met | at least 364 ps of setup slack | 05, `make route-clock-report` |
 | SLVT share of cells | at most 35% | 0% (no SLVT cell is used) | `make vt-share` |
-| static IR drop per rail | at most 3% | 17.0% VDD, 16.7% VSS | 04, **open** |
-| starting utilization | 63% | 62.9% at floorplan, 68% routed | 03 |
+| static IR drop per rail | at most 3% | 17.0% VDD, 16.7% VSS | 05, **open** |
+| starting utilization | 63% | 62.9% at floorplan, 67.4% routed | 03, 05 |
 | cells | about 78,000 | 76,897 at BANK_QUEUE_DEPTH 14 | 03 |
-| router DRC | none | 0 | 03 |
+| router DRC | none | 0 | 05 (sign-off routing passes) |
 
 Figures through the register files rest on their typical-only Liberty views and are
 estimates.
