@@ -20,7 +20,7 @@ add_pdn_stripe -grid core -layer M6 -width $::env(M6_STRAP_WIDTH) -spacing 0.096
     -pitch $::env(M6_STRAP_PITCH) -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $::env(M7_STRAP_WIDTH) -spacing 0.544 \
     -pitch $::env(M7_STRAP_PITCH) -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $::env(M8_STRAP_WIDTH) -spacing 1.6 \
+add_pdn_stripe -grid core -layer M8 -width $::env(M8_STRAP_WIDTH) -spacing 1.5 \
     -pitch $::env(M8_STRAP_PITCH) -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width $::env(M9_STRAP_WIDTH) -spacing 1.6 \
     -pitch $::env(M9_STRAP_PITCH) -offset 6.0
@@ -34,14 +34,20 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRIDS
-# The register files have their supply on M4 rails. Each gets M5 straps of its own,
-# tied up to the core's M6, so that no macro hangs on a core strap that happens to
-# fall on its edge. The grid stays inside the outline to keep M5 free beside the pins.
+# The register files have their supply on M4 rails and draw most of the block's power,
+# which the drop analysis takes in at one rail near each macro's centre. Each macro gets
+# wide M5 straps at a close pitch, tied to the core's M6, and M7 straps of its own that
+# take the current from those M6 straps up to M8 within a few microns. M6 keeps the core
+# pitch over the columns, so the return bus keeps its tracks there. The grid stays inside
+# the outline to keep M5 free beside the pins.
 define_pdn_grid -name macros -macro -cells {fakeregfile_.*} -voltage_domains CORE -halo 0
-add_pdn_stripe -grid macros -layer M5 -width $::env(M5_STRAP_WIDTH) -spacing 0.072 \
-    -pitch 2.7 -offset 0.9
+add_pdn_stripe -grid macros -layer M5 -width 0.504 -spacing 0.072 -pitch 1.35 -offset 0.3
+add_pdn_stripe -grid macros -layer M7 -width $::env(M7_STRAP_WIDTH) -spacing 0.544 \
+    -pitch 2.7 -offset 0.5
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen
 
