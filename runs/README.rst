@@ -62,3 +62,12 @@ standard-cell area with macros and the utilization of the core.
      - 0
      - 0
      - 19,521 um2, 67.4%
+   * - `06 <r06_power_grid.rst>`_
+     - depth 14, commit c87edd6
+     - GDS through the CI steps
+     - +36.5
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 19,560 um2, 68%; IR 1.80% / 1.95% (own analysis)

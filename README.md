@@ -17,8 +17,9 @@ queues and scheduler in the middle, the return buffer and command crossing at th
 ## Status
 
 The design is **not signed off**. The layout figures below come from run 05 (the flow of
-commit `9452dc3`, whose CI run rebuilds it from a clean clone), the others from the runs
-named in each row (records in [runs/](runs/)).
+commit `9452dc3`) and run 06 (commit `c87edd6`, the new power grid, which moved core_clk
+setup from +19.8 to +36.5 ps in the flow and left hold, DRC and the checks unchanged); the
+others come from the runs named in each row (records in [runs/](runs/)).
 
 Closed: the RTL and its testbench (twelve runs, 100% line and branch coverage, 27 of 30
 and 15 of 20 mutants caught), both Murphi models, the Python model, synthesis and
@@ -27,9 +28,9 @@ and hold in both modes at the slow, typical and fast corners with no router DRC 
 
 Open (each is a row of [signoff/pending](signoff/pending)):
 
-- IR drop: 17.0% on VDD and 16.7% on VSS against 3% (run 05). The grid is fed through
-  six pin shapes on M9 only. A denser grid gave 1.8% and 2.0% in our own analysis (run 05)
-  but has not been judged by the sign-off and is not in the flow yet.
+- IR drop: the sign-off measured 17.0% on VDD and 16.7% on VSS against 3% on the grid of
+  run 05. The grid of commit `c87edd6` (run 06) gives 1.80% and 1.95% in our own analysis,
+  set up like the sign-off's, but the sign-off's ir and drc checks have not run on it.
 - STREAM_LEAD: the specification says a lead of 3 or more keeps the full issue rate, but
   the testbench measured 57% at 3, 71% at 4 and 85% at 5 (96% at the default of 8). Either
   the legal range or the pick pipeline has to change.
@@ -57,7 +58,7 @@ Open (each is a row of [signoff/pending](signoff/pending)):
 | core_clk flops behind regional gates | at least 85% | 92.1% (15,391 of 16,712) | 05, `make route-clock-report` |
 | regional gate enables on propagated clocks | met | at least 364 ps of setup slack | 05, `make route-clock-report` |
 | SLVT share of cells | at most 35% | 0% (no SLVT cell is used) | `make vt-share` |
-| static IR drop per rail | at most 3% | 17.0% VDD, 16.7% VSS | 05, **open** |
+| static IR drop per rail | at most 3% | 1.80% VDD, 1.95% VSS (own analysis); sign-off 17.0% / 16.7% on the old grid | 06, 05, **open** |
 | starting utilization | 63% | 62.9% at floorplan, 67.4% routed | 03, 05 |
 | cells | about 78,000 | 76,897 at BANK_QUEUE_DEPTH 14 | 03 |
 | router DRC | none | 0 | 05 (sign-off routing passes) |
