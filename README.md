@@ -26,7 +26,7 @@ and 15 of 20 mutants caught), both Murphi models, the Python model, synthesis an
 equivalence of the synthesized and final netlists, and a routed layout that meets setup
 and hold in both modes at the slow, typical and fast corners with no router DRC marker.
 
-Open (each is a row of [signoff/pending](signoff/pending)):
+Open (the sign-off misses are rows of [signoff/pending](signoff/pending)):
 
 - IR drop: the sign-off measured 17.0% on VDD and 16.7% on VSS against 3% on the grid of
   run 05. The grid of commit `c87edd6` (run 06) gives 1.80% and 1.95% in our own analysis,
