@@ -7,13 +7,13 @@ EQ_PARAMETERS = $(if $(BANK_QUEUE_DEPTH),-G BANK_QUEUE_DEPTH=$(BANK_QUEUE_DEPTH)
 EQ_THREADS = $(FLOW_THREADS)
 EQ_BUDGET_S = 900
 
-.PHONY: eqcheck-synth eqcheck-final
+.PHONY: equivalence-synth equivalence-final
 
-eqcheck-synth: $(FLOW_DIR)/1_synth.v tools/eqcheck_netlist.py $(RTL_FILES)
+equivalence-synth: $(FLOW_DIR)/1_synth.v tools/eqcheck_netlist.py $(RTL_FILES)
 	$(call eqcheck_run,synth,$<,,)
 
 # Scan shift is held off, so the chains end only in scan_out, which the RTL ties to 0.
-eqcheck-final: $(FLOW_DIR)/6_final.v tools/eqcheck_netlist.py $(RTL_FILES)
+equivalence-final: $(FLOW_DIR)/6_final.v tools/eqcheck_netlist.py $(RTL_FILES)
 	$(call eqcheck_run,final,$<,scan_out,scan_en)
 
 # Arguments: run name, netlist, output to take off, scan enable to hold at 0.
