@@ -9,7 +9,7 @@ all: place
 
 -include tools/flow.mk
 -include tools/flow_back.mk
--include tools/eqcheck.mk
+-include tools/equivalence.mk
 -include tools/sim.mk
 -include mk/model.mk
 -include mk/checks.mk
