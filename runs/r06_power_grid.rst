@@ -44,3 +44,9 @@ straps and their vias have not been through the DRC deck). 44 M4-M5 via
 arrays on the westmost VSS strap of each forward-buffer macro are dropped by
 the grid generator (PDN-0195); those macros reach the grid through their
 other straps, and the figures above include it.
+
+The routed clock report on this layout passes, but with less margin than
+run 05: core_clk insertion 272.7 to 365.5 ps with 43.7 ps of skew, phy_clk
+311.3 to 376.9 ps with 20.7 ps, against 380 and 60 ps. The phy_clk tree now
+has 3 ps in hand, so the next change that lengthens it must look at its root
+delay first. SLVT share is 0% of 89,004 cells.
