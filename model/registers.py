@@ -65,7 +65,7 @@ def written_value(register, value):
         read_latency = clamp(field(value, 8, 5), 3, 16)
         value = trc | read_latency << 8
     if register == STREAM_LEAD:
-        value = clamp(value, 2, 31)
+        value = clamp(value, 3, 31)
     return value
 
 

@@ -59,7 +59,7 @@ def test_config_registers():
     """)
     assert responses[0].data == registers.drain_value(8, 24, 16, 4)
     assert responses[1].data == 15 | 16 << 8
-    assert responses[2].data == 2
+    assert responses[2].data == 3
     assert responses[3].data == 64
     assert responses[4].data == 0
 
