@@ -66,3 +66,43 @@ cts-clock-report: $(FLOW_DIR)/5_cts.def
 route-clock-report: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef
 	$(MAKE) --no-print-directory -f mk/checks.mk clock-report CLOCK_DESIGN=$< CLOCK_SPEF=$(FLOW_DIR)/6_final.spef \
 	    CLOCK_REPORT_FILE=$(FLOW_DIR)/reports/6_final.clock.txt
+
+# HAND-OFF VIEWS
+# Copied or written from the final layout. The abstract and each corner's timing model
+# come from layout sessions of their own.
+VIEWS_DIR ?= $(BUILD)/views
+VIEW_WORK = $(VIEWS_DIR)/work
+VIEW_CORNERS = slow typical fast
+VIEW_LAYOUT = taskset -c $(FLOW_CPUS) laypnr -exit -no_splash -threads 4
+VIEW_SDC = $(VIEW_WORK)/$(DESIGN_TOP).model.sdc
+VIEW_COPIES = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP).,v spef gds)
+VIEW_MODES = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP).,func.sdc shift.sdc)
+
+.PHONY: views
+views: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib) $(VIEW_COPIES) $(VIEW_MODES)
+
+$(VIEW_COPIES): $(VIEWS_DIR)/$(DESIGN_TOP).%: $(FLOW_DIR)/6_final.%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_MODES): $(VIEWS_DIR)/%: constraints/%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(FLOW_DIR)/6_final.odb flow/9_views.tcl flow/load.tcl
+	mkdir -p $(VIEW_WORK)
+	VIEW_CORNER=slow VIEW_LEF=$@ \
+	    $(VIEW_LAYOUT) -log $(VIEW_WORK)/lef.log flow/9_views.tcl > /dev/null 2>&1 || (tail -30 $(VIEW_WORK)/lef.log; exit 1)
+	grep -m1 " SIZE " $@
+
+# OpenROAD's write_timing_model adds the clock ports' driving cell to every arc (6 to 9 ps
+# of clock-to-output at the slow corner here), so the models are timed from a copy of the
+# functional constraints without it. laypnr gave the same models either way.
+$(VIEW_SDC): $(FUNC_SDC)
+	mkdir -p $(@D)
+	sed '/^ *set_driving_cell/d' $< > $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef $(VIEW_SDC) flow/9_views.tcl flow/load.tcl
+	VIEW_CORNER=$* VIEW_LIB=$@ VIEW_SDC=$(VIEW_SDC) \
+	    $(VIEW_LAYOUT) -log $(VIEW_WORK)/$*.log flow/9_views.tcl > /dev/null 2>&1 || (tail -30 $(VIEW_WORK)/$*.log; exit 1)
+	echo "$@: $$(grep -c 'timing_type' $@) timing groups"
