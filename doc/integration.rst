@@ -11,32 +11,66 @@ the hand-off gives the final outline and pin positions.
 Hand-off views
 --------------
 
-The Makefile builds every view from the routed database.
+``make views`` writes every view into ``build/views`` from the final layout,
+and ``make check-views`` checks that they agree: the same ports and
+directions in the netlist, the LEF and each Liberty model, a LEF outline equal
+to the die, arcs on every timed port, and a fast clock-to-output below the
+slow one.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 20 30 50
 
    * - view
+     - file
      - contents
    * - GDS
-     - full layout, macros merged
+     - ``pluvialis_rts.gds``
+     - full layout with the standard cells merged; the register files stay
+       empty cells, because the kit has abstracts of them only
    * - LEF
-     - outline, signal pins on M4 and M6, power pins on M8 and M9, and
-       obstructions on the layers that the block uses
+     - ``pluvialis_rts.lef``
+     - outline of 242.676 x 122.580 um, edge pins on M4 and M6, north and
+       south pins on M5, VDD and VSS on the M8 and M9 straps, and
+       obstructions over the whole outline on M1 to M7
    * - Liberty
-     - timing abstract at the slow corner (SS, 0.63 V, 100 C) and the fast
-       corner, with the block's clock insertion delay included
+     - ``pluvialis_rts_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - functional-mode timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C)
+       and FF (0.77 V, 0 C), with the block's clock insertion delay included
    * - netlist
-     - routed Verilog netlist with the scan chains stitched
+     - ``pluvialis_rts.v``
+     - routed Verilog netlist with the scan chains stitched, without fill,
+       decap and tap cells
    * - SPEF
-     - extracted parasitics of the routed block
+     - ``pluvialis_rts.spef``
+     - extracted parasitics of the routed block, from one set of RC rules
+       that serves every corner
    * - SDC
-     - one file each for the functional and scan shift modes
+     - ``pluvialis_rts.func.sdc``, ``pluvialis_rts.shift.sdc``
+     - the block's constraints of the functional and scan shift modes
 
 Paths through the register-file macros rest on a typical-only Liberty view
 with a 10% derate, so every arc of the abstract that passes through a macro is
 an estimate.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each corner's model is written in a layout session of its own, with only that
+corner's libraries loaded, the extracted SPEF and propagated clocks, so that no
+other corner's delays can enter it. A fast model that carried the slow
+clock-to-output would hide hold misses at the chip top.
+
+The models are written from a copy of the functional SDC without its
+``set_driving_cell`` line, which make derives in ``build/views``. OpenROAD's
+``write_timing_model`` can add the clock ports' driving cell to every arc
+(6 to 9 ps of clock-to-output at the slow corner on this block), which would be
+optimistic for hold at the chip top. The driving cell and loads that the block
+was closed against stay in the hand-off SDC (see Port budgets).
+
+The models have no arcs on ``scan_clk``, ``test_mode`` and ``scan_en``, which
+are stopped or held at 0 in the functional mode. Scan shift is timed with the
+shift SDC on the netlist and SPEF.
 
 
 Pins

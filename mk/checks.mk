@@ -30,7 +30,7 @@ $(CHECKS_DIR)/cells/%.v:
 	sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$(notdir $(@D))/g" \
 	    $(KIT_MODEL_DIR)/$(notdir $@) > $@
 
-.PHONY: checks vt-share gated-share read-issue-latency check-cases
+.PHONY: checks vt-share gated-share read-issue-latency check-views check-cases
 
 checks: vt-share gated-share clock-report read-issue-latency xcheck scan-shift
 
@@ -45,6 +45,19 @@ gated-share:
 read-issue-latency:
 	python3 scripts/read_issue_latency.py --build-dir $(CHECKS_DIR)/latency \
 	    $(if $(LATENCY_CASE),--case $(LATENCY_CASE))
+
+# HAND-OFF VIEWS
+# Written by make views. The die area comes from the final DEF of the flow.
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_TOP ?= $(DESIGN_TOP)
+VIEWS_NETLIST ?= $(VIEWS_DIR)/$(VIEWS_TOP).v
+VIEWS_LEF ?= $(VIEWS_DIR)/$(VIEWS_TOP).lef
+VIEWS_LIBS ?= $(foreach corner,slow typical fast,$(corner)=$(VIEWS_DIR)/$(VIEWS_TOP)_$(corner).lib)
+VIEWS_DEF ?= $(FLOW_DIR)/6_final.def
+
+check-views:
+	python3 scripts/check_views.py --top $(VIEWS_TOP) --netlist $(VIEWS_NETLIST) --lef $(VIEWS_LEF) \
+	    --def $(VIEWS_DEF) --lib $(VIEWS_LIBS)
 
 # BAD INPUTS
 # Each check runs on its own bad case and must fail there, for the reason that
@@ -70,5 +83,7 @@ check-cases:
 	$(call expect_failure,scan-shift SCAN_NETLIST=tests/cases/scan_crossed_chains.v SCAN_DIR=$(CHECKS_DIR)/cases/crossed,scan_crossed,MISORDERED)
 	$(call expect_failure,scan-shift SCAN_NETLIST=tests/cases/scan_broken_chain.v SCAN_DIR=$(CHECKS_DIR)/cases/broken,scan_broken,BROKEN)
 	$(call expect_failure,scan-shift SCAN_NETLIST=tests/cases/scan_skipped_flop.v SCAN_DIR=$(CHECKS_DIR)/cases/skipped,scan_skipped,chains hold)
+	$(call expect_failure,check-views VIEWS_TOP=views_small VIEWS_NETLIST=tests/cases/views_small.v VIEWS_LEF=tests/cases/views_pin_removed.lef \
+	    VIEWS_DEF=tests/cases/views_small.def VIEWS_LIBS="slow=tests/cases/views_small_slow.lib fast=tests/cases/views_small_fast.lib",check_views,missing from the lef)
 
 include tools/checks.mk

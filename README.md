@@ -90,6 +90,7 @@ final netlist. Other targets:
 | `make model`, `make model-faults` | the Murphi models, and each pre-fix rule failing (outside CI, needs the Debian package rumur) |
 | `make synth place cts route eco finish gds` | the flow stages; each restarts from the first stage whose inputs changed |
 | `make checks` | the project's own checks: SLVT share, gated share, clock report, read-issue bound, four-state reset check, scan shift |
+| `make views`, `make check-views` | the hand-off views in `build/views` (GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF, SDC of both modes), and a check that they agree |
 | `make signoff` | the whole sign-off |
 
 ## Tools
