@@ -27,8 +27,13 @@ early: $(BUILD)/flow/4_place.def
 check-floorplan: $(BUILD)/flow/4_place.def
 	python3 scripts/check_floorplan.py --def $(BUILD)/flow/4_place.def
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+# The whole sign-off on the final layout, then the project's own checks of the targets
+# that the command does not measure. Either failing fails the target.
+signoff: gds finish views
+	signoff run $(SIGNOFF_CONFIG) -j 8; \
+	status=$$?; \
+	$(MAKE) --no-print-directory checks check-floorplan check-views || status=1; \
+	exit $$status
 
 ci:
 	bash .ci/run
