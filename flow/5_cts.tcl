@@ -226,6 +226,51 @@ while {[llength $nets]} {
 }
 puts "Clock tree: $wide nets above the leaves routed wide"
 
+# SLVT CLOCK CELLS
+# Every cell that carries a clock, from the clock muxes through the trunk, the gates
+# and the tree's buffers, becomes its SLVT twin of the same footprint. In LVT the
+# insertion delay of both trees came within 15 ps of the 380 ps target. Data paths keep
+# SLVT out through the dont_use list.
+set slvt 0
+set nets [lmap port {core_clk phy_clk scan_clk} { [$block findBTerm $port] getNet }]
+set seen [dict create]
+while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+        continue
+    }
+    dict set seen [$net getName] 1
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} {
+            continue
+        }
+        set inst [$term getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV|CKINV|ICG|AO22)} $master]} {
+            continue
+        }
+        if {[string match ICG* $master] && [[$term getMTerm] getName] ne "CLK"} {
+            continue
+        }
+        regsub {_ASAP7_75t_\w+$} $master {_ASAP7_75t_SL} twin
+        if {$twin ne $master} {
+            # The clock ports' own buffers are held, and are let go for the swap only.
+            set held [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $inst swapMaster [$db findMaster $twin]
+            $inst setDoNotTouch $held
+            incr slvt
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+            }
+        }
+    }
+}
+puts "Clock tree: $slvt clock cells in SLVT"
+
 # PHY_CLK ROOT DELAY
 # In scan shift both trees carry scan_clk from one port, and the phy_clk tree, being
 # small, arrives about 100 ps before the core_clk tree. That skew breaks hold at the
@@ -271,7 +316,7 @@ set phy_sinks [clock_sinks $phy_root]
 set core_mean [mean_arrival $core_sinks]
 set phy_mean [mean_arrival $phy_sinks]
 set step 1
-while {$phy_mean < $core_mean - $::env(CTS_ROOT_BALANCE) && $step < 12} {
+while {$phy_mean < $core_mean && $step < 12} {
     set loads {}
     foreach term [$phy_tail getITerms] {
         if {[$term isInputSignal]} {
@@ -284,10 +329,26 @@ while {$phy_mean < $core_mean - $::env(CTS_ROOT_BALANCE) && $step < 12} {
         $term disconnect
         $term connect $next
     }
+    estimate_parasitics -placement
+    set before $phy_mean
+    set phy_mean [mean_arrival $phy_sinks]
+
+    # A buffer that overshoots the core_clk mean by more than the shortfall it cured
+    # comes out again: every picosecond over the mean is phy_clk insertion delay.
+    if {abs($phy_mean - $core_mean) >= abs($before - $core_mean)} {
+        set buffer [$block findInst phy_root_delay_$step]
+        foreach term $loads {
+            $term disconnect
+            $term connect $phy_tail
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $next
+        estimate_parasitics -placement
+        set phy_mean [mean_arrival $phy_sinks]
+        break
+    }
     set_dont_touch [get_cells phy_root_delay_$step]
     set phy_tail $next
-    estimate_parasitics -placement
-    set phy_mean [mean_arrival $phy_sinks]
     incr step
 }
 puts [format "Clock tree: mean arrival core_clk %.1f ps, phy_clk %.1f ps after %d root buffers" \

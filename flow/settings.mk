@@ -3,9 +3,9 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 KIT_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 KIT_LEF_DIR = $(PLATFORM_DIR)/lef
 
-# SLVT is left out, so the SLVT share of cells is zero by construction.
-VT_LIST = L R
-VT_NAMES = LVT RVT
+# SLVT serves the clock trees only. Every other cell keeps it out through DONT_USE_CELLS.
+VT_LIST = L R SL
+VT_NAMES = LVT RVT SLVT
 
 TECH_LEF = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS = $(foreach vt,$(VT_LIST),$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -44,7 +44,7 @@ SHIFT_SDC = constraints/pluvialis_rts.shift.sdc
 RTL_FILES = $(sort $(wildcard rtl/*.sv))
 
 # DFFHQx4 and the negative-edge flops have no scan twin that the swap uses.
-DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* DHLx* DLLx* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+DONT_USE_CELLS = *_ASAP7_75t_SL *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* DHLx* DLLx* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 # Local gates only for enables shared by at least this many bits, to keep the gated branches few
 CLOCK_GATE_MIN_BITS = 8
@@ -95,14 +95,12 @@ CTS_GATE_CELL = ICGx4_ASAP7_75t_L
 CTS_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
-CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
 CTS_MAX_SKEW = 40
 # Clusters of 16 sinks gave 13 ps less insertion delay than 24, for the same skew.
 CTS_SINK_CLUSTER = 16
 CTS_CLOCK_LAYER = M5
 MIN_CLOCK_ROUTING_LAYER = M4
-# How far the mean phy_clk arrival may stay ahead of the core_clk one
-CTS_ROOT_BALANCE = 5
 SETUP_MARGIN = 5
 HOLD_MARGIN = 10
 
