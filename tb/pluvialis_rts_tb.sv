@@ -1218,6 +1218,91 @@ module pluvialis_rts_tb;
     if (writes < batch) bench_fail($sformatf("only %0d WRITEs in the batch after phy_ready rose", writes));
   endtask
 
+  // Three window slots get writes whose addresses are read at every position
+  // of their bank queues, and the fourth slot gets a filler. The fillers keep
+  // write mode on, in which only flagged reads issue, so a read that missed
+  // its flag is overtaken by the WRITE to its address.
+  task automatic war_every_position(int filler_slot, int slot_bank [4]);
+    bit [23:0] target [4];
+    bit target_bank [16];
+    int other [$];
+
+    foreach (target_bank[b]) target_bank[b] = 0;
+    for (int s = 0; s < 4; s++)
+      if (s != filler_slot) begin
+        target[s] = fresh_in_bank(slot_bank[s]);
+        target_bank[slot_bank[s]] = 1;
+      end
+    foreach (target_bank[b]) if (!target_bank[b]) other.push_back(b);
+
+    // the reads of the other banks fill the held command path
+    set_ready(0);
+    foreach (other[i]) read(fresh_in_bank(other[i]));
+    wait_offered();
+    wait_core(60);
+
+    for (int position = 0; position < DEFAULT_QUEUE_DEPTH; position++)
+      for (int s = 0; s < 4; s++) if (s != filler_slot) read(target[s]);
+    for (int s = 0; s < 4; s++) begin
+      if (s == filler_slot) write_new(fresh_in_bank(other[s]));
+      else write_new(target[s]);
+    end
+    for (int i = 0; i < 60; i++) write_new(fresh_in_bank(other[i % other.size()]));
+    wait_offered();
+    wait_core(60);
+    set_ready(1);
+    wait_quiet();
+    checkpoint();
+  endtask
+
+  // While reads stay queued and staging stays above the high watermark, every
+  // batch ends on its limit, so each run of batch_limit WRITEs must be
+  // followed by at least min_reads READs.
+  task automatic expect_read_quota(int reads, int writes);
+    int batch_limit;
+    int min_reads;
+    int margin;
+    int run_writes;
+    int run_reads;
+    int read_total;
+    int write_total;
+    int checked;
+    bit limited;
+    batch_limit = int'(shadow[REG_DRAIN][39:32]);
+    min_reads = int'(shadow[REG_DRAIN][47:40]);
+    margin = int'(shadow[REG_STREAM_LEAD][4:0]) + 4;
+    run_writes = 0;
+    run_reads = 0;
+    read_total = 0;
+    write_total = 0;
+    checked = 0;
+    limited = 0;
+    device.ready_request = 1;
+    while (reads - read_total > margin && writes - write_total - margin > int'(shadow[REG_DRAIN][24:16])) begin
+      phy_edge();
+      if (phy_cmd === CMD_WRITE) begin
+        if (run_writes == 0 && limited) begin
+          if (run_reads < min_reads)
+            bench_fail($sformatf("WRITE after %0d READs that followed a batch of %0d WRITEs, min_reads %0d",
+                                 run_reads, batch_limit, min_reads));
+          checked++;
+        end
+        run_writes++;
+        write_total++;
+        run_reads = 0;
+        if (run_writes > batch_limit)
+          bench_fail($sformatf("%0d WRITEs in a row with reads queued, batch_limit %0d", run_writes, batch_limit));
+      end else if (phy_cmd === CMD_READ) begin
+        if (run_writes > 0) limited = run_writes == batch_limit;
+        run_writes = 0;
+        run_reads++;
+        read_total++;
+      end
+    end
+    if (checked < 5) bench_fail($sformatf("only %0d limited batches seen before the reads ran out", checked));
+    $display("read quota: %0d limited batches, each followed by at least %0d READs", checked, min_reads);
+  endtask
+
   task automatic test_starvation();
     bit [23:0] flagged [$];
 
@@ -1256,6 +1341,23 @@ module pluvialis_rts_tb;
       checkpoint();
     end
 
+    // A slot takes the banks in turn, from bank 4s, over the rounds in which it
+    // holds a write, so 22 rounds give every slot every bank.
+    step("write after read at every position of every bank queue, in every window slot");
+    set_register(REG_DRAIN, 64'h0000_04FF_0018_0008);
+    for (int round = 0; round < 6; round++)
+      for (int filler_slot = 0; filler_slot < 4; filler_slot++) begin
+        int slot_bank [4];
+        int order [4];
+        for (int s = 0; s < 4; s++) begin
+          order[s] = 3 * round + (s > filler_slot ? filler_slot : filler_slot - 1);
+          slot_bank[s] = (order[s] + 4 * s) % 16;
+        end
+        if (order[(filler_slot + 1) % 4] < 16 || order[(filler_slot + 3) % 4] < 16)
+          war_every_position(filler_slot, slot_bank);
+      end
+    set_register(REG_DRAIN, RESET_VALUE[REG_DRAIN]);
+
     step("write batches with a read queued in every bank and none flagged");
     stall_stream();
     for (int b = 0; b < 16; b++) read(fresh_in_bank(b));
@@ -1278,6 +1380,18 @@ module pluvialis_rts_tb;
     wait_core(100);
     expect_batch_without_reads(40);
     wait_quiet();
+
+    step("limited batches of 5 WRITEs, each followed by at least 7 READs");
+    set_register(REG_DRAIN, 64'h0000_0705_0018_0008);
+    set_ready(0);
+    for (int k = 0; k < 10; k++)
+      for (int b = 0; b < 16; b++) read(fresh_in_bank(b));
+    for (int i = 0; i < 120; i++) write_new(fresh_address());
+    wait_offered();
+    wait_core(100);
+    expect_read_quota(160, 120);
+    wait_quiet();
+    checkpoint();
     set_register(REG_DRAIN, RESET_VALUE[REG_DRAIN]);
 
     step("a steady write stream with one queued read");
@@ -1306,6 +1420,18 @@ module pluvialis_rts_tb;
         recent.push_back(a);
       end else idle(random_below(6));
     end
+    wait_quiet();
+  endtask
+
+  // the sustained workload with the current registers: 500 PHY cycles of warm-up, then 4,000 measured
+  task automatic measure_issue_rate(output real rate);
+    device.measured_commands = 0;
+    device.measure_first = device.cycle + 500;
+    device.measure_after = device.measure_first + 4000;
+    generator = WORKLOAD;
+    while (device.cycle < device.measure_after) phy_edge();
+    generator = NONE;
+    rate = 100.0 * real'(device.measured_commands) / 4000.0;
     wait_quiet();
   endtask
 
@@ -1376,6 +1502,21 @@ module pluvialis_rts_tb;
     traffic(200, 16);
     set_register(REG_DRAIN, RESET_VALUE[REG_DRAIN]);
     checkpoint();
+
+    step("issue rate at both ends of the full-rate STREAM_LEAD range");
+    begin
+      real rate_longest;
+      real rate_shortest;
+      set_register(REG_STREAM_LEAD, 64'd31);
+      measure_issue_rate(rate_longest);
+      set_register(REG_STREAM_LEAD, 64'd6);
+      measure_issue_rate(rate_shortest);
+      set_register(REG_STREAM_LEAD, RESET_VALUE[REG_STREAM_LEAD]);
+      $display("issue rate %0.1f%% at STREAM_LEAD 31, %0.1f%% at 6", rate_longest, rate_shortest);
+      if (rate_shortest < 85.0 || rate_shortest < rate_longest - 2.0)
+        bench_fail($sformatf("issue rate %0.1f%% at STREAM_LEAD 6 against %0.1f%% at 31, not the full rate",
+                             rate_shortest, rate_longest));
+    end
 
     step("a burst with no READ outstanding");
     wait_quiet();
