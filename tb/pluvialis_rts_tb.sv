@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module pluvialis_rts_tb;
+// BANK_QUEUE_DEPTH builds the block at another queue depth (Verilator -G), for the depth study
+// in the specification; sign-off builds the default.
+module pluvialis_rts_tb #(parameter int BANK_QUEUE_DEPTH = 14);
   import rts_tb_pkg::*;
 
   // RUN SETTINGS
@@ -15,6 +17,7 @@ module pluvialis_rts_tb;
   int read_latency_override = 0;
   real trace_from_ns = -1.0;
   string case_path = "";
+  int stream_lead = -1;               // +lead=N: the workload run sets STREAM_LEAD to N first
 
   // CLOCKS AND PINS
   logic core_clk = 1'b0;
@@ -46,7 +49,7 @@ module pluvialis_rts_tb;
   logic [11:0]  scan_out;
 
   // DESIGN
-  pluvialis_rts dut (
+  pluvialis_rts #(.BANK_QUEUE_DEPTH(BANK_QUEUE_DEPTH)) dut (
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
     .phy_clk         (phy_clk),
@@ -170,6 +173,7 @@ module pluvialis_rts_tb;
     void'($value$plusargs("trace_from_ns=%f", trace_from_ns));
     void'($value$plusargs("case=%s", case_path));
     void'($value$plusargs("period_ns=%f", core_period_ns));
+    void'($value$plusargs("lead=%d", stream_lead));
     random_seed(seed);
     device.period_ns = phy_period_ns;
     for (int r = 0; r < REGISTER_COUNT; r++) shadow[r] = RESET_VALUE[r];
@@ -1241,7 +1245,7 @@ module pluvialis_rts_tb;
     wait_offered();
     wait_core(60);
 
-    for (int position = 0; position < DEFAULT_QUEUE_DEPTH; position++)
+    for (int position = 0; position < BANK_QUEUE_DEPTH; position++)
       for (int s = 0; s < 4; s++) if (s != filler_slot) read(target[s]);
     for (int s = 0; s < 4; s++) begin
       if (s == filler_slot) write_new(fresh_in_bank(other[s]));
@@ -1884,11 +1888,18 @@ module pluvialis_rts_tb;
   // RUN
   task automatic run_test();
     if (read_latency_override > 0) device.return_latency = read_latency_override;
-    if (test_name == "workload") generator = WORKLOAD;
+    if (test_name == "workload" && stream_lead < 0) generator = WORKLOAD;
     wait_core(20);
     core_rst_n = 1'b1;
     phy_rst_n = 1'b1;
     wait_recovered();
+    if (test_name == "workload" && stream_lead >= 0) begin
+      set_register(REG_STREAM_LEAD, 64'(stream_lead));
+      $display("STREAM_LEAD %0d", int'(shadow[REG_STREAM_LEAD][4:0]));
+      generator = WORKLOAD;
+      device.measure_first = device.cycle + 500;
+      device.measure_after = device.measure_first + 4000;
+    end
     last_progress = $realtime;
     case (test_name)
       "workload": test_workload();

@@ -54,7 +54,6 @@ package rts_tb_pkg;
   localparam int DIRECTORY_WAYS = 8;
   localparam int FORWARD_SLOTS = 32;
   localparam int MAX_QUEUE_DEPTH = 24;
-  localparam int DEFAULT_QUEUE_DEPTH = 14;    // the block as the bench builds it
 
   // FAILURE REPORTING
   bit failed = 0;
