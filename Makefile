@@ -19,7 +19,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
 
 early: $(BUILD)/flow/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/4_place.def
