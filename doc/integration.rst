@@ -49,6 +49,13 @@ slow one.
      - ``pluvialis_rts.func.sdc``, ``pluvialis_rts.shift.sdc``
      - the block's constraints of the functional and scan shift modes
 
+Both SDC files source ``/opt/signoff/sdc.tcl`` of the sign-off installation
+for ``at_mean_arrival``, which returns the clock and reference pin that the port
+delays count from (the mean clock arrival at the registers once the tree is
+built, the plain clock before). A flow without that file must define the
+procedure, or replace each ``{*}$..._reference`` with ``-clock`` and the clock's
+name, which times the ports against an ideal clock.
+
 Paths through the register-file macros rest on a typical-only Liberty view
 with a 10% derate, so every arc of the abstract that passes through a macro is
 an estimate.

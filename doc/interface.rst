@@ -373,7 +373,8 @@ is a fence (see Outcomes where requests meet).
      - lead
      - 8
      - 3 to 31
-     - most commands held between the scheduler and the PHY
+     - most commands held between the scheduler and the PHY, 6 or more for
+       the full issue rate
    * - QUIET_TIME
      - [15:0]
      - quiet
@@ -782,3 +783,9 @@ are run and then 4,000 PHY cycles are measured. The issue rate is
     issue_rate_pct = 100 x (PHY cycles with phy_cmd = READ or WRITE) / 4000
 
 AREF and NOP cycles do not count. The target is at least 85%.
+
+The rate is the same for every STREAM_LEAD from 6 to 31. A lead of 3, 4 or 5
+is accepted but limits the rate, because the scheduler then waits for the
+command crossing to give places back. The Pluvialis-RTS specification derives
+that round trip and gives the rate measured at each lead in section "Stream
+lead".

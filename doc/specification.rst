@@ -305,8 +305,19 @@ at 16, 80% at 8 and 70% at 4). The Python reference model predicts the rate at
 depths 4, 8, 16 and 24 before the RTL (``python3 model/issue_rate.py --depth 4
 8 16 24 --seeds 5``, mean of 5 seeds), and the testbench measures it on the
 workload run. The workload and the rate are defined in the interface note,
-section "Issue rate". Neither shows that fall on this workload, for the reason
-given in section "Size and queue depth".
+section "Issue rate". The testbench figures at other depths come from the
+same run with the block built at that depth (Verilator
+``-GBANK_QUEUE_DEPTH=N`` on the testbench top, commit e40ce8d).
+
+Neither the model nor the testbench shows that fall on this workload. The
+estimate assumes that a full queue stops the port while the other queues run
+out of reads, which takes requests that bunch on a few banks. On the sustained
+workload every request draws its bank at random and the client offers 2.2
+requests per PHY cycle, so the port is stalled in about 56% of core cycles at
+every depth and the queues still hold reads for 13 of the 16 banks at depth 4
+(all 16 at depth 14). The scheduler can take the head of any bank and tRC needs
+only four banks in turn, so the idle cycles come from turnarounds, bank
+conflicts after a WRITE and refresh, not from the depth.
 
 .. list-table:: Issue rate on the sustained workload (percent)
    :header-rows: 1
@@ -319,11 +330,11 @@ given in section "Size and queue depth".
    * - 4
      - 70
      - 96.27
-     -
+     - 95.9
    * - 8
      - 80
      - 96.34
-     -
+     - 96.0
    * - 14
      - 85
      -
@@ -331,11 +342,59 @@ given in section "Size and queue depth".
    * - 16
      - 85
      - 96.36
-     -
+     - 95.9
    * - 24
      -
      - 96.36
-     -
+     - 95.8
+
+Stream lead
+~~~~~~~~~~~
+
+A command holds one place of STREAM_LEAD from its pick until the crossing's
+read pointer, passed back through the synchronizer, reaches the level that the
+scheduler compares. The pick and crossing stages, the write-pointer
+synchronizer with the head fetch, and the read-pointer synchronizer with the
+Gray decode, the level register and the next pick take 6 core and 2 PHY
+cycles, and meeting an edge of each clock adds up to one cycle of each, so a
+place comes back 11 to 14 core cycles (5.0 to 6.4 PHY cycles) after its pick.
+The scheduler can issue at most STREAM_LEAD commands in that time, and the
+full rate is nearly one command per PHY cycle, so a lead of 6 or more keeps it.
+The legal values 3, 4 and 5 limit the rate to about STREAM_LEAD commands per
+round trip.
+
+The rates below were measured with the testbench, test=workload with
+``+lead=N``, at BANK_QUEUE_DEPTH 14 on commit e40ce8d. The plusarg writes
+STREAM_LEAD after reset and starts the workload after the write, so even the
+reset value of 8 gives 95.7% here, where the plain workload run gives 95.9%
+because its measured window starts at another point of the traffic. The runs
+at 3, 4 and 5 end in BENCH FAIL, since the workload run holds the rate to 85%.
+
+.. list-table:: Issue rate against STREAM_LEAD
+   :header-rows: 1
+   :widths: 50 50
+
+   * - STREAM_LEAD
+     - issue rate (%)
+   * - 3
+     - 56.9
+   * - 4
+     - 71.3
+   * - 5
+     - 84.3
+   * - 6
+     - 95.5
+   * - 7
+     - 95.6
+   * - 8
+     - 95.7
+   * - 9, 10, 12, 16, 20, 24, 28, 31
+     - 95.6 to 95.7
+
+The Python model has the lead as a setting, but it keeps the full rate from a
+lead of 3 and gives 65% at 2. Its crossing gives a place back about 3 core
+cycles and 1 PHY cycle sooner than the RTL, so its lead figures do not apply to
+the block.
 
 
 Latency budgets
@@ -745,13 +804,9 @@ record of the synthesis at that depth.
    * - issue rate, testbench at depth 14 (%)
      - 95.9
 
-Note that neither the model nor the testbench shows the fall in issue rate at
-small depths that the requirements expect (80% at 8 and 70% at 4). On this
-workload the client offers about 2.2 requests per PHY cycle, so a queue that
-stops the port is refilled as soon as the port opens again. Even at depth 4
-the queues hold reads for about 13 of the 16 banks. The idle cycles are set by
-turnarounds, bank conflicts after a WRITE and refresh, not by the depth (see
-section "Decisions made during modelling").
+Neither the model nor the testbench shows the fall in issue rate at small
+depths that the requirements expect, for the reason given in section "Rate
+budget", so the depth is chosen by the cell count.
 
 
 Targets
@@ -807,6 +862,14 @@ also checked at the fast corner.
      - at least 85%
      - workload bench run, Python model
 
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 39820a0, the last one that changed ``rtl/`` or the
+source list in ``design.json``. Since then only the testbench, constraints, flow
+and documents have changed, and CI runs the coverage check with the testbench
+runs. A change to the RTL from here on is made as an ECO on the routed database.
 
 Decisions made during modelling
 -------------------------------
@@ -979,9 +1042,10 @@ Python model and other decisions
   its staging read is requested. At 6 cycles the model gives about 93.7%, at
   8 about 92% and at 12 about 88.6%, so the window refill is kept within 6 core
   cycles.
-* STREAM_LEAD = 2 gives 65% because the crossing round trip is longer than two
-  commands, while 3 or more keeps the full rate. The legal range of
-  STREAM_LEAD therefore starts at 3.
+* The legal range of STREAM_LEAD starts at 3, the smallest lead at which the
+  model keeps the full rate (it gives 65% at 2). The RTL's crossing round trip
+  is longer than the model's, and the lead that keeps the full rate in the
+  block is derived in section "Stream lead".
 * A write of a field with a legal range (tRC, RL, REFRESH.interval,
   DRAIN.min_reads, STREAM_LEAD) outside that range stores the nearest legal
   value, and a read returns what was stored. Bits outside the defined fields
