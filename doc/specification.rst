@@ -570,6 +570,16 @@ no scan twin, so they are kept off the chains. Every clock gate takes
 ``scan_en`` on its test enable. In ``test_mode`` each reset synchronizer is
 bypassed by its own domain's pin.
 
+The shift constraints cut hold at the D pins of the synchronizer flops and of
+the write-latency taps (``u_phy_seq.write_tap*``, ``write_odd``), whose data
+changes with the functional settings rather than with scan_clk. The cut is
+safe because these are scan flops that load SI while ``scan_en`` is 1.
+``make shift-exceptions`` shows it on the final netlist. It reads the D pins
+from the shift SDC, checks in the Liberty files that each flop's next state
+does not depend on D when SE is 1, and traces each SE pin back to the
+``scan_en`` port through buffers and inverters only (38 endpoints on the
+layout of commit a557e31).
+
 
 Resets
 ------

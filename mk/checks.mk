@@ -12,6 +12,7 @@ CLOCK_DESIGN ?= $(FLOW_DIR)/6_final.def
 CLOCK_SDC ?= $(FUNC_SDC)
 CLOCK_SPEF ?= $(if $(filter $(FLOW_DIR)/6_final.def,$(CLOCK_DESIGN)),$(wildcard $(FLOW_DIR)/6_final.spef))
 SCAN_NETLIST ?= $(FLOW_DIR)/6_final.v
+SHIFT_NETLIST ?= $(FLOW_DIR)/6_final.v
 LATENCY_CASE ?=
 
 # SIMULATION MODELS
@@ -30,9 +31,9 @@ $(CHECKS_DIR)/cells/%.v:
 	sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$(notdir $(@D))/g" \
 	    $(KIT_MODEL_DIR)/$(notdir $@) > $@
 
-.PHONY: checks vt-share gated-share read-issue-latency check-views check-cases
+.PHONY: checks vt-share gated-share read-issue-latency shift-exceptions check-views check-cases
 
-checks: vt-share gated-share clock-report read-issue-latency xcheck scan-shift
+checks: vt-share gated-share clock-report read-issue-latency xcheck scan-shift shift-exceptions
 
 # CELL AND CLOCK SHARES
 vt-share:
@@ -45,6 +46,12 @@ gated-share:
 read-issue-latency:
 	python3 scripts/read_issue_latency.py --build-dir $(CHECKS_DIR)/latency \
 	    $(if $(LATENCY_CASE),--case $(LATENCY_CASE))
+
+# SHIFT-MODE EXCEPTIONS
+# Every D pin that the shift constraints cut from hold must sit on a scan flop whose
+# SE follows scan_en through buffers and inverters only.
+shift-exceptions:
+	python3 scripts/check_shift_exceptions.py $(SHIFT_NETLIST) --sdc $(SHIFT_SDC) --lib $(SLOW_LIBS)
 
 # HAND-OFF VIEWS
 # Written by make views. The die area comes from the final DEF of the flow.
@@ -83,6 +90,8 @@ check-cases:
 	$(call expect_failure,scan-shift SCAN_NETLIST=tests/cases/scan_crossed_chains.v SCAN_DIR=$(CHECKS_DIR)/cases/crossed,scan_crossed,MISORDERED)
 	$(call expect_failure,scan-shift SCAN_NETLIST=tests/cases/scan_broken_chain.v SCAN_DIR=$(CHECKS_DIR)/cases/broken,scan_broken,BROKEN)
 	$(call expect_failure,scan-shift SCAN_NETLIST=tests/cases/scan_skipped_flop.v SCAN_DIR=$(CHECKS_DIR)/cases/skipped,scan_skipped,chains hold)
+	$(call expect_failure,shift-exceptions SHIFT_NETLIST=tests/cases/shift_exceptions_nand_enable.v \
+	    SHIFT_SDC=tests/cases/shift_exceptions_small.sdc,shift_exceptions,SE is driven by NAND2)
 	$(call expect_failure,check-views VIEWS_TOP=views_small VIEWS_NETLIST=tests/cases/views_small.v VIEWS_LEF=tests/cases/views_pin_removed.lef \
 	    VIEWS_DEF=tests/cases/views_small.def VIEWS_LIBS="slow=tests/cases/views_small_slow.lib fast=tests/cases/views_small_fast.lib",check_views,missing from the lef)
 
