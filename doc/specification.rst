@@ -306,8 +306,8 @@ depths 4, 8, 16 and 24 before the RTL (``python3 model/issue_rate.py --depth 4
 8 16 24 --seeds 5``, mean of 5 seeds), and the testbench measures it on the
 workload run. The workload and the rate are defined in the interface note,
 section "Issue rate". The testbench figures at other depths come from the
-same run with the block built at that depth (Verilator
-``-GBANK_QUEUE_DEPTH=N`` on the testbench top, commit e40ce8d).
+same run with the block built at that depth (``make issue-rates``, which
+builds a copy of the testbench whose dut takes the depth).
 
 Neither the model nor the testbench shows that fall on this workload. The
 estimate assumes that a full queue stops the port while the other queues run
@@ -364,7 +364,7 @@ The legal values 3, 4 and 5 limit the rate to about STREAM_LEAD commands per
 round trip.
 
 The rates below were measured with the testbench, test=workload with
-``+lead=N``, at BANK_QUEUE_DEPTH 14 on commit e40ce8d. The plusarg writes
+``+lead=N``, at BANK_QUEUE_DEPTH 14 (``make issue-rates``). The plusarg writes
 STREAM_LEAD after reset and starts the workload after the write, so even the
 reset value of 8 gives 95.7% here, where the plain workload run gives 95.9%
 because its measured window starts at another point of the traffic. The runs

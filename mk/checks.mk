@@ -31,7 +31,7 @@ $(CHECKS_DIR)/cells/%.v:
 	sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$(notdir $(@D))/g" \
 	    $(KIT_MODEL_DIR)/$(notdir $@) > $@
 
-.PHONY: checks vt-share gated-share read-issue-latency shift-exceptions check-views check-cases
+.PHONY: checks vt-share gated-share read-issue-latency shift-exceptions issue-rates check-views check-cases
 
 checks: vt-share gated-share clock-report read-issue-latency xcheck scan-shift shift-exceptions
 
@@ -52,6 +52,12 @@ read-issue-latency:
 # SE follows scan_en through buffers and inverters only.
 shift-exceptions:
 	python3 scripts/check_shift_exceptions.py $(SHIFT_NETLIST) --sdc $(SHIFT_SDC) --lib $(SLOW_LIBS)
+
+# ISSUE RATE BY DEPTH AND LEAD
+# The rates that the specification gives at other queue depths and stream leads.
+# Outside CI, about five minutes on four processors.
+issue-rates:
+	python3 scripts/issue_rates.py --build-dir $(BUILD)/rates
 
 # HAND-OFF VIEWS
 # Written by make views. The die area comes from the final DEF of the flow.

@@ -1,9 +1,9 @@
 `timescale 1ns/1ps
 
-// BANK_QUEUE_DEPTH builds the block at another queue depth (Verilator -G), for the depth study
-// in the specification; sign-off builds the default.
-module pluvialis_rts_tb #(parameter int BANK_QUEUE_DEPTH = 14);
+module pluvialis_rts_tb;
   import rts_tb_pkg::*;
+
+  localparam int BANK_QUEUE_DEPTH = 14;   // the block's default
 
   // RUN SETTINGS
   real core_period_ns = 0.851;
@@ -49,7 +49,7 @@ module pluvialis_rts_tb #(parameter int BANK_QUEUE_DEPTH = 14);
   logic [11:0]  scan_out;
 
   // DESIGN
-  pluvialis_rts #(.BANK_QUEUE_DEPTH(BANK_QUEUE_DEPTH)) dut (
+  pluvialis_rts dut (
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
     .phy_clk         (phy_clk),
