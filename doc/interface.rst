@@ -719,6 +719,14 @@ drained (by a later fence and config read) as lost. A request offered in the
 first cycle in which ``cl_req_ready`` is 1 is taken at the end of that cycle
 and served normally.
 
+The channel behaves after every reset as after the first. What is kept
+across a reset (macro contents and data registers) never reaches the ports
+before it has been written again. If both pins are released at the same phase
+of the two clocks and the inputs after the release are the same (bursts in the
+quiet time aside, since they are ignored), the ports repeat what they gave
+after an earlier reset cycle for cycle, wherever this note defines their
+values.
+
 The three reset cases that the testbench drives, each in mid-traffic and with a
 request in the first cycle after recovery, are these.
 
@@ -741,6 +749,13 @@ request in the first cycle after recovery, are these.
        every region idle with its gate closed. After recovery no directory
        way, staging entry or queue entry from before the reset remains, so a
        read of an old staged address returns the device's content.
+
+After each mid-traffic reset of a single pin or of both, the testbench pulses
+the same pins once more in traffic and releases them a whole multiple of
+1596.476 ns after a reference reset. That time is 1876 core periods or 851
+PHY periods, after which the edges of both clocks repeat. It then offers the
+same list of requests as after the reference and compares the ports with it
+cycle for cycle.
 
 
 Latency bounds
@@ -765,6 +780,13 @@ Read return
     (2 x 1.876 + 6 x 0.851 = 8.86 ns). The time runs from the ``phy_clk``
     edge that samples ``phy_rdata_valid = 1`` with its burst to the
     ``core_clk`` edge that launches ``cl_rsp_valid = 1`` with the response.
+
+Fence
+    When a config write waits only for the response of an earlier read (no
+    write is staged and the command path is empty), a config read taken right
+    behind it gets its response exactly 16 core cycles after that read's
+    response. The count runs between the two ``core_clk`` edges that launch
+    ``cl_rsp_valid = 1``.
 
 
 Issue rate

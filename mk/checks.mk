@@ -31,9 +31,9 @@ $(CHECKS_DIR)/cells/%.v:
 	sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$(notdir $(@D))/g" \
 	    $(KIT_MODEL_DIR)/$(notdir $@) > $@
 
-.PHONY: checks vt-share gated-share read-issue-latency shift-exceptions issue-rates check-views check-cases
+.PHONY: checks vt-share gated-share read-issue-latency return-latency shift-exceptions issue-rates check-views check-cases
 
-checks: vt-share gated-share clock-report read-issue-latency xcheck scan-shift shift-exceptions
+checks: vt-share gated-share clock-report read-issue-latency return-latency xcheck scan-shift shift-exceptions
 
 # CELL AND CLOCK SHARES
 vt-share:
@@ -46,6 +46,16 @@ gated-share:
 read-issue-latency:
 	python3 scripts/read_issue_latency.py --build-dir $(CHECKS_DIR)/latency \
 	    $(if $(LATENCY_CASE),--case $(LATENCY_CASE))
+
+# READ RETURN BOUND
+# The testbench's return-latency run, which fails above 2 phy_clk plus 6 core_clk cycles.
+RETURN_CASE ?=
+return-latency:
+	@mkdir -p $(CHECKS_DIR)
+	@$(MAKE) --no-print-directory -f Makefile sim-run RUN="+test=return_latency $(RETURN_CASE)" \
+	    > $(CHECKS_DIR)/return_latency.log 2>&1; \
+	grep -E "read return|BENCH" $(CHECKS_DIR)/return_latency.log; \
+	grep -q "BENCH PASS" $(CHECKS_DIR)/return_latency.log
 
 # SHIFT-MODE EXCEPTIONS
 # Every D pin that the shift constraints cut from hold must sit on a scan flop whose
@@ -92,6 +102,7 @@ check-cases:
 	$(call expect_failure,clock-report CLOCK_DESIGN=tests/cases/clock_report_no_tree.v \
 	    CLOCK_SDC=tests/cases/clock_report_small.sdc CLOCK_REPORT_FILE=$(CHECKS_DIR)/cases/clock_report_table.txt,clock_report,exceeds)
 	$(call expect_failure,read-issue-latency LATENCY_CASE=tests/cases/latency_busy_bank.args,read_issue_latency,exceeds)
+	$(call expect_failure,return-latency RETURN_CASE=+earlier_read,return_latency,read return took)
 	$(call expect_failure,xcheck XCHECK_CASE=tests/cases/xcheck_reset_dropped,xcheck,unknown)
 	$(call expect_failure,scan-shift SCAN_NETLIST=tests/cases/scan_crossed_chains.v SCAN_DIR=$(CHECKS_DIR)/cases/crossed,scan_crossed,MISORDERED)
 	$(call expect_failure,scan-shift SCAN_NETLIST=tests/cases/scan_broken_chain.v SCAN_DIR=$(CHECKS_DIR)/cases/broken,scan_broken,BROKEN)

@@ -18,6 +18,7 @@ module pluvialis_rts_tb;
   real trace_from_ns = -1.0;
   string case_path = "";
   int stream_lead = -1;               // +lead=N: the workload run sets STREAM_LEAD to N first
+  bit earlier_read = 0;               // +earlier_read: breaks the return bound's premise, to see it fail
 
   // CLOCKS AND PINS
   logic core_clk = 1'b0;
@@ -148,6 +149,8 @@ module pluvialis_rts_tb;
   int backpressure_cycles = 0;
   longint taken_count = 0;
   longint response_count = 0;
+  longint last_response_cycle = -1;
+  longint previous_response_cycle = -1;
   real read_wait_max_ns = 0.0;
   real response_launch_time = 0.0;
   real stream_wait_worst_ns = 0.0;
@@ -174,6 +177,7 @@ module pluvialis_rts_tb;
     void'($value$plusargs("case=%s", case_path));
     void'($value$plusargs("period_ns=%f", core_period_ns));
     void'($value$plusargs("lead=%d", stream_lead));
+    earlier_read = $test$plusargs("earlier_read");
     random_seed(seed);
     device.period_ns = phy_period_ns;
     for (int r = 0; r < REGISTER_COUNT; r++) shadow[r] = RESET_VALUE[r];
@@ -188,22 +192,29 @@ module pluvialis_rts_tb;
     join_none
   end
 
-  task automatic drive_core_clock();
-    real edge_time = 0.0;
+  // Edges fall on whole picoseconds, so the edges of the two clocks repeat
+  // exactly (every 1876 core or 851 PHY periods at the defaults).
+  task automatic drive_clock(ref logic clock, input real period_ns, input real phase_ns);
+    longint period_ps;
+    longint edge_ps;
+    longint previous_ps;
+    period_ps = longint'(period_ns * 1000.0);
+    edge_ps = longint'(phase_ns * 1000.0);
+    previous_ps = 0;
     forever begin
-      edge_time += core_period_ns / 2.0;
-      #(edge_time - $realtime);
-      core_clk = ~core_clk;
+      edge_ps += clock ? period_ps - period_ps / 2 : period_ps / 2;
+      #(real'(edge_ps - previous_ps) / 1000.0);
+      previous_ps = edge_ps;
+      clock = ~clock;
     end
   endtask
 
+  task automatic drive_core_clock();
+    drive_clock(core_clk, core_period_ns, 0.0);
+  endtask
+
   task automatic drive_phy_clock();
-    real edge_time = phy_phase_ns;
-    forever begin
-      edge_time += phy_period_ns / 2.0;
-      #(edge_time - $realtime);
-      phy_clk = ~phy_clk;
-    end
+    drive_clock(phy_clk, phy_period_ns, phy_phase_ns);
   endtask
 
   task automatic watchdog();
@@ -347,6 +358,8 @@ module pluvialis_rts_tb;
     entry = expected.pop_front();
     response_count++;
     last_progress = $realtime;
+    previous_response_cycle = last_response_cycle;
+    last_response_cycle = core_cycle;
     response_launch_time = previous_core_edge;
     if (!entry.config_read && previous_core_edge - entry.taken_time > read_wait_max_ns)
       read_wait_max_ns = previous_core_edge - entry.taken_time;
@@ -441,6 +454,70 @@ module pluvialis_rts_tb;
       end
     end
   end
+
+  // REPLAY SAMPLES
+  // Only what the interface defines is kept: data and status with
+  // cl_rsp_valid, bank and address with the commands that carry them, and
+  // write data and phase with phy_wdata_valid.
+  typedef struct packed {
+    bit ready;
+    bit response;
+    bit channel_reset;
+    bit [1:0] status;
+    bit [127:0] data;
+  } core_sample_t;
+
+  typedef struct packed {
+    bit [1:0] command;
+    bit [3:0] bank;
+    bit [19:0] address;
+    bit write_valid;
+    bit phase;
+    bit [143:0] write_data;
+  } phy_sample_t;
+
+  localparam int REPLAY_CORE_CYCLES = 1400;
+  request_t replay_requests [$];
+  core_sample_t reference_core [$];
+  phy_sample_t reference_phy [$];
+  core_sample_t replay_core [$];
+  phy_sample_t replay_phy [$];
+  bit replay_recording = 0;
+  bit replay_into_reference = 0;
+  longint replay_release_ps = -1;
+
+  always @(posedge core_clk)
+    if (replay_recording) begin
+      core_sample_t sample;
+      sample = '0;
+      sample.ready = cl_req_ready;
+      sample.response = cl_rsp_valid;
+      sample.channel_reset = cl_chan_reset;
+      if (cl_rsp_valid) begin
+        sample.status = cl_rsp_status;
+        sample.data = cl_rsp_data;
+      end
+      if (replay_into_reference) reference_core.push_back(sample);
+      else replay_core.push_back(sample);
+      if ((replay_into_reference ? reference_core.size() : replay_core.size()) == REPLAY_CORE_CYCLES)
+        replay_recording = 0;
+    end
+
+  always @(posedge phy_clk)
+    if (replay_recording) begin
+      phy_sample_t sample;
+      sample = '0;
+      sample.command = phy_cmd;
+      sample.write_valid = phy_wdata_valid;
+      if (phy_cmd != CMD_NOP) sample.bank = phy_bank;
+      if (phy_cmd == CMD_READ || phy_cmd == CMD_WRITE) sample.address = phy_addr;
+      if (phy_wdata_valid) begin
+        sample.phase = phy_wdata_phase;
+        sample.write_data = phy_wdata;
+      end
+      if (replay_into_reference) reference_phy.push_back(sample);
+      else replay_phy.push_back(sample);
+    end
 
   // PORT TRACE
   always @(posedge phy_clk)
@@ -1396,6 +1473,19 @@ module pluvialis_rts_tb;
     expect_read_quota(160, 120);
     wait_quiet();
     checkpoint();
+
+    // With every read in one bank, tRC keeps a further READ from following
+    // the last one of the quota before write mode returns, so each run of
+    // READs is exactly as long as the quota allows.
+    step("limited batches of 5 WRITEs with every queued read in bank 11");
+    set_ready(0);
+    for (int i = 0; i < 20; i++) read(fresh_in_bank(11));
+    for (int i = 0; i < 120; i++) write_new(fresh_in_bank(i % 11));
+    for (int i = 0; i < 50; i++) read(fresh_in_bank(11));
+    wait_core(400);
+    expect_read_quota(70, 120);
+    wait_quiet();
+    checkpoint();
     set_register(REG_DRAIN, RESET_VALUE[REG_DRAIN]);
 
     step("a steady write stream with one queued read");
@@ -1474,6 +1564,21 @@ module pluvialis_rts_tb;
     foreach (a[i]) read(a[i]);
     config_read(REG_HASH_SEED);
     wait_quiet();
+
+    step("fence timing after the last read response");
+    device.return_latency = 40;
+    for (int i = 0; i < 24; i++) begin
+      wait_core(random_below(40));
+      read(fresh_in_bank(i % 16));
+      if (i % 3 == 1) idle(random_below(20));
+      config_write(REG_HASH_SEED, 64'(random_below(128)));
+      config_read(REG_HASH_SEED);
+      wait_quiet();
+      if (last_response_cycle - previous_response_cycle != 16)
+        bench_fail($sformatf("config read behind a fence answered %0d core cycles after the last read response, expected 16",
+                             last_response_cycle - previous_response_cycle));
+    end
+    device.return_latency = 4;
 
     step("read-only, undefined and reserved bits");
     config_write(REG_QUIET_TIME, 64'h1234);
@@ -1704,6 +1809,119 @@ module pluvialis_rts_tb;
   endtask
 
   // RUNS 8 TO 10: RESETS
+  // Every request of the replay list reads an address only after writing it,
+  // or reads one that is never written, so its responses do not depend on
+  // what earlier traffic left in the device.
+  function automatic void build_replay_requests();
+    bit [23:0] written [$];
+    for (int i = 0; i < 72; i++) begin
+      written.push_back(fresh_address());
+      write_new(written[i]);
+      read(written[i]);
+      if (i >= 3) read(written[i - 3]);
+      if (i % 4 == 0) read(fresh_in_bank(i % 16));
+      if (i % 9 == 8) idle(1 + random_below(6));
+      if (i == 40) begin
+        config_write(REG_DRAIN, 64'h0000_0204_0010_0004);
+        config_read(REG_DRAIN);
+      end
+    end
+    for (int i = 0; i < 24; i++) write_new(written[random_below(written.size())]);
+    foreach (written[i]) if (i % 5 == 0) read(written[i]);
+    config_read(REG_STATUS);
+    replay_requests = requests;
+    requests.delete();
+  endfunction
+
+  function automatic longint clock_pattern_ps();
+    longint core_ps;
+    longint phy_ps;
+    longint divisor;
+    longint remainder;
+    core_ps = longint'(core_period_ns * 1000.0);
+    phy_ps = longint'(phy_period_ns * 1000.0);
+    divisor = core_ps;
+    remainder = phy_ps;
+    while (remainder != 0) begin
+      longint next;
+      next = divisor % remainder;
+      divisor = remainder;
+      remainder = next;
+    end
+    return core_ps / divisor * phy_ps;
+  endfunction
+
+  // The pins are released a whole number of clock patterns after the
+  // reference release, so both clocks stand at the same phase and the ports
+  // must repeat the reference cycle for cycle. The reference is taken with
+  // the channel idle.
+  task automatic replay_after_reset(bit core_pin, bit phy_pin, bit reference, string what);
+    real now_ns;
+    longint now_ps;
+    longint release_ps;
+    longint pattern_ps;
+    int responses;
+    pattern_ps = clock_pattern_ps();
+
+    device.return_latency = 4;
+    #(0.2);
+    if (core_pin) core_rst_n = 1'b0;
+    if (phy_pin) phy_rst_n = 1'b0;
+    // $realtime goes through a real variable, because inside the cast the
+    // simulator truncated it to whole nanoseconds
+    now_ns = $realtime;
+    now_ps = longint'(now_ns * 1000.0);
+    release_ps = now_ps + 100_000;
+    if (!reference) release_ps = replay_release_ps + (release_ps - replay_release_ps + pattern_ps - 1) / pattern_ps * pattern_ps;
+    for (int i = 0; i < 20 && !in_channel_reset; i++) core_edge();
+    if (!in_channel_reset) bench_fail("cl_chan_reset did not rise within 20 cycles of a reset pulse");
+    // requests left over from the traffic are withdrawn, since none can be taken in reset
+    requests.delete();
+    idle_left = 0;
+    foreach (replay_requests[i]) requests.push_back(replay_requests[i]);
+    now_ns = $realtime;
+    now_ps = longint'(now_ns * 1000.0);
+    #(real'(release_ps - now_ps) / 1000.0);
+    if (reference) begin
+      replay_release_ps = release_ps;
+      reference_core.delete();
+      reference_phy.delete();
+    end else begin
+      replay_core.delete();
+      replay_phy.delete();
+    end
+    replay_into_reference = reference;
+    replay_recording = 1;
+    core_rst_n = 1'b1;
+    phy_rst_n = 1'b1;
+    wait (!replay_recording);
+    wait_quiet();
+    checkpoint();
+    if (reference) return;
+
+    if (replay_core.size() != reference_core.size() || replay_phy.size() != reference_phy.size())
+      bench_fail($sformatf("%s replay: %0d core and %0d PHY cycles recorded, reference %0d and %0d",
+                           what, replay_core.size(), replay_phy.size(), reference_core.size(), reference_phy.size()));
+    foreach (replay_core[i])
+      if (replay_core[i] != reference_core[i])
+        bench_fail($sformatf("%s replay: core cycle %0d after the release gave ready %b valid %b chan_reset %b status %0d data %032h, reference ready %b valid %b chan_reset %b status %0d data %032h",
+                             what, i, replay_core[i].ready, replay_core[i].response, replay_core[i].channel_reset,
+                             replay_core[i].status, replay_core[i].data, reference_core[i].ready,
+                             reference_core[i].response, reference_core[i].channel_reset, reference_core[i].status,
+                             reference_core[i].data));
+    foreach (replay_phy[i])
+      if (replay_phy[i] != reference_phy[i])
+        bench_fail($sformatf("%s replay: PHY cycle %0d after the release gave cmd %0d bank %0d addr %05h wdata_valid %b, reference cmd %0d bank %0d addr %05h wdata_valid %b",
+                             what, i, replay_phy[i].command, replay_phy[i].bank, replay_phy[i].address,
+                             replay_phy[i].write_valid, reference_phy[i].command, reference_phy[i].bank,
+                             reference_phy[i].address, reference_phy[i].write_valid));
+    responses = 0;
+    foreach (reference_core[i]) if (reference_core[i].response) responses++;
+    if (!failed)
+      $display("%s replay: %0d core and %0d PHY cycles match the reference, %0d responses", what,
+               replay_core.size(), replay_phy.size(), responses);
+  endtask
+
   task automatic reset_in_traffic(bit core_pin, bit phy_pin, int latency, string what);
     bit [23:0] old;
     device.return_latency = latency;
@@ -1726,10 +1944,18 @@ module pluvialis_rts_tb;
     config_read(REG_STATUS);
     wait_quiet();
     $display("%s: recovered, first request taken at the edge where cl_req_ready rose", what);
+
+    device.return_latency = latency;
+    generator = MIX;
+    wait_core(600 + random_below(300));
+    generator = NONE;
+    replay_after_reset(core_pin, phy_pin, 0, what);
   endtask
 
   task automatic test_core_reset();
     build_hot_addresses();
+    build_replay_requests();
+    replay_after_reset(1, 1, 1, "reference");
     reset_in_traffic(1, 0, 40, "core reset");
     reset_in_traffic(1, 0, 4, "core reset");
     reset_in_traffic(1, 1, 30, "both resets");
@@ -1737,6 +1963,8 @@ module pluvialis_rts_tb;
 
   task automatic test_phy_reset();
     build_hot_addresses();
+    build_replay_requests();
+    replay_after_reset(1, 1, 1, "reference");
     reset_in_traffic(0, 1, 40, "PHY reset");
     reset_in_traffic(0, 1, 4, "PHY reset");
   endtask
@@ -1808,19 +2036,30 @@ module pluvialis_rts_tb;
     worst_ns = 0.0;
     best_ns = 1.0e9;
     foreach (phase_bins[i]) phase_bins[i] = 0;
+
+    // Bad input: an earlier read waits out tRC in a busy bank, so the measured
+    // read's response waits for it in the return order.
+    if (earlier_read) set_register(REG_DEV_TIMING, {shadow[REG_DEV_TIMING][63:4], 4'd15});
+
     for (int i = 0; i < 96; i++) begin
       real sample_time;
       real sample_phase;
       real latency;
+      int bursts;
       wait_quiet();
       wait_core(5 + random_below(40));
       burst_sample_time.delete();
       burst_sample_phase.delete();
+      if (earlier_read) begin
+        read(fresh_in_bank((i + 1) % 16));
+        read(fresh_in_bank((i + 1) % 16));
+      end
       read(fresh_in_bank(i % 16));
       wait_quiet();
-      if (burst_sample_time.size() != 1) bench_fail("latency: expected exactly one burst for the read");
-      sample_time = burst_sample_time[0];
-      sample_phase = burst_sample_phase[0];
+      bursts = earlier_read ? 3 : 1;
+      if (burst_sample_time.size() != bursts) bench_fail($sformatf("latency: expected %0d bursts", bursts));
+      sample_time = burst_sample_time[bursts / 2];
+      sample_phase = burst_sample_phase[bursts / 2];
       // previous_core_edge was the edge that launched the response when the checker ran
       latency = response_launch_time - sample_time;
       phase_bins[int'($floor(sample_phase * 8.0)) % 8]++;
