@@ -307,7 +307,7 @@ depths 4, 8, 16 and 24 before the RTL (``python3 model/issue_rate.py --depth 4
 workload run. The workload and the rate are defined in the interface note,
 section "Issue rate". The testbench figures at other depths come from the
 same run with the block built at that depth (``make issue-rates``, which
-builds a copy of the testbench whose dut takes the depth).
+builds a copy of the testbench whose dut takes the depth, commit 4081999).
 
 Neither the model nor the testbench shows that fall on this workload. The
 estimate assumes that a full queue stops the port while the other queues run
@@ -364,8 +364,9 @@ The legal values 3, 4 and 5 limit the rate to about STREAM_LEAD commands per
 round trip.
 
 The rates below were measured with the testbench, test=workload with
-``+lead=N``, at BANK_QUEUE_DEPTH 14 (``make issue-rates``). The plusarg writes
-STREAM_LEAD after reset and starts the workload after the write, so even the
+``+lead=N``, at BANK_QUEUE_DEPTH 14 (``make issue-rates`` on commit
+4081999). The plusarg writes STREAM_LEAD after reset and starts the workload
+after the write, so even the
 reset value of 8 gives 95.7% here, where the plain workload run gives 95.9%
 because its measured window starts at another point of the traffic. The runs
 at 3, 4 and 5 end in BENCH FAIL, since the workload run holds the rate to 85%.
@@ -377,7 +378,7 @@ at 3, 4 and 5 end in BENCH FAIL, since the workload run holds the rate to 85%.
    * - STREAM_LEAD
      - issue rate (%)
    * - 3
-     - 56.9
+     - 57.0
    * - 4
      - 71.3
    * - 5
