@@ -71,3 +71,21 @@ standard-cell area with macros and the utilization of the core.
      - 0
      - 0
      - 19,560 um2, 68%; IR 1.80% / 1.95% (own analysis)
+   * - `07 <r07_signoff_slvt_tree.rst>`_
+     - depth 14, SLVT clock trees, commit a557e31
+     - GDS, whole sign-off (fails on the testbench's parameter override)
+     - +23.3 (sign-off +33.3)
+     - 0
+     - +9.4 (sign-off +7.1)
+     - 0
+     - 0
+     - 19,300 um2, 67.1%
+   * - `08 <r08_signoff_whole.rst>`_
+     - run 07's layout, commit 4081999
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +23.3 (sign-off +33.3)
+     - 0
+     - +9.4 (sign-off +7.1)
+     - 0
+     - 0
+     - 19,300 um2, 67.1%; IR 1.80% / 1.95% (sign-off)

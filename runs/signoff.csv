@@ -1,0 +1,20 @@
+name,figure,value
+pluvialis_rts,bench_cycles,10559
+pluvialis_rts,bench_issue_rate_pct,95.9
+pluvialis_rts,bench_read_wait_max_ns,40
+pluvialis_rts,bench_return_latency_max_ns,6.13
+pluvialis_rts,bench_workload_end_ns,8591.2
+pluvialis_rts,bench_workload_start_ns,1087.2
+pluvialis_rts,cell_area_um2,13988.5
+pluvialis_rts,core_area_um2,28962.9
+pluvialis_rts,die_area_um2,29747.2
+pluvialis_rts,excepted_endpoints,154
+pluvialis_rts,exceptions,20
+pluvialis_rts,hold_slack_ns,0.007081
+pluvialis_rts,max_delays_ns,1.501
+pluvialis_rts,period_ns,0.851
+pluvialis_rts,power_mw,208.07
+pluvialis_rts,setup_slack_ns,0.033322
+pluvialis_rts,synth_cells,76873
+pluvialis_rts,timed_endpoints,80992
+pluvialis_rts,wire_length_um,725630
