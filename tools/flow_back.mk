@@ -77,9 +77,10 @@ VIEW_LAYOUT = taskset -c $(FLOW_CPUS) laypnr -exit -no_splash -threads 4
 VIEW_SDC = $(VIEW_WORK)/$(DESIGN_TOP).model.sdc
 VIEW_COPIES = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP).,v spef gds)
 VIEW_MODES = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP).,func.sdc shift.sdc)
+VIEW_CLOCK_REPORT = $(VIEWS_DIR)/$(DESIGN_TOP).clock.txt
 
 .PHONY: views
-views: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib) $(VIEW_COPIES) $(VIEW_MODES)
+views: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib) $(VIEW_COPIES) $(VIEW_MODES) $(VIEW_CLOCK_REPORT)
 
 $(VIEW_COPIES): $(VIEWS_DIR)/$(DESIGN_TOP).%: $(FLOW_DIR)/6_final.%
 	mkdir -p $(@D)
@@ -88,6 +89,12 @@ $(VIEW_COPIES): $(VIEWS_DIR)/$(DESIGN_TOP).%: $(FLOW_DIR)/6_final.%
 $(VIEW_MODES): $(VIEWS_DIR)/%: constraints/%
 	mkdir -p $(@D)
 	cp $< $@
+
+# The per-region clock report of the routed design is handed off with the views.
+$(VIEW_CLOCK_REPORT): $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef
+	$(MAKE) --no-print-directory route-clock-report
+	mkdir -p $(@D)
+	cp $(FLOW_DIR)/reports/6_final.clock.txt $@
 
 $(VIEWS_DIR)/$(DESIGN_TOP).lef: $(FLOW_DIR)/6_final.odb flow/9_views.tcl flow/load.tcl
 	mkdir -p $(VIEW_WORK)
