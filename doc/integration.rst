@@ -4,7 +4,7 @@ Pluvialis-RTS integration notes
 Pluvialis-RTS is one hardened block per RLDRAM 3 channel, so the chip places
 four of them. Each sits between the packet-buffer manager to its west and its
 PHY at the die edge to its east, with the client pins abutting the manager.
-The block is flat, about 228 x 114 um with the long axis east-west. The LEF of
+The block is flat, about 243 x 123 um with the long axis east-west. The LEF of
 the hand-off gives the final outline and pin positions.
 
 
@@ -48,6 +48,11 @@ slow one.
    * - SDC
      - ``pluvialis_rts.func.sdc``, ``pluvialis_rts.shift.sdc``
      - the block's constraints of the functional and scan shift modes
+   * - clock report
+     - ``pluvialis_rts.clock.txt``
+     - insertion delay, skew and gated share of each clock and regional gate
+       on the routed design with its SPEF, and the setup slack of each gate
+       enable
 
 Both SDC files source ``/opt/signoff/sdc.tcl`` of the sign-off installation
 for ``at_mean_arrival``, which returns the clock and reference pin that the port
