@@ -22,7 +22,8 @@ The design is **signed off** at commit `4081999`: on a clean clone of it, the la
 was rebuilt to GDS and views, the whole sign-off gave **SIGNOFF PASS** (run 08: 28
 checks pass, both modes, slow, typical and fast corners), and every one of the
 project's own checks passed, each also failing on its own bad input. Later commits
-change only documents, run records and the figure in the pending row.
+change only documents, run records, the figure in the pending row, and `make views`,
+which now also hands off the clock report.
 
 Closed: the RTL, frozen at commit `39820a0`, and its testbench (twelve runs, 100% line
 and branch coverage, 28 of 30 and 19 of 20 mutants caught); both Murphi models and the
@@ -102,7 +103,7 @@ check of the final netlist. Other targets:
 | `make checks` | the project's own checks: SLVT share, gated share, clock report, read-issue and read-return bounds, four-state reset check, scan shift, shift-mode hold cuts |
 | `make check-cases` | each of those checks on its own bad input, where it must fail |
 | `make issue-rates` | the issue rate at other queue depths and stream leads (the specification's tables) |
-| `make views`, `make check-views` | the hand-off views in `build/views` (GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF, SDC of both modes), and a check that they agree |
+| `make views`, `make check-views` | the hand-off views in `build/views` (GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF, SDC of both modes, per-region clock report), and a check that they agree |
 | `make signoff` | the layout from a clean checkout, the whole sign-off and the project's own checks |
 
 ## Tools
