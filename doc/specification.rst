@@ -392,10 +392,10 @@ at 3, 4 and 5 end in BENCH FAIL, since the workload run holds the rate to 85%.
    * - 9, 10, 12, 16, 20, 24, 28, 31
      - 95.6 to 95.7
 
-The Python model has the lead as a setting, but it keeps the full rate from a
-lead of 3 and gives 65% at 2. Its crossing gives a place back about 3 core
-cycles and 1 PHY cycle sooner than the RTL, so its lead figures do not apply to
-the block.
+The Python model takes STREAM_LEAD as a setting, but it keeps the full rate
+from a STREAM_LEAD of 3 and gives 65% at 2. Its crossing gives a place back
+about 3 core cycles and 1 PHY cycle sooner than the RTL, so its STREAM_LEAD
+figures do not apply to the block.
 
 
 Latency budgets
@@ -1053,10 +1053,10 @@ Python model and other decisions
   its staging read is requested. At 6 cycles the model gives about 93.7%, at
   8 about 92% and at 12 about 88.6%, so the window refill is kept within 6 core
   cycles.
-* The legal range of STREAM_LEAD starts at 3, the smallest lead at which the
+* The legal range of STREAM_LEAD starts at 3, the smallest value at which the
   model keeps the full rate (it gives 65% at 2). The RTL's crossing round trip
-  is longer than the model's, and the lead that keeps the full rate in the
-  block is derived in section "Stream lead".
+  is longer than the model's, and the STREAM_LEAD that keeps the full rate in
+  the block is derived in section "Stream lead".
 * A write of a field with a legal range (tRC, RL, REFRESH.interval,
   DRAIN.min_reads, STREAM_LEAD) outside that range stores the nearest legal
   value, and a read returns what was stored. Bits outside the defined fields
