@@ -66,8 +66,8 @@ shift-exceptions:
 # ISSUE RATE BY DEPTH AND LEAD
 # The rates that the specification gives at other queue depths and stream leads.
 # Outside CI, about five minutes on four processors.
-issue-rates:
-	python3 scripts/issue_rates.py --build-dir $(BUILD)/rates
+issue-rates: $(BENCH_DIR)/bench.f
+	python3 scripts/issue_rates.py --file-list $< --build-dir $(BUILD)/rates
 
 # HAND-OFF VIEWS
 # Written by make views. The die area comes from the final DEF of the flow.
