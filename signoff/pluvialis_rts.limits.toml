@@ -67,3 +67,9 @@ macro_mw.fakeregfile_32x46 = 1.0
 [[goal]]
 figure = "bench_issue_rate_pct"
 min = 85.0
+
+# Outline frozen with the RTL: standard cells and register files at 63% of the core
+# give 242.676 x 122.580 um, with the core margin.
+[[goal]]
+figure = "die_area_um2"
+max = 29750.0
