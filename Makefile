@@ -25,14 +25,17 @@ early: $(BUILD)/flow/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/4_place.def
 
 check-floorplan: $(BUILD)/flow/4_place.def
-	python3 scripts/check_floorplan.py --def $(BUILD)/flow/4_place.def
+	$(MAKE) --no-print-directory -f mk/checks.mk floorplan-targets FLOORPLAN_DEF=$<
 
 # The whole sign-off on the final layout, then the project's own checks of the targets
-# that the command does not measure. Either failing fails the target.
+# that the command does not measure, and their bad inputs. Either failing fails the
+# target. A release gives SIGNOFF_ARGS="--release --record".
+SIGNOFF_ARGS ?=
+
 signoff: gds finish views
-	signoff run $(SIGNOFF_CONFIG) -j 8; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS); \
 	status=$$?; \
-	$(MAKE) --no-print-directory checks check-floorplan check-views || status=1; \
+	$(MAKE) --no-print-directory route-gate checks check-floorplan check-views check-cases || status=1; \
 	exit $$status
 
 ci:

@@ -59,11 +59,26 @@ set row_height 0.27
 set core_width [snap $core_width [expr {2 * $site_width}]]
 set core_height [snap $core_height [expr {2 * $row_height}]]
 set margin $::env(CORE_MARGIN)
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, derived core %.3f x %.3f um at %s%%" \
+    $cell_area $macro_area $core_width $core_height $::env(CORE_UTILIZATION)]
 
-puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
-    $cell_area $macro_area $core_width $core_height \
+# FROZEN OUTLINE
+# The outline was frozen with the RTL, so a new synthesis cannot move it. The
+# derivation above only reports what the starting utilization would give now.
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+if {abs($core_width - [snap $core_width [expr {2 * $site_width}]]) > 1e-6 ||
+    abs($core_height - [snap $core_height [expr {2 * $row_height}]]) > 1e-6} {
+    error "Floorplan: core $core_width x $core_height um is off the site grid"
+}
+if {$core_height < $least_height} {
+    error "Floorplan: core height $core_height um leaves no room for the macro columns ($least_height um)"
+}
+
+puts [format "Floorplan: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
+    $die_width $die_height $core_width $core_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $::env(PLACE_SITE) \

@@ -53,6 +53,9 @@ CLOCK_GATE_MIN_BITS = 8
 CORE_UTILIZATION = 63
 CORE_ASPECT_RATIO = 0.5
 CORE_MARGIN = 1.08
+# Frozen outline in um: 63% of the core at the RTL freeze, with the margin above
+DIE_WIDTH = 242.676
+DIE_HEIGHT = 122.580
 MACRO_HALO = 2
 # A three-high stack of 128x64 register files with halos between them
 MACRO_STACK_HEIGHT = 104.8

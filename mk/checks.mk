@@ -13,6 +13,10 @@ CLOCK_SDC ?= $(FUNC_SDC)
 CLOCK_SPEF ?= $(if $(filter $(FLOW_DIR)/6_final.def,$(CLOCK_DESIGN)),$(wildcard $(FLOW_DIR)/6_final.spef))
 SCAN_NETLIST ?= $(FLOW_DIR)/6_final.v
 SHIFT_NETLIST ?= $(FLOW_DIR)/6_final.v
+FLOORPLAN_DEF ?= $(FLOW_DIR)/4_place.def
+FLOORPLAN_ONLY ?= outline,utilization,macros,keepouts,pins,layers,chains
+ROUTE_CORNERS ?= func=$(FLOW_DIR)/reports/6_final.corners.txt shift=$(FLOW_DIR)/reports/6_final.shift.corners.txt
+ROUTE_DRC ?= $(lastword $(wildcard $(addprefix $(FLOW_DIR)/reports/,6_route.drc.rpt 7_eco_shift.drc.rpt 7_eco.drc.rpt)))
 LATENCY_CASE ?=
 
 # SIMULATION MODELS
@@ -31,7 +35,8 @@ $(CHECKS_DIR)/cells/%.v:
 	sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$(notdir $(@D))/g" \
 	    $(KIT_MODEL_DIR)/$(notdir $@) > $@
 
-.PHONY: checks vt-share gated-share read-issue-latency return-latency shift-exceptions issue-rates check-views check-cases
+.PHONY: checks vt-share gated-share read-issue-latency return-latency shift-exceptions issue-rates check-views check-cases \
+    floorplan-targets route-targets
 
 checks: vt-share gated-share clock-report read-issue-latency return-latency xcheck scan-shift shift-exceptions
 
@@ -70,17 +75,24 @@ issue-rates: $(BENCH_DIR)/bench.f
 	python3 scripts/issue_rates.py --file-list $< --build-dir $(BUILD)/rates
 
 # HAND-OFF VIEWS
-# Written by make views. The die area comes from the final DEF of the flow.
+# Written by make views. The die area comes from the hand-off DEF.
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_TOP ?= $(DESIGN_TOP)
 VIEWS_NETLIST ?= $(VIEWS_DIR)/$(VIEWS_TOP).v
 VIEWS_LEF ?= $(VIEWS_DIR)/$(VIEWS_TOP).lef
 VIEWS_LIBS ?= $(foreach corner,slow typical fast,$(corner)=$(VIEWS_DIR)/$(VIEWS_TOP)_$(corner).lib)
-VIEWS_DEF ?= $(FLOW_DIR)/6_final.def
+VIEWS_DEF ?= $(VIEWS_DIR)/$(VIEWS_TOP).def
 
 check-views:
 	python3 scripts/check_views.py --top $(VIEWS_TOP) --netlist $(VIEWS_NETLIST) --lef $(VIEWS_LEF) \
 	    --def $(VIEWS_DEF) --lib $(VIEWS_LIBS)
+
+# FLOORPLAN AND ROUTING TARGETS
+floorplan-targets:
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --only $(FLOORPLAN_ONLY)
+
+route-targets:
+	python3 scripts/route_gate.py --corners $(ROUTE_CORNERS) --drc $(ROUTE_DRC)
 
 # BAD INPUTS
 # Each check runs on its own bad case and must fail there, for the reason that
@@ -97,6 +109,12 @@ endef
 
 check-cases:
 	@mkdir -p $(CHECKS_DIR)/cases
+	$(call expect_failure,floorplan-targets FLOORPLAN_DEF=tests/cases/floorplan_other_die.def FLOORPLAN_ONLY=outline,floorplan_die,frozen outline)
+	$(call expect_failure,floorplan-targets FLOORPLAN_DEF=tests/cases/floorplan_rotated_macro.def FLOORPLAN_ONLY=macros,floorplan_macro,is W)
+	$(call expect_failure,route-targets ROUTE_CORNERS=func=tests/cases/route_gate_negative_slack.txt \
+	    ROUTE_DRC=/dev/null,route_slack,slow/setup/core_clk .*FAIL)
+	$(call expect_failure,route-targets ROUTE_CORNERS=func=$(FLOW_DIR)/reports/6_final.corners.txt \
+	    ROUTE_DRC=tests/cases/route_gate_drc_marker.rpt,route_drc,route-gate/drc .*FAIL)
 	$(call expect_failure,vt-share VT_DESIGN=tests/cases/vt_share_slvt_heavy.def,vt_share,vt_share: FAIL)
 	$(call expect_failure,gated-share GATED_DESIGN=tests/cases/gated_share_trunk_heavy.v,gated_share,gated_share: FAIL)
 	$(call expect_failure,clock-report CLOCK_DESIGN=tests/cases/clock_report_no_tree.v \

@@ -144,6 +144,14 @@ class Checker:
         self.report("outline", abs(ratio - target) <= 0.02 * target and width > height,
                     f"die {width:.2f} x {height:.2f} um, height over width {ratio:.3f} (target {target}, east-west long)")
 
+        # The outline is frozen: within one database unit of the settings
+        frozen = (self.number("DIE_WIDTH"), self.number("DIE_HEIGHT"))
+        step = 1.0 / self.design.units
+        same = (x0, y0) == (0, 0) and abs(width - frozen[0]) <= step and abs(height - frozen[1]) <= step
+        self.report("outline", same,
+                    f"die {width:.3f} x {height:.3f} um at ({x0:g}, {y0:g}), frozen outline "
+                    f"{frozen[0]:.3f} x {frozen[1]:.3f} um")
+
     # UTILIZATION
     def utilization(self):
         x0, y0, x1, y1 = self.core()
