@@ -661,8 +661,15 @@ Core size
 
 At 63% the core needs 16,311 / 0.63 = 25,890 um2. With a width of twice the
 height, the height is the square root of 25,890 / 2, which is 113.8 um. We take
-a core of 228 x 114 um (25,992 um2, 62.8%). The trial synthesis replaces the
-cell estimate, and the core is resized from its count.
+a core of 228 x 114 um (25,992 um2, 62.8%). The trial synthesis replaced the
+cell estimate, and the core was sized from its count until the RTL freeze.
+
+The outline was frozen with the RTL. At BANK_QUEUE_DEPTH 14 the synthesized
+cells and the macros at 63% give a core of 240.516 x 120.420 um, and with the
+1.08 um margin a die of 242.676 x 122.580 um (29,747.2 um2). The flow's
+settings now hold that die, and the floorplan check fails on any other. The
+floorplan still prints the core that 63% would give for the current netlist,
+so that a change of the netlist shows as a change of utilization.
 
 The height must also hold a stack of three large macros. Three macros are
 100.8 um, two gaps of one 2 um halo each bring it to 104.8 um, and the outer
@@ -818,6 +825,14 @@ record of the synthesis at that depth.
 Neither the model nor the testbench shows the fall in issue rate at small
 depths that the requirements expect, for the reason given in section "Rate
 budget", so the depth is chosen by the cell count.
+
+The estimate of about 78,000 cells is met through the depth: synthesis at
+depth 14 gives 76,873 cells (run 08). The size in the sign-off limits,
+156,000 cells, is a ceiling on the synthesized count and not a second
+estimate. It is twice the estimate, because synthesis settings alone can move
+a count by half, and the sign-off's size check allows 1.5 times it. A count
+far above the estimate would therefore still pass that check, so the cell
+count and the die size are compared with the estimate in the run records.
 
 
 Targets
