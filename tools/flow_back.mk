@@ -75,7 +75,7 @@ VIEW_WORK = $(VIEWS_DIR)/work
 VIEW_CORNERS = slow typical fast
 VIEW_LAYOUT = taskset -c $(FLOW_CPUS) laypnr -exit -no_splash -threads 4
 VIEW_SDC = $(VIEW_WORK)/$(DESIGN_TOP).model.sdc
-VIEW_COPIES = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP).,v spef gds)
+VIEW_COPIES = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP).,v spef gds odb def)
 VIEW_MODES = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP).,func.sdc shift.sdc)
 VIEW_CLOCK_REPORT = $(VIEWS_DIR)/$(DESIGN_TOP).clock.txt
 
