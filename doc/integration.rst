@@ -24,6 +24,15 @@ slow one.
    * - view
      - file
      - contents
+   * - routed database
+     - ``pluvialis_rts.odb``
+     - the final database of the layout flow, with placement, clock trees,
+       routing, fill and the power grid; it opens in the layout tool of the
+       same version that wrote it (tools/README.rst)
+   * - DEF
+     - ``pluvialis_rts.def``
+     - the same layout in DEF 5.8, for other tools, read with the kit's
+       technology and cell LEFs and the register files' LEFs
    * - GDS
      - ``pluvialis_rts.gds``
      - full layout with the standard cells merged; the register files stay
@@ -134,9 +143,23 @@ Clocks and resets
      - asserted asynchronously, in either order
 
 The block synchronizes both reset pins into both domains itself, so no
-external synchronizer is needed. A reset of either pin resets the whole
-channel, and both clocks must run for the channel to leave reset. Inside the
-block each clock has at most 380 ps of insertion delay and 60 ps of skew.
+external synchronizer is needed. The pins may be asserted and released in any
+order. A reset of either pin alone resets the whole channel, and both clocks
+must run for the channel to leave reset. What the ports show is the same for
+``core_rst_n`` alone, ``phy_rst_n`` alone and both together:
+
+* From the first ``core_clk`` edge of the reset, ``cl_req_ready`` and
+  ``cl_rsp_valid`` are 0 and ``cl_chan_reset`` is 1. From the first
+  ``phy_clk`` edge, ``phy_cmd`` is NOP and ``phy_wdata_valid`` is 0.
+* After the later release, each side stays in reset for 2 synchronizer and 4
+  more cycles of its own clock. The PHY side then drives NOP and ignores
+  ``phy_rdata_valid`` for 64 phy_clk cycles, and signals the core through a
+  two-flop synchronizer.
+* ``cl_chan_reset`` falls and ``cl_req_ready`` rises at the same
+  ``core_clk`` edge, and a request offered in that cycle is taken.
+
+The interface note (section Resets) gives the exact sequence, and the section
+below gives what the client must do while ``cl_chan_reset`` is 1.
 
 In functional mode ``test_mode`` and ``scan_en`` must be 0. For scan shift set
 ``test_mode = 1`` and ``scan_en = 1`` and clock ``scan_clk``. Then each reset
@@ -181,10 +204,56 @@ pins. The interface note gives their exact measurement points.
 Power
 -----
 
-The block's power pins are VDD and VSS straps on M8 and M9, and the chip grid
-connects to them from above. Static IR drop inside the block is held to 3% per
-rail. The chip's own drop adds to the block's, so the chip grid must deliver
-the supply at these pins within the share of the limit left to the top level.
+The block's power pins are its VDD and VSS straps on M8 and M9, and the chip
+grid connects to them from above. Straps alternate VDD and VSS within each
+layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 16 16 32
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - notes
+   * - M1, M2
+     - east-west
+     - 0.018
+     - 0.27
+     - rails on the standard-cell rows
+   * - M5
+     - north-south
+     - 0.12
+     - 5.4
+     - 0.504 um at 1.35 um over each register file
+   * - M6
+     - east-west
+     - 0.288
+     - 10.8
+     - sparse, to keep tracks for the return bus over the macro columns
+   * - M7
+     - north-south
+     - 0.544
+     - 10.8
+     - 2.7 um pitch over each register file
+   * - M8
+     - east-west
+     - 1.2
+     - 5.4
+     - pin
+   * - M9
+     - north-south
+     - 1.6
+     - 10.8
+     - pin
+
+The specification's limit on static IR drop is 3% per rail, and since the
+block is flat it has taken the whole of that limit. With the supply held at every M9 pin, the
+drop inside the block is 1.80% on VDD and 1.95% on VSS (run 08). The chip
+grid's own drop to these pins comes on top of that, so a chip that holds the
+whole path to 3% must bring the supply to the M9 pins within 1.05% (the
+larger of the two rails), or give the block a share of its own budget.
 
 For the chip's power and IR analysis use these macro figures, which are
 estimates from typical-only models.
@@ -208,6 +277,119 @@ estimates from typical-only models.
 
 The power of the standard cells comes from the activity of the sustained
 workload run and is given in the run records.
+
+
+Scan chains
+-----------
+
+Every flop of the block is a scan flop on one of 12 chains, except the 16
+flops of the two reset synchronizers, which have an asynchronous reset that no
+scan flop of the kit has. The chains were stitched by placement and balanced
+to within one flop. Each scan flop has only an inverted output, so a chain of
+odd length inverts its data from ``scan_in`` to ``scan_out``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 14 10 10 24 20
+
+   * - chain
+     - input
+     - output
+     - flops
+     - inverts
+     - clock trees, in shift order
+     - lockup latches
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 1535
+     - yes
+     - core_clk
+     - none
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - 1535
+     - yes
+     - core_clk
+     - none
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - 1535
+     - yes
+     - core_clk
+     - none
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - 1535
+     - yes
+     - core_clk
+     - none
+   * - 4
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - 1534
+     - no
+     - core_clk
+     - none
+   * - 5
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - 1534
+     - no
+     - core_clk
+     - none
+   * - 6
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - 1534
+     - no
+     - core_clk
+     - none
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - 1534
+     - no
+     - core_clk
+     - none
+   * - 8
+     - ``scan_in[8]``
+     - ``scan_out[8]``
+     - 1534
+     - no
+     - core_clk
+     - none
+   * - 9
+     - ``scan_in[9]``
+     - ``scan_out[9]``
+     - 1534
+     - no
+     - core_clk
+     - none
+   * - 10
+     - ``scan_in[10]``
+     - ``scan_out[10]``
+     - 1534
+     - no
+     - core_clk, phy_clk, core_clk
+     - ``scan_lockup_10_0``, ``scan_lockup_10_1``
+   * - 11
+     - ``scan_in[11]``
+     - ``scan_out[11]``
+     - 1534
+     - no
+     - core_clk, phy_clk, core_clk
+     - ``scan_lockup_11_0``, ``scan_lockup_11_1``
+
+Chains 10 and 11 pass from the core_clk tree into the phy_clk tree and back,
+with a lockup latch at each change. In shift mode both trees are driven by
+``scan_clk`` through the clock muxes, so the latches only cover the skew
+between the two trees. The lengths come from the scan report of the flow and
+from the scan shift simulation of the routed netlist (``make scan-shift``),
+which shifts every chain end to end.
 
 
 Client behaviour on cl_chan_reset
