@@ -75,12 +75,16 @@ VIEW_WORK = $(VIEWS_DIR)/work
 VIEW_CORNERS = slow typical fast
 VIEW_LAYOUT = taskset -c $(FLOW_CPUS) laypnr -exit -no_splash -threads 4
 VIEW_SDC = $(VIEW_WORK)/$(DESIGN_TOP).model.sdc
+VIEW_SHIFT_CORNERS = slow fast
+VIEW_SHIFT_SDC = $(VIEW_WORK)/$(DESIGN_TOP).shift_model.sdc
+VIEW_SHIFT_LIBS = $(VIEW_SHIFT_CORNERS:%=$(VIEWS_DIR)/$(DESIGN_TOP)_shift_%.lib)
 VIEW_COPIES = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP).,v spef gds)
 VIEW_MODES = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP).,func.sdc shift.sdc)
 VIEW_CLOCK_REPORT = $(VIEWS_DIR)/$(DESIGN_TOP).clock.txt
 
 .PHONY: views
-views: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib) $(VIEW_COPIES) $(VIEW_MODES) $(VIEW_CLOCK_REPORT)
+views: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib) $(VIEW_SHIFT_LIBS) \
+    $(VIEW_COPIES) $(VIEW_MODES) $(VIEW_CLOCK_REPORT)
 
 $(VIEW_COPIES): $(VIEWS_DIR)/$(DESIGN_TOP).%: $(FLOW_DIR)/6_final.%
 	mkdir -p $(@D)
@@ -112,4 +116,17 @@ $(VIEW_SDC): $(FUNC_SDC)
 $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef $(VIEW_SDC) flow/9_views.tcl flow/load.tcl
 	VIEW_CORNER=$* VIEW_LIB=$@ VIEW_SDC=$(VIEW_SDC) \
 	    $(VIEW_LAYOUT) -log $(VIEW_WORK)/$*.log flow/9_views.tcl > /dev/null 2>&1 || (tail -30 $(VIEW_WORK)/$*.log; exit 1)
+	echo "$@: $$(grep -c 'timing_type' $@) timing groups"
+
+# The shift models time the scan chains at the chip top. Their SDC is the shift SDC
+# without the driving cell and with scan_en left free, so that scan_en gets setup and
+# hold arcs. test_mode stays at 1, and the clock muxes still pass scan_clk.
+$(VIEW_SHIFT_SDC): $(SHIFT_SDC)
+	mkdir -p $(@D)
+	sed -e '/^ *set_driving_cell/d' -e '/^ *set_case_analysis [01] \[get_ports scan_en\]/d' $< > $@
+
+$(VIEW_SHIFT_LIBS): $(VIEWS_DIR)/$(DESIGN_TOP)_shift_%.lib: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef $(VIEW_SHIFT_SDC) \
+    flow/9_views.tcl flow/load.tcl
+	VIEW_CORNER=$* VIEW_LIB=$@ VIEW_SDC=$(VIEW_SHIFT_SDC) VIEW_MODE=shift \
+	    $(VIEW_LAYOUT) -log $(VIEW_WORK)/shift_$*.log flow/9_views.tcl > /dev/null 2>&1 || (tail -30 $(VIEW_WORK)/shift_$*.log; exit 1)
 	echo "$@: $$(grep -c 'timing_type' $@) timing groups"
