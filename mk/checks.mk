@@ -70,17 +70,20 @@ issue-rates: $(BENCH_DIR)/bench.f
 	python3 scripts/issue_rates.py --file-list $< --build-dir $(BUILD)/rates
 
 # HAND-OFF VIEWS
-# Written by make views. The die area comes from the final DEF of the flow.
+# Written by make views. The die area comes from the final DEF of the flow. A bad case
+# may leave out the LEF or a set of models to test one part alone.
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_TOP ?= $(DESIGN_TOP)
 VIEWS_NETLIST ?= $(VIEWS_DIR)/$(VIEWS_TOP).v
 VIEWS_LEF ?= $(VIEWS_DIR)/$(VIEWS_TOP).lef
 VIEWS_LIBS ?= $(foreach corner,slow typical fast,$(corner)=$(VIEWS_DIR)/$(VIEWS_TOP)_$(corner).lib)
+VIEWS_SHIFT_LIBS ?= $(foreach corner,slow fast,$(corner)=$(VIEWS_DIR)/$(VIEWS_TOP)_shift_$(corner).lib)
 VIEWS_DEF ?= $(FLOW_DIR)/6_final.def
 
 check-views:
-	python3 scripts/check_views.py --top $(VIEWS_TOP) --netlist $(VIEWS_NETLIST) --lef $(VIEWS_LEF) \
-	    --def $(VIEWS_DEF) --lib $(VIEWS_LIBS)
+	python3 scripts/check_views.py --top $(VIEWS_TOP) --netlist $(VIEWS_NETLIST) \
+	    $(if $(VIEWS_LEF),--lef $(VIEWS_LEF)) $(if $(VIEWS_DEF),--def $(VIEWS_DEF)) \
+	    $(if $(VIEWS_LIBS),--lib $(VIEWS_LIBS)) $(if $(VIEWS_SHIFT_LIBS),--shift-lib $(VIEWS_SHIFT_LIBS))
 
 # BAD INPUTS
 # Each check runs on its own bad case and must fail there, for the reason that
@@ -110,6 +113,7 @@ check-cases:
 	$(call expect_failure,shift-exceptions SHIFT_NETLIST=tests/cases/shift_exceptions_nand_enable.v \
 	    SHIFT_SDC=tests/cases/shift_exceptions_small.sdc,shift_exceptions,SE is driven by NAND2)
 	$(call expect_failure,check-views VIEWS_TOP=views_small VIEWS_NETLIST=tests/cases/views_small.v VIEWS_LEF=tests/cases/views_pin_removed.lef \
-	    VIEWS_DEF=tests/cases/views_small.def VIEWS_LIBS="slow=tests/cases/views_small_slow.lib fast=tests/cases/views_small_fast.lib",check_views,missing from the lef)
+	    VIEWS_DEF=tests/cases/views_small.def VIEWS_LIBS="slow=tests/cases/views_small_slow.lib fast=tests/cases/views_small_fast.lib" \
+	    VIEWS_SHIFT_LIBS=,check_views,missing from the lef)
 
 include tools/checks.mk

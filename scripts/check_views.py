@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Agreement of the hand-off views: netlist ports, LEF abstract, Liberty models, die area."""
+"""Agreement of the hand-off views: netlist ports, LEF abstract, Liberty models, die area,
+and the scan shift models."""
 
 import argparse
 import fnmatch
@@ -20,6 +21,12 @@ UNTIMED_INPUTS = {
 
 CONSTRAINT_TYPES = re.compile(r"^(setup|hold|recovery|removal)_(rising|falling)$")
 CLOCKED_OUTPUT_TYPES = {"rising_edge", "falling_edge"}
+
+# The shift models time the scan ports alone, against scan_clk.
+SCAN_CLOCK = "scan_clk"
+SCAN_ENABLE = "scan_en"
+SCAN_INPUTS = "scan_in*"
+SCAN_OUTPUTS = "scan_out*"
 
 
 class ViewError(Exception):
@@ -316,6 +323,15 @@ class Model:
                 return max(arc["firsts"].values())
         return None
 
+    def constraint(self, port, check, clock):
+        """Largest setup or hold requirement against the clock's rising edge at the
+        smallest slews of the tables, in ps."""
+        values = []
+        for arc in self.arcs.get(port, []):
+            if arc["type"] == f"{check}_rising" and arc["related"] == clock:
+                values += [value for kind, value in arc["firsts"].items() if kind.endswith("_constraint")]
+        return max(values) if values else None
+
 
 # CHECKS
 class Report:
@@ -415,9 +431,9 @@ def check_arcs(report, corner, model, ports):
         report.note(f"{corner} untimed", f"{port}: {reason}")
 
 
-def check_corners(report, models, ports):
-    slow, fast = models["slow"], models["fast"]
-    outputs = [port for port, direction in sorted(ports.items()) if direction == "output"]
+def compare_corners(report, name, slow, fast, outputs):
+    """A fast model written with the slow corner loaded keeps the slow clock-to-output,
+    which would hide hold misses at the chip top."""
     for early in (False, True):
         side = "early" if early else "late"
         wrong = []
@@ -432,12 +448,18 @@ def check_corners(report, models, ports):
                 wrong.append(f"{port} {fast_delay:.1f} >= {slow_delay:.1f} ps")
         # Models that keep no separate early arcs are compared on their late ones alone.
         if early and compared == 0:
-            report.note(f"clock-to-q {side}", "no early arcs in these models")
+            report.note(f"{name} {side}", "no early arcs in these models")
             continue
         text = f"fast below slow at {compared - len(wrong)} of {counted(compared, 'output')}"
         if wrong:
             text += f"; not at {shorten(wrong, 3)}"
-        report.item(compared > 0 and not wrong, f"clock-to-q {side}", text)
+        report.item(compared > 0 and not wrong, f"{name} {side}", text)
+
+
+def check_corners(report, models, ports):
+    slow, fast = models["slow"], models["fast"]
+    outputs = [port for port, direction in sorted(ports.items()) if direction == "output"]
+    compare_corners(report, "clock-to-q", slow, fast, outputs)
 
     for port in [port for port in ("cl_rsp_valid", "phy_cmd[0]") if port in ports] or outputs[:1]:
         figures = []
@@ -452,32 +474,134 @@ def check_corners(report, models, ports):
             report.note("insertion delay", f"{clock}: {figures} ps, latest in the model")
 
 
+# SHIFT MODELS
+def check_shift_arcs(report, corner, model, ports):
+    name = f"shift {corner}"
+    scan_inputs = sorted(port for port in ports if fnmatch.fnmatchcase(port, SCAN_INPUTS))
+    scan_outputs = sorted(port for port in ports if fnmatch.fnmatchcase(port, SCAN_OUTPUTS))
+    if not scan_inputs or not scan_outputs or SCAN_ENABLE not in ports or SCAN_CLOCK not in ports:
+        report.item(False, f"{name} ports", f"the netlist lacks {SCAN_CLOCK}, {SCAN_ENABLE}, {SCAN_INPUTS} or {SCAN_OUTPUTS}")
+        return
+
+    others = sorted(model.clocks - {SCAN_CLOCK})
+    text = f"{SCAN_CLOCK} is a clock pin" if SCAN_CLOCK in model.clocks else f"{SCAN_CLOCK} is no clock pin"
+    if others:
+        text += f"; other clocks {' '.join(others)}"
+    report.item(SCAN_CLOCK in model.clocks and not others, f"{name} clock", text)
+
+    def checked(port, check):
+        return model.constraint(port, check, SCAN_CLOCK) is not None
+
+    problems = []
+    for check in ("setup", "hold"):
+        missing = [port for port in scan_inputs if not checked(port, check)]
+        if missing:
+            problems.append(f"no {check} on {shorten(missing)}")
+        if not checked(SCAN_ENABLE, check):
+            problems.append(f"no {check} on {SCAN_ENABLE}")
+    report.item(not problems, f"{name} inputs",
+                "; ".join(problems) or f"setup and hold against {SCAN_CLOCK} on {len(scan_inputs)} scan inputs and {SCAN_ENABLE}")
+
+    missing = [port for port in scan_outputs
+               if not any(arc["type"] == "rising_edge" and arc["related"] == SCAN_CLOCK for arc in model.arcs.get(port, []))]
+    report.item(not missing, f"{name} outputs",
+                f"no rising-edge arc on {shorten(missing)}" if missing
+                else f"rising-edge arcs from {SCAN_CLOCK} on {len(scan_outputs)} scan outputs")
+
+    # The functional ports carry no arcs here, so that the chip top times none of their
+    # paths during shift.
+    scan_ports = set(scan_inputs) | set(scan_outputs) | {SCAN_ENABLE, SCAN_CLOCK}
+    timed = [port for port in ports if port not in scan_ports and model.arcs.get(port)]
+    report.item(not timed, f"{name} others",
+                f"arcs on {counted(len(timed), 'port')} outside the scan ports: {shorten(timed)}" if timed
+                else f"no arcs on the other {len(ports) - len(scan_ports)} ports")
+
+
+def shift_figures(report, corner, model, ports):
+    name = f"shift {corner}"
+    trees = {arc["type"]: arc["firsts"] for arc in model.arcs.get(SCAN_CLOCK, []) if arc["type"].endswith("_clock_tree_path")}
+    for edge in ("rise", "fall"):
+        earliest = trees.get("min_clock_tree_path", {}).get(f"cell_{edge}")
+        latest = trees.get("max_clock_tree_path", {}).get(f"cell_{edge}")
+        if earliest is not None and latest is not None:
+            report.note(name, f"{SCAN_CLOCK} insertion delay, {edge}: {earliest:.1f} to {latest:.1f} ps")
+    scan_inputs = [port for port in ports if fnmatch.fnmatchcase(port, SCAN_INPUTS)]
+    for label, group in (("scan_in", scan_inputs), (SCAN_ENABLE, [SCAN_ENABLE])):
+        figures = []
+        for check in ("setup", "hold"):
+            values = {port: model.constraint(port, check, SCAN_CLOCK) for port in group}
+            values = {port: value for port, value in values.items() if value is not None}
+            if values:
+                port = max(values, key=values.get)
+                figures.append(f"{check} {values[port]:.1f} ps ({port})")
+        if figures:
+            report.note(name, f"worst at {label}: {', '.join(figures)}")
+    scan_outputs = [port for port in ports if fnmatch.fnmatchcase(port, SCAN_OUTPUTS)]
+    for early in (True, False):
+        delays = [model.clock_to_output(port, early) for port in scan_outputs]
+        delays = [delay for delay in delays if delay is not None]
+        if delays:
+            report.note(name, f"scan_out clock-to-output, {'early' if early else 'late'}: {min(delays):.1f} to {max(delays):.1f} ps")
+
+
+def check_shift(report, models, ports, supplies):
+    for corner, model in models.items():
+        compare_pins(report, f"shift {corner}", ports, model.pins, supplies)
+        check_shift_arcs(report, corner, model, ports)
+        report.note(f"shift {corner} library", f"{model.library}, {model.voltage} V, {model.temperature} C")
+    scan_outputs = sorted(port for port in ports if fnmatch.fnmatchcase(port, SCAN_OUTPUTS))
+    compare_corners(report, "shift clock-to-q", models["slow"], models["fast"], scan_outputs)
+    for corner, model in models.items():
+        shift_figures(report, corner, model, ports)
+
+
+def corner_files(report, option, entries):
+    """CORNER=FILE pairs, with a slow and a fast one at least."""
+    try:
+        files = dict(entry.split("=", 1) for entry in entries)
+    except ValueError:
+        report.item(False, option, f"takes CORNER=FILE: {' '.join(entries)}")
+        return None
+    missing = [corner for corner in ("slow", "fast") if corner not in files]
+    if missing:
+        report.item(False, option, f"no {' or '.join(missing)} model given")
+        return None
+    return files
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--lef", required=True)
-    parser.add_argument("--def", dest="def_file", required=True, help="DEF of the final layout, for the die area")
-    parser.add_argument("--lib", nargs="+", required=True, metavar="CORNER=FILE")
+    parser.add_argument("--lef", help="abstract LEF, checked with --def")
+    parser.add_argument("--def", dest="def_file", help="DEF of the final layout, for the die area")
+    parser.add_argument("--lib", nargs="+", default=[], metavar="CORNER=FILE", help="functional models")
+    parser.add_argument("--shift-lib", nargs="+", default=[], metavar="CORNER=FILE", help="scan shift models")
     args = parser.parse_args()
 
     report = Report()
-    try:
-        libs = dict(entry.split("=", 1) for entry in args.lib)
-    except ValueError:
-        print(f"views: FAIL, --lib takes CORNER=FILE: {' '.join(args.lib)}")
+    if (args.lef is None) != (args.def_file is None):
+        print("views: FAIL, --lef and --def go together")
         return 1
-    for corner in ("slow", "fast"):
-        if corner not in libs:
-            print(f"views: FAIL, no {corner} Liberty given")
-            return 1
+    if args.lef is None and not args.lib and not args.shift_lib:
+        print("views: FAIL, nothing to check: give --lef and --def, --lib or --shift-lib")
+        return 1
+    libs = corner_files(report, "--lib", args.lib) if args.lib else {}
+    shift_libs = corner_files(report, "--shift-lib", args.shift_lib) if args.shift_lib else {}
+    if libs is None or shift_libs is None:
+        print(f"views: FAIL {', '.join(report.failed)}")
+        return 1
 
     try:
         ports = read_netlist_ports(args.netlist, args.top)
         inputs = sum(direction == "input" for direction in ports.values())
         report.item(True, "netlist", f"{args.top}: {len(ports)} ports, {inputs} inputs, {len(ports) - inputs} outputs")
-        die = read_die_area(args.def_file)
-        supplies = check_lef(report, read_lef(args.lef), args.top, ports, die)
+        supplies = set()
+        if args.lef is None:
+            report.note("lef", "not given, so the abstract is not checked")
+        else:
+            die = read_die_area(args.def_file)
+            supplies = check_lef(report, read_lef(args.lef), args.top, ports, die)
         models = {}
         for corner, path in libs.items():
             model = Model(path, args.top)
@@ -485,7 +609,15 @@ def main():
             compare_pins(report, corner, ports, model.pins, supplies)
             check_arcs(report, corner, model, ports)
             report.note(f"{corner} library", f"{model.library}, {model.voltage} V, {model.temperature} C")
-        check_corners(report, models, ports)
+        if models:
+            check_corners(report, models, ports)
+        shift_models = {corner: Model(path, args.top) for corner, path in shift_libs.items()}
+        if shift_models:
+            check_shift(report, shift_models, ports, supplies)
+        names = [model.library for model in list(models.values()) + list(shift_models.values())]
+        repeated = sorted({name for name in names if names.count(name) > 1})
+        report.item(not repeated, "library names",
+                    f"{shorten(repeated)} named more than once" if repeated else f"{len(names)} distinct")
     except (OSError, ViewError, KeyError, IndexError, ValueError) as error:
         print(f"views: FAIL, cannot read the views: {error}")
         return 1
