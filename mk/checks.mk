@@ -115,5 +115,7 @@ check-cases:
 	$(call expect_failure,check-views VIEWS_TOP=views_small VIEWS_NETLIST=tests/cases/views_small.v VIEWS_LEF=tests/cases/views_pin_removed.lef \
 	    VIEWS_DEF=tests/cases/views_small.def VIEWS_LIBS="slow=tests/cases/views_small_slow.lib fast=tests/cases/views_small_fast.lib" \
 	    VIEWS_SHIFT_LIBS=,check_views,missing from the lef)
+	$(call expect_failure,check-views VIEWS_TOP=views_shift_small VIEWS_NETLIST=tests/cases/views_shift_small.v VIEWS_LEF= VIEWS_DEF= VIEWS_LIBS= \
+	    VIEWS_SHIFT_LIBS="slow=tests/cases/views_shift_small_slow.lib fast=tests/cases/views_shift_fast_with_slow_delays.lib",check_views_shift,FAIL  shift clock-to-q late)
 
 include tools/checks.mk
