@@ -15,7 +15,9 @@ Hand-off views
 and ``make check-views`` checks that they agree: the same ports and
 directions in the netlist, the LEF and each Liberty model, a LEF outline equal
 to the die, arcs on every timed port, and a fast clock-to-output below the
-slow one.
+slow one. For the shift models it also checks that ``scan_clk`` is the only
+clock pin, that every scan input and ``scan_en`` has setup and hold, that every
+scan output has a rising-edge arc, and that no other port has an arc.
 
 .. list-table::
    :header-rows: 1
@@ -37,6 +39,10 @@ slow one.
      - ``pluvialis_rts_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - functional-mode timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C)
        and FF (0.77 V, 0 C), with the block's clock insertion delay included
+   * - Liberty, scan shift
+     - ``pluvialis_rts_shift_slow.lib``, ``_shift_fast.lib``
+     - shift-mode timing model at SS and FF, for timing the chains at the chip
+       top, with ``scan_clk`` as the clock
    * - netlist
      - ``pluvialis_rts.v``
      - routed Verilog netlist with the scan chains stitched, without fill,
@@ -80,9 +86,49 @@ The models are written from a copy of the functional SDC without its
 optimistic for hold at the chip top. The driving cell and loads that the block
 was closed against stay in the hand-off SDC (see Port budgets).
 
-The models have no arcs on ``scan_clk``, ``test_mode`` and ``scan_en``, which
-are stopped or held at 0 in the functional mode. Scan shift is timed with the
-shift SDC on the netlist and SPEF.
+The functional models have no arcs on ``scan_clk``, ``test_mode`` and
+``scan_en``, which are stopped or held at 0 in the functional mode.
+
+The shift models are written the same way, one corner a session, from a copy of
+the shift SDC that make derives without ``set_driving_cell`` and without the case
+analysis on ``scan_en``. ``scan_en`` then gets setup and hold arcs of its own,
+while ``test_mode`` stays at 1, so the clock muxes pass ``scan_clk`` to both
+trees. Only the scan ports carry arcs. Freeing ``scan_en`` also opens paths from
+the functional inputs to D pins, but no flop loads D during shift, so those
+arcs would only make the chip top repair hold that is never needed. The
+functional ports and ``test_mode`` are therefore static pins in these models.
+
+These figures are read from the models at the smallest clock slew and load of
+their tables. The models carry no derates, which the chip top applies itself.
+With the 5% derates the routed block gives ``scan_clk`` an insertion delay of
+216 to 330 ps at SS and 135 to 211 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - shift model
+     - SS
+     - FF
+   * - ``scan_clk`` insertion delay, rising edge
+     - 227 to 314 ps
+     - 142 to 201 ps
+   * - largest setup at ``scan_in``
+     - -64 ps
+     - -77 ps
+   * - largest hold at ``scan_in``
+     - 207 ps
+     - 143 ps
+   * - setup and hold at ``scan_en``
+     - 1034 ps, 325 ps
+     - 513 ps, 208 ps
+   * - clock-to-output at ``scan_out``, early to late
+     - 398 to 469 ps
+     - 234 to 268 ps
+
+``scan_en`` reaches every scan flop and clock gate through its buffer tree,
+which is why its setup is far above that of the chain inputs. It is still a
+small part of the 10 ns shift period.
 
 
 Pins

@@ -103,7 +103,7 @@ check of the final netlist. Other targets:
 | `make checks` | the project's own checks: SLVT share, gated share, clock report, read-issue and read-return bounds, four-state reset check, scan shift, shift-mode hold cuts |
 | `make check-cases` | each of those checks on its own bad input, where it must fail |
 | `make issue-rates` | the issue rate at other queue depths and stream leads (the specification's tables) |
-| `make views`, `make check-views` | the hand-off views in `build/views` (GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF, SDC of both modes, per-region clock report), and a check that they agree |
+| `make views`, `make check-views` | the hand-off views in `build/views` (GDS, LEF, functional Liberty at the slow, typical and fast corners, scan shift Liberty at the slow and fast ones, netlist, SPEF, SDC of both modes, per-region clock report), and a check that they agree |
 | `make signoff` | the layout from a clean checkout, the whole sign-off and the project's own checks |
 
 ## Tools
