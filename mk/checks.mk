@@ -75,17 +75,20 @@ issue-rates: $(BENCH_DIR)/bench.f
 	python3 scripts/issue_rates.py --file-list $< --build-dir $(BUILD)/rates
 
 # HAND-OFF VIEWS
-# Written by make views. The die area comes from the hand-off DEF.
+# Written by make views. The die area comes from the hand-off DEF. A bad case
+# may leave out the LEF or a set of models to test one part alone.
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_TOP ?= $(DESIGN_TOP)
 VIEWS_NETLIST ?= $(VIEWS_DIR)/$(VIEWS_TOP).v
 VIEWS_LEF ?= $(VIEWS_DIR)/$(VIEWS_TOP).lef
 VIEWS_LIBS ?= $(foreach corner,slow typical fast,$(corner)=$(VIEWS_DIR)/$(VIEWS_TOP)_$(corner).lib)
+VIEWS_SHIFT_LIBS ?= $(foreach corner,slow fast,$(corner)=$(VIEWS_DIR)/$(VIEWS_TOP)_shift_$(corner).lib)
 VIEWS_DEF ?= $(VIEWS_DIR)/$(VIEWS_TOP).def
 
 check-views:
-	python3 scripts/check_views.py --top $(VIEWS_TOP) --netlist $(VIEWS_NETLIST) --lef $(VIEWS_LEF) \
-	    --def $(VIEWS_DEF) --lib $(VIEWS_LIBS)
+	python3 scripts/check_views.py --top $(VIEWS_TOP) --netlist $(VIEWS_NETLIST) \
+	    $(if $(VIEWS_LEF),--lef $(VIEWS_LEF)) $(if $(VIEWS_DEF),--def $(VIEWS_DEF)) \
+	    $(if $(VIEWS_LIBS),--lib $(VIEWS_LIBS)) $(if $(VIEWS_SHIFT_LIBS),--shift-lib $(VIEWS_SHIFT_LIBS))
 
 # FLOORPLAN AND ROUTING TARGETS
 floorplan-targets:
@@ -128,6 +131,9 @@ check-cases:
 	$(call expect_failure,shift-exceptions SHIFT_NETLIST=tests/cases/shift_exceptions_nand_enable.v \
 	    SHIFT_SDC=tests/cases/shift_exceptions_small.sdc,shift_exceptions,SE is driven by NAND2)
 	$(call expect_failure,check-views VIEWS_TOP=views_small VIEWS_NETLIST=tests/cases/views_small.v VIEWS_LEF=tests/cases/views_pin_removed.lef \
-	    VIEWS_DEF=tests/cases/views_small.def VIEWS_LIBS="slow=tests/cases/views_small_slow.lib fast=tests/cases/views_small_fast.lib",check_views,missing from the lef)
+	    VIEWS_DEF=tests/cases/views_small.def VIEWS_LIBS="slow=tests/cases/views_small_slow.lib fast=tests/cases/views_small_fast.lib" \
+	    VIEWS_SHIFT_LIBS=,check_views,missing from the lef)
+	$(call expect_failure,check-views VIEWS_TOP=views_shift_small VIEWS_NETLIST=tests/cases/views_shift_small.v VIEWS_LEF= VIEWS_DEF= VIEWS_LIBS= \
+	    VIEWS_SHIFT_LIBS="slow=tests/cases/views_shift_small_slow.lib fast=tests/cases/views_shift_fast_with_slow_delays.lib",check_views_shift,FAIL  shift clock-to-q late)
 
 include tools/checks.mk
