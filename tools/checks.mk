@@ -1,6 +1,6 @@
 # TOOLS
-SIMULATOR = poppy sim --threads 4
-LAYOUT_SHELL = laypnr -exit -no_splash -threads 4
+SIMULATOR = taskset -c $(FLOW_CPUS) poppy sim --threads 4
+LAYOUT_SHELL = taskset -c $(FLOW_CPUS) laypnr -exit -no_splash -threads 4
 
 .PHONY: clock-report xcheck scan-shift
 
