@@ -216,36 +216,58 @@ synchronizer is bypassed by its own domain's pin, and the 12 chains run from
 Port budgets
 ------------
 
-The block was closed against these external delays, measured from the clock at
-the pin. The chip must keep its own side of every port within them.
+The block was closed against these external delays. In the functional mode
+they count from the clock's mean arrival at the block's registers (see Clocks
+and resets), in the shift mode from ``scan_clk`` in the same way. The chip must
+keep its own side of every port within them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 14 22 16 16 16 16
 
-   * - ports
+   * - mode
+     - ports
+     - clock
      - input delay
      - output delay
      - load
-   * - ``cl_*``
+   * - functional
+     - ``cl_*``
+     - core_clk
      - 340 ps
      - 340 ps
      - 4 fF
-   * - ``phy_*``
+   * - functional
+     - ``phy_*``
+     - phy_clk
      - 940 ps
      - 840 ps
      - 15 fF
+   * - functional
+     - ``scan_in*``, ``scan_en``, ``scan_out*``
+     - core_clk
+     - 340 ps
+     - 340 ps
+     - 4 fF
+   * - shift
+     - every data port, scan ports included
+     - scan_clk
+     - 4000 ps
+     - 4000 ps
+     - as above
 
-The block's constraints assume a BUFx4_ASAP7_75t_L driving each input. Every
-input on ``core_clk`` or ``phy_clk`` goes straight into a flop and every output
-comes straight from one. Scan ports are given 40% of the scan_clk period on
-each side.
+Every minimum delay is 0. The block's constraints assume a BUFx4_ASAP7_75t_L
+driving each input. Every input on ``core_clk`` or ``phy_clk`` goes straight
+into a flop and every output comes straight from one. In the functional mode
+the scan ports are held quiet by ``scan_en`` at 0, and in the shift mode
+``test_mode`` and ``scan_en`` are held at 1. The reset pins have their own
+bound of 450 ps to the synchronizers in the functional mode, and the data
+budget in the shift mode.
 
 The two latency bounds at the pins are 8 core cycles from a read taken at the
 west pins to its command entering the crossing, and 2 phy_clk plus 6 core_clk
 cycles (8.86 ns) from read data at the east pins to the response at the west
 pins. The interface note gives their exact measurement points.
-
 
 Power
 -----
