@@ -86,10 +86,6 @@ $(VIEW_COPIES): $(VIEWS_DIR)/$(DESIGN_TOP).%: $(FLOW_DIR)/6_final.%
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEW_MODES): $(VIEWS_DIR)/%: constraints/%
-	mkdir -p $(@D)
-	cp $< $@
-
 # The per-region clock report of the routed design is handed off with the views.
 $(VIEW_CLOCK_REPORT): $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef
 	$(MAKE) --no-print-directory route-clock-report
@@ -113,3 +109,15 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.sp
 	VIEW_CORNER=$* VIEW_LIB=$@ VIEW_SDC=$(VIEW_SDC) \
 	    $(VIEW_LAYOUT) -log $(VIEW_WORK)/$*.log flow/9_views.tcl > /dev/null 2>&1 || (tail -30 $(VIEW_WORK)/$*.log; exit 1)
 	echo "$@: $$(grep -c 'timing_type' $@) timing groups"
+
+# HAND-OFF CONSTRAINTS
+# Each mode's SDC is written by the timer from the routed layout, once the mode's own
+# constraints have resolved their references there. The same session records the
+# block's own port slacks, which check-views-sdc holds the written file to.
+$(VIEW_MODES): $(VIEWS_DIR)/$(DESIGN_TOP).%.sdc: constraints/$(DESIGN_TOP).%.sdc $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef \
+    flow/9_views_sdc.tcl flow/load.tcl scripts/port_timing.tcl scripts/handoff_sdc.py
+	mkdir -p $(VIEW_WORK)
+	VIEW_MODE_SDC=$< VIEW_SDC_WRITTEN=$(VIEW_WORK)/$*.written.sdc VIEW_SDC_OWN=$(VIEW_WORK)/$*.own.txt \
+	    $(VIEW_LAYOUT) -log $(VIEW_WORK)/$*.sdc.log flow/9_views_sdc.tcl > /dev/null 2>&1 || (tail -30 $(VIEW_WORK)/$*.sdc.log; exit 1)
+	python3 scripts/handoff_sdc.py write --written $(VIEW_WORK)/$*.written.sdc --constraints $< \
+	    --own $(VIEW_WORK)/$*.own.txt --out $@
