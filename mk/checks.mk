@@ -82,6 +82,40 @@ check-views:
 	python3 scripts/check_views.py --top $(VIEWS_TOP) --netlist $(VIEWS_NETLIST) --lef $(VIEWS_LEF) \
 	    --def $(VIEWS_DEF) --lib $(VIEWS_LIBS)
 
+# HAND-OFF SDC
+# Each mode's hand-off SDC is read alone, one corner to a session, on the hand-off
+# netlist and SPEF with the kit's Liberty. It must match every object, constrain every
+# port and reproduce the port slacks of the block's own constraints. HANDOFF_SDC_CASE
+# names a sed script that spoils the files first, for the bad input.
+HANDOFF_SDC_MODES ?= func shift
+HANDOFF_SDC_CASE ?=
+HANDOFF_SDC_DIR = $(CHECKS_DIR)/$(if $(HANDOFF_SDC_CASE),cases/$(basename $(notdir $(HANDOFF_SDC_CASE))),handoff_sdc)
+HANDOFF_SDC_CORNERS = slow fast
+# Both sessions print to 1 fs, and on the final layout they agree to the last digit.
+# Dropping the driving cells moves the PHY inputs' fast hold by 1.2 ps, and the plain
+# clock in place of the reference pin moves every group by 160 ps or more.
+HANDOFF_SDC_TOLERANCE = 0.1
+
+.PHONY: check-views-sdc handoff-sdc-files handoff-sdc-sessions
+# The small views of the bad case for check-views come without constraints.
+check-views: $(if $(filter $(DESIGN_TOP),$(VIEWS_TOP)),check-views-sdc)
+
+handoff-sdc-files:
+	mkdir -p $(HANDOFF_SDC_DIR)
+	for mode in $(HANDOFF_SDC_MODES); do \
+	    $(if $(HANDOFF_SDC_CASE),sed -f $(HANDOFF_SDC_CASE),cat) $(VIEWS_DIR)/$(VIEWS_TOP).$$mode.sdc > $(HANDOFF_SDC_DIR)/$$mode.sdc || exit 1; \
+	done
+
+check-views-sdc: handoff-sdc-sessions
+	status=0; \
+	for mode in $(HANDOFF_SDC_MODES); do \
+	    python3 scripts/handoff_sdc.py check --mode $$mode --sdc $(HANDOFF_SDC_DIR)/$$mode.sdc \
+	        --own $(VIEWS_DIR)/work/$$mode.own.txt --tolerance $(HANDOFF_SDC_TOLERANCE) \
+	        $(foreach corner,$(HANDOFF_SDC_CORNERS),--session $(corner) $(HANDOFF_SDC_DIR)/$$mode.$(corner).log $(HANDOFF_SDC_DIR)/$$mode.$(corner).txt) \
+	        || status=1; \
+	done; \
+	exit $$status
+
 # BAD INPUTS
 # Each check runs on its own bad case and must fail there, for the reason that
 # the case was written for.
