@@ -46,3 +46,18 @@ scan-shift: $(GATE_MODELS)
 	$(SIMULATOR) --top scan_shift_tb -nospecify -G CHAINS=$$chains +cycles=$$cycles tests/scan/scan_shift_tb.sv \
 	    $(SCAN_NETLIST) $(MACRO_MODELS) $(GATE_MODELS) > $(SCAN_DIR)/sim.log 2>&1 || true
 	python3 scripts/scan_shift.py check $(SCAN_NETLIST) $(SCAN_DIR)/sim.log
+
+# HAND-OFF SDC SESSIONS
+# A session that stops on an error leaves its report unfinished, which the comparison
+# in mk/checks.mk fails on.
+handoff-sdc-sessions: handoff-sdc-files
+	for mode in $(HANDOFF_SDC_MODES); do \
+	    for corner in $(HANDOFF_SDC_CORNERS); do \
+	        rm -f $(HANDOFF_SDC_DIR)/$$mode.$$corner.txt; \
+	        SDC_CORNER=$$corner SLOW_LIBS="$(SLOW_LIBS)" TYPICAL_LIBS="$(TYPICAL_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	        SDC_NETLIST=$(VIEWS_NETLIST) SDC_TOP=$(VIEWS_TOP) SDC_SPEF=$(VIEWS_DIR)/$(VIEWS_TOP).spef \
+	        SDC_FILE=$(HANDOFF_SDC_DIR)/$$mode.sdc SDC_REPORT=$(HANDOFF_SDC_DIR)/$$mode.$$corner.txt \
+	        taskset -c $(FLOW_CPUS) $(LAYOUT_SHELL) -log $(HANDOFF_SDC_DIR)/$$mode.$$corner.log scripts/check_handoff_sdc.tcl \
+	            > /dev/null 2>&1 || tail -5 $(HANDOFF_SDC_DIR)/$$mode.$$corner.log; \
+	    done; \
+	done
