@@ -145,5 +145,9 @@ check-cases:
 	    SHIFT_SDC=tests/cases/shift_exceptions_small.sdc,shift_exceptions,SE is driven by NAND2)
 	$(call expect_failure,check-views VIEWS_TOP=views_small VIEWS_NETLIST=tests/cases/views_small.v VIEWS_LEF=tests/cases/views_pin_removed.lef \
 	    VIEWS_DEF=tests/cases/views_small.def VIEWS_LIBS="slow=tests/cases/views_small_slow.lib fast=tests/cases/views_small_fast.lib",check_views,missing from the lef)
+	$(call expect_failure,check-views-sdc HANDOFF_SDC_MODES=func \
+	    HANDOFF_SDC_CASE=tests/cases/handoff_sdc_ideal_clock.sed,handoff_sdc_ideal_clock,ps with the hand-off constraints)
+	$(call expect_failure,check-views-sdc HANDOFF_SDC_MODES=func \
+	    HANDOFF_SDC_CASE=tests/cases/handoff_sdc_unknown_port.sed,handoff_sdc_unknown_port,reading the constraints)
 
 include tools/checks.mk
