@@ -54,16 +54,25 @@ proc port_paths {ports delay args} {
 # clock: a clock source. constant: held by case analysis. delay: timed from an external
 # delay. bound: timed by a delay bound alone (set_max_delay). idle: no path from the
 # port reaches a timing check. unconstrained: a path reaches a check untimed.
+# The register files' Liberty marks them as memories, not as macros.
+proc macros {} {
+    set found {}
+    foreach cell [get_cells *] {
+        if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
+            lappend found $cell
+        }
+    }
+    return $found
+}
+
 proc timing_check_pins {} {
     set pins {}
     foreach pin [concat [all_registers -data_pins] [all_registers -async_pins] [all_outputs]] {
         dict set pins [get_full_name $pin] 1
     }
-    foreach cell [get_cells *] {
-        if {[get_property $cell is_macro]} {
-            foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-                dict set pins [get_full_name $pin] 1
-            }
+    foreach cell [macros] {
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            dict set pins [get_full_name $pin] 1
         }
     }
     return $pins
@@ -106,10 +115,11 @@ proc port_class {port clocks} {
 
 # REPORT
 # One line per port, then the worst setup and hold slack of each group at each corner,
-# and of the whole design (all).
+# of the paths that the macros launch (macro), and of the whole design (all).
 proc report_ports {file corners} {
     set clocks [clock_sources]
     set groups [port_groups]
+    set launching [macros]
     foreach name $clocks {
         puts $file "port $name input clock"
     }
@@ -119,10 +129,15 @@ proc report_ports {file corners} {
         }
     }
     foreach corner $corners {
-        dict for {group ports} [dict merge $groups {all {}}] {
+        dict for {group ports} [dict merge $groups {macro {} all {}}] {
             foreach {check delay} {setup max hold min} {
                 if {$group eq "all"} {
                     set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1]
+                } elseif {$group eq "macro"} {
+                    set paths {}
+                    if {[llength $launching]} {
+                        set paths [find_timing_paths -from $launching -path_delay $delay -scenes $corner -group_path_count 1]
+                    }
                 } else {
                     set paths [port_paths $ports $delay -scenes $corner -group_path_count 1]
                 }
