@@ -91,10 +91,11 @@ HANDOFF_SDC_MODES ?= func shift
 HANDOFF_SDC_CASE ?=
 HANDOFF_SDC_DIR = $(CHECKS_DIR)/$(if $(HANDOFF_SDC_CASE),cases/$(basename $(notdir $(HANDOFF_SDC_CASE))),handoff_sdc)
 HANDOFF_SDC_CORNERS = slow fast
-# Both sessions print to 1 fs, and on the final layout they agree to the last digit.
-# Dropping the driving cells moves the PHY inputs' fast hold by 1.2 ps, and the plain
-# clock in place of the reference pin moves every group by 160 ps or more.
-HANDOFF_SDC_TOLERANCE = 0.1
+# On the final layout the two sessions agree to 0.04 ps (paths from the register files
+# at the fast corner) and to the printed 1 fs elsewhere. Dropping the driving cells
+# moves the PHY inputs' fast hold by 1.2 ps, and the plain clock in place of the
+# reference pin moves every port group by 160 ps or more.
+HANDOFF_SDC_TOLERANCE = 0.5
 
 .PHONY: check-views-sdc handoff-sdc-files handoff-sdc-sessions
 # The small views of the bad case for check-views come without constraints.
