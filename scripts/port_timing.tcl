@@ -30,6 +30,18 @@ proc port_groups {} {
     return $groups
 }
 
+# MACROS
+# The register files' Liberty marks them as memories, not as macros.
+proc macros {} {
+    set found {}
+    foreach cell [get_cells *] {
+        if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
+            lappend found $cell
+        }
+    }
+    return $found
+}
+
 # WORST SLACK
 proc worst_slack {paths} {
     set worst none
@@ -54,17 +66,6 @@ proc port_paths {ports delay args} {
 # clock: a clock source. constant: held by case analysis. delay: timed from an external
 # delay. bound: timed by a delay bound alone (set_max_delay). idle: no path from the
 # port reaches a timing check. unconstrained: a path reaches a check untimed.
-# The register files' Liberty marks them as memories, not as macros.
-proc macros {} {
-    set found {}
-    foreach cell [get_cells *] {
-        if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
-            lappend found $cell
-        }
-    }
-    return $found
-}
-
 proc timing_check_pins {} {
     set pins {}
     foreach pin [concat [all_registers -data_pins] [all_registers -async_pins] [all_outputs]] {
