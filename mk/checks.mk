@@ -97,6 +97,41 @@ floorplan-targets:
 route-targets:
 	python3 scripts/route_gate.py --corners $(ROUTE_CORNERS) --drc $(ROUTE_DRC)
 
+# HAND-OFF SDC
+# Each mode's hand-off SDC is read alone, one corner to a session, on the hand-off
+# netlist and SPEF with the kit's Liberty. It must match every object, constrain every
+# port and reproduce the port slacks of the block's own constraints. HANDOFF_SDC_CASE
+# names a sed script that spoils the files first, for the bad input.
+HANDOFF_SDC_MODES ?= func shift
+HANDOFF_SDC_CASE ?=
+HANDOFF_SDC_DIR = $(CHECKS_DIR)/$(if $(HANDOFF_SDC_CASE),cases/$(basename $(notdir $(HANDOFF_SDC_CASE))),handoff_sdc)
+HANDOFF_SDC_CORNERS = slow fast
+# On the final layout the two sessions agree to 0.04 ps (paths from the register files
+# at the fast corner) and to the printed 1 fs elsewhere. Dropping the driving cells
+# moves the PHY inputs' fast hold by 1.2 ps, and the plain clock in place of the
+# reference pin moves every port group by 160 ps or more.
+HANDOFF_SDC_TOLERANCE = 0.5
+
+.PHONY: check-views-sdc handoff-sdc-files handoff-sdc-sessions
+# The small views of the bad case for check-views come without constraints.
+check-views: $(if $(filter $(DESIGN_TOP),$(VIEWS_TOP)),check-views-sdc)
+
+handoff-sdc-files:
+	mkdir -p $(HANDOFF_SDC_DIR)
+	for mode in $(HANDOFF_SDC_MODES); do \
+	    $(if $(HANDOFF_SDC_CASE),sed -f $(HANDOFF_SDC_CASE),cat) $(VIEWS_DIR)/$(VIEWS_TOP).$$mode.sdc > $(HANDOFF_SDC_DIR)/$$mode.sdc || exit 1; \
+	done
+
+check-views-sdc: handoff-sdc-sessions
+	status=0; \
+	for mode in $(HANDOFF_SDC_MODES); do \
+	    python3 scripts/handoff_sdc.py check --mode $$mode --sdc $(HANDOFF_SDC_DIR)/$$mode.sdc \
+	        --own $(VIEWS_DIR)/work/$$mode.own.txt --tolerance $(HANDOFF_SDC_TOLERANCE) \
+	        $(foreach corner,$(HANDOFF_SDC_CORNERS),--session $(corner) $(HANDOFF_SDC_DIR)/$$mode.$(corner).log $(HANDOFF_SDC_DIR)/$$mode.$(corner).txt) \
+	        || status=1; \
+	done; \
+	exit $$status
+
 # BAD INPUTS
 # Each check runs on its own bad case and must fail there, for the reason that
 # the case was written for.
@@ -135,5 +170,9 @@ check-cases:
 	    VIEWS_SHIFT_LIBS=,check_views,missing from the lef)
 	$(call expect_failure,check-views VIEWS_TOP=views_shift_small VIEWS_NETLIST=tests/cases/views_shift_small.v VIEWS_LEF= VIEWS_DEF= VIEWS_LIBS= \
 	    VIEWS_SHIFT_LIBS="slow=tests/cases/views_shift_small_slow.lib fast=tests/cases/views_shift_fast_with_slow_delays.lib",check_views_shift,FAIL  shift clock-to-q late)
+	$(call expect_failure,check-views-sdc HANDOFF_SDC_MODES=func \
+	    HANDOFF_SDC_CASE=tests/cases/handoff_sdc_ideal_clock.sed,handoff_sdc_ideal_clock,ps with the hand-off constraints)
+	$(call expect_failure,check-views-sdc HANDOFF_SDC_MODES=func \
+	    HANDOFF_SDC_CASE=tests/cases/handoff_sdc_unknown_port.sed,handoff_sdc_unknown_port,reading the constraints)
 
 include tools/checks.mk
