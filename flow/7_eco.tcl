@@ -7,7 +7,6 @@ set mode $::env(ECO_MODE)
 set round $::env(ECO_TO)
 set ::clock_tree_built 1
 load_stage $::env(ECO_FROM) {slow typical fast} 0
-read_sdc [expr {$mode eq "shift" ? $::env(SHIFT_SDC) : $::env(FUNC_SDC)}]
 set block [ord::get_db_block]
 set drc_report $::env(FLOW_DIR)/reports/$round.drc.rpt
 file delete $drc_report
@@ -16,6 +15,11 @@ file delete $drc_report
 # patches, and again after a repair.
 save_stage $round
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+
+# The port delays count from the register clock pin nearest the mean clock arrival,
+# which the constraints pick when they are read. They are read after extraction, as
+# sign-off reads them, or the pick rests on latencies without wires.
+read_sdc [expr {$mode eq "shift" ? $::env(SHIFT_SDC) : $::env(FUNC_SDC)}]
 report_corners $round.before
 
 proc worst {delay} {

@@ -5,8 +5,8 @@ source flow/timing_report.tcl
 # again on the final layout with the shift constraints.
 set ::clock_tree_built 1
 load_stage 6_final {slow typical fast} 0
-read_sdc $::env(SHIFT_SDC)
 foreach corner $::corners {
     read_spef -corner $corner $::env(FLOW_DIR)/6_final.spef
 }
+read_sdc $::env(SHIFT_SDC)
 report_corners 6_final.shift
