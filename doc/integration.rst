@@ -62,23 +62,108 @@ scan output has a rising-edge arc, and that no other port has an arc.
        that serves every corner
    * - SDC
      - ``pluvialis_rts.func.sdc``, ``pluvialis_rts.shift.sdc``
-     - the block's constraints of the functional and scan shift modes
+     - the block's constraints of the functional and scan shift modes, in
+       plain SDC with every object and number written out (see Hand-off
+       constraints)
    * - clock report
      - ``pluvialis_rts.clock.txt``
      - insertion delay, skew and gated share of each clock and regional gate
        on the routed design with its SPEF, and the setup slack of each gate
        enable
 
-Both SDC files source ``/opt/signoff/sdc.tcl`` of the sign-off installation
-for ``at_mean_arrival``, which returns the clock and reference pin that the port
-delays count from (the mean clock arrival at the registers once the tree is
-built, the plain clock before). A flow without that file must define the
-procedure, or replace each ``{*}$..._reference`` with ``-clock`` and the clock's
-name, which times the ports against an ideal clock.
-
 Paths through the register-file macros rest on a typical-only Liberty view
 with a 10% derate, so every arc of the abstract that passes through a macro is
 an estimate.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The block's own constraints pick the port delays' reference from the routed
+design when they are read. The hand-off SDC files are therefore written by the
+timer from the routed block with its SPEF, after those constraints have been
+read there, and hold plain SDC only: no variables, procedures or sourced files.
+Each port delay counts from the clock arrival at one register clock pin, named
+with ``-reference_pin``, which is the pin nearest the mean arrival over the
+clock's registers at every corner (within 0.1 ps). The files thus name internal
+pins and read with the netlist, not with the Liberty models. The mean arrival,
+midway between early and late, is also given in a comment of each file.
+
+.. list-table:: Mean clock arrival at the registers (ps), final layout of run 08
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - core_clk
+     - 279.6
+     - 214.9
+     - 179.8
+   * - phy_clk
+     - 268.1
+     - 205.9
+     - 171.4
+   * - scan_clk (shift)
+     - 287.2
+     - 219.2
+     - 182.4
+
+``make check-views`` reads each file alone, one corner a session, into a
+timing session that has only the hand-off netlist, the SPEF and the Liberty
+of the kit and the register files. It fails on any warning while the file is
+read, a command that was not run, an unconstrained port, or a worst setup or
+hold slack of a port group (client, PHY and scan ports, inputs and outputs
+apart, and the paths that the register files launch) more than 0.5 ps from the
+block's own figure. On the final layout all groups agree within 0.04 ps at SS
+and FF in both modes.
+
+The timer leaves out the reasons of the exceptions, which are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - mode
+     - exception
+     - reason
+   * - functional
+     - max delay 851 ps without clock latency, no hold check, from the
+       lockup latches
+     - with ``scan_en`` at 0 no flop loads its scan input, so the crossing
+       through the latch needs only a bound
+   * - functional
+     - max delay 450 ps without clock latency, no hold check, from
+       ``core_rst_n`` and ``phy_rst_n``
+     - asynchronous assertion reaches both domains within about half a core
+       cycle; release is timed inside each domain by its synchronizer
+   * - functional
+     - max delay 851 ps and no hold check to the first stage of the
+       Gray-coded pointer synchronizers of the command crossing
+     - one bit changes per step, so only the skew must stay within a core
+       period
+   * - functional
+     - max delay 200 ps and no hold check to the arrival-count synchronizer
+     - the count must reach the first stage well inside a core cycle to
+       keep the read-return bound
+   * - functional
+     - max delay 851 ps and no hold check from the read latency setting to
+       the PHY side's write taps
+     - the setting changes only under the config fence, with the channel
+       drained
+   * - functional
+     - max delay 851 ps and no hold check to the ready, busy and dropped-count
+       synchronizers
+     - single-bit levels and a Gray-coded count, crossing into core_clk
+   * - shift
+     - no hold check from the reset pins to the reset synchronizers'
+       asynchronous inputs
+     - the synchronizers are bypassed in test mode and take no part in shift
+   * - shift
+     - no hold check to the D pins of the crossing synchronizers and write
+       taps
+     - with ``scan_en`` at 1 these flops load their scan input; the chains
+       through them are timed at SI
 
 Timing models
 ~~~~~~~~~~~~~
