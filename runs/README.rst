@@ -89,3 +89,12 @@ standard-cell area with macros and the utilization of the core.
      - 0
      - 0
      - 19,300 um2, 67.1%; IR 1.80% / 1.95% (sign-off)
+   * - `09 <r09_signoff_fixed_outline.rst>`_
+     - run 08's layout at the fixed die, commit 9f8788f
+     - GDS, views, whole sign-off and own checks: SIGNOFF PASS
+     - +23.3 (sign-off +33.3)
+     - 0
+     - +9.4 (sign-off +7.1)
+     - 0
+     - 0
+     - 19,300 um2, 67.1%; IR 1.80% / 1.95% (sign-off)
