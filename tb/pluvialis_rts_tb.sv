@@ -339,13 +339,21 @@ module pluvialis_rts_tb;
     taken_count++;
     last_progress = $realtime;
     case (request.op)
-      OP_READ: expected.push_back(read_expectation(request.address));
+      OP_READ: begin
+        expected.push_back(read_expectation(request.address));
+        reads_in_flight++;
+        group_reads_in_flight[request.address[3:2]]++;
+      end
       OP_WRITE: begin
         image[request.address] = request.data;
         staged[request.address] = request_number;
         taken_writes[request.address].push_back(request.data);
+        write_since_reset = 1;
       end
-      OP_CONFIG_READ: expected.push_back(config_expectation(request.address[7:0]));
+      OP_CONFIG_READ: begin
+        expected.push_back(config_expectation(request.address[7:0]));
+        reads_in_flight++;
+      end
       OP_CONFIG_WRITE: config_write_taken(request.address[7:0], request.data[63:0]);
     endcase
   endfunction
@@ -356,6 +364,8 @@ module pluvialis_rts_tb;
     if (expected.size() == 0)
       bench_fail($sformatf("response %032h status %0d with nothing outstanding", cl_rsp_data, cl_rsp_status));
     entry = expected.pop_front();
+    reads_in_flight--;
+    if (!entry.config_read) group_reads_in_flight[entry.address[3:2]]--;
     response_count++;
     last_progress = $realtime;
     previous_response_cycle = last_response_cycle;
@@ -394,6 +404,8 @@ module pluvialis_rts_tb;
   // CHANNEL RESET SEEN BY THE CLIENT
   function automatic void channel_reset_seen();
     expected.delete();
+    reads_in_flight = 0;
+    group_reads_in_flight = '{0, 0, 0, 0};
     image.delete();
     staged.delete();
     for (int r = 0; r < REGISTER_COUNT; r++) shadow[r] = RESET_VALUE[r];
@@ -539,15 +551,22 @@ module pluvialis_rts_tb;
   always @(negedge core_rst_n or negedge phy_rst_n) begin
     last_assert_time = $realtime;
     core_edges_in_reset = 0;
+    reset_pin_low = 1;
+    write_since_reset = 0;
   end
 
   always @(posedge core_rst_n or posedge phy_rst_n)
-    if (core_rst_n && phy_rst_n) last_release_time = $realtime;
+    if (core_rst_n && phy_rst_n) begin
+      last_release_time = $realtime;
+      reset_pin_low = 0;
+    end
 
   // CLIENT PORT, ONE CORE CYCLE
   always @(posedge core_clk) begin
     core_cycle++;
     if (core_cycle == 3) monitoring = 1;
+    request_taken = 0;
+    response_seen = 0;
 
     if (monitoring) begin
       // reset values from the first edge after a pin falls
@@ -574,12 +593,15 @@ module pluvialis_rts_tb;
         end
       end else bench_fail("cl_chan_reset is unknown");
 
-      if (cl_rsp_valid === 1'b1) check_response();
-      else if (cl_rsp_valid !== 1'b0) bench_fail("cl_rsp_valid is unknown");
+      if (cl_rsp_valid === 1'b1) begin
+        response_seen = 1;
+        check_response();
+      end else if (cl_rsp_valid !== 1'b0) bench_fail("cl_rsp_valid is unknown");
 
       // taken
       if (cl_req_valid && cl_req_ready === 1'b1) begin
         if (recovery_cycle == core_cycle) first_take_cycle = core_cycle;
+        request_taken = 1;
         take(requests.pop_front());
       end else if (cl_req_valid && !in_channel_reset) backpressure_cycles++;
     end

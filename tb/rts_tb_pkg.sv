@@ -66,6 +66,16 @@ package rts_tb_pkg;
     end
   endfunction
 
+  // PORT STATE FOR THE GATE CHECKS
+  // The testbench's monitor keeps these at every core_clk edge, and the checks
+  // bound into the regional clock gates read them.
+  bit reset_pin_low = 1;
+  bit request_taken = 0;
+  bit response_seen = 0;
+  int reads_in_flight = 0;                          // reads and config reads not yet answered
+  int group_reads_in_flight [4] = '{0, 0, 0, 0};    // reads by bank group, cl_req_addr[3:2]
+  bit write_since_reset = 0;
+
   // PSEUDO-RANDOM NUMBERS
   // The bench keeps its own generator so that a seed gives the same stimulus in every simulator.
   longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
