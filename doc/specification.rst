@@ -540,6 +540,58 @@ to the gate, from the unit's ``clock_enable_next``, and never comes from
 same-cycle scheduler state. That enable register is clocked from a balanced
 leaf like every other flop, not from the tap, so it keeps the ungated skew.
 
+A gate passes a ``core_clk`` edge exactly when its region's condition in the
+table below held in the cycle before, or the core's ``late_rst_n`` was asserted
+then. After a region's last busy cycle the gate still passes the edge that ends
+the next cycle, and it blocks every later edge until the condition holds again.
+A gate must be closed whenever its condition does not hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - gate instances
+     - condition (any one of)
+   * - u_cg_bank_group0 to u_cg_bank_group3
+     - one of the group's four queues holds a read, or the lookup pipeline
+       writes a read to the group in this cycle (``enq_valid``) or announces
+       one for the next cycle (``enq_next_valid``)
+   * - u_cg_stage_west, u_cg_stage_east
+     - the client stage takes a request or holds one in its skid buffer or S2,
+       staging holds an entry (``stage_count`` above 0), S3 or S4 holds a
+       request or a write committed at the last edge, the copy queue, forward
+       push, drain read or retire pipeline of staging is busy, or the drain
+       window holds a slot, a retire or a staging read request
+   * - u_cg_return_west, u_cg_return_east
+     - an issued tag or forward push arrives or sits in its input register,
+       the issued-tag FIFO has a head, the scoreboard head has arrived or been
+       forwarded, a return-buffer read, merge or response is in flight, or the
+       forward buffer holds an entry
+
+The gates are forced open while ``late_rst_n`` is asserted (section
+"Resets"). It is released at the sixth ``core_clk`` edge after the later of
+the two reset pins rises, so an idle region's gate passes the seventh edge and
+is closed from the eighth.
+
+Note that staging still counts an entry in ``stage_count`` until its retire
+has passed staging's retire pipeline and the entry is freed, a few cycles after
+it has left the drain window. The window requests entries in that time that
+staging does not have yet, and those requests stay outstanding until the next
+write commits. The staging gates can therefore stay open from the end of a
+write burst until the next write, which costs clock power but no function.
+
+The testbench checks these rules from the ports, with a check bound into each
+gate's cell. The testbench proper may not reach into the design, so the check
+runs in a second build of it, which the sign-off's coverage and mutant checks
+run on the RTL but gate simulation and a release do not. A read is outstanding
+from the edge that takes it to the edge at which its response is seen. A bank
+group with no read outstanding holds none and has none announced, so its gate
+must be closed. The return gates must be closed while no read or config read is
+outstanding and no response was seen at the last edge. The staging gates are
+checked only from each reset to the first write, because of the drain requests
+above, and 48 cycles after the last request, because a config write waits for
+its fence in the client stage.
+
 Tree targets
 ~~~~~~~~~~~~
 
@@ -1084,7 +1136,9 @@ Python model and other decisions
   its retire.
 * A bank group's clock enable includes a read that may be enqueued in the next
   cycle and any read already queued, because otherwise a read to an idle group
-  arrives at a closed gate and is lost.
+  arrives at a closed gate and is lost. It includes nothing else, so the gate
+  of a group with no read closes one cycle later (section "core_clk trunk and
+  regional gates").
 * A word never written reads back as what the device holds. The testbench's
   device model starts zeroed, which is a valid codeword, so such a read gives
   data 0 with status clean.
