@@ -35,8 +35,8 @@ $(CHECKS_DIR)/cells/%.v:
 	sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$(notdir $(@D))/g" \
 	    $(KIT_MODEL_DIR)/$(notdir $@) > $@
 
-.PHONY: checks vt-share gated-share read-issue-latency return-latency shift-exceptions issue-rates check-views check-cases \
-    floorplan-targets route-targets
+.PHONY: checks vt-share gated-share read-issue-latency return-latency gate-check shift-exceptions issue-rates check-views \
+    check-cases floorplan-targets route-targets
 
 checks: vt-share gated-share clock-report read-issue-latency return-latency xcheck scan-shift shift-exceptions
 
@@ -61,6 +61,28 @@ return-latency:
 	    > $(CHECKS_DIR)/return_latency.log 2>&1; \
 	grep -E "read return|BENCH" $(CHECKS_DIR)/return_latency.log; \
 	grep -q "BENCH PASS" $(CHECKS_DIR)/return_latency.log
+
+# REGIONAL GATES
+# The second testbench build of the sign-off configuration, which carries the
+# gate checks, on one short run in the simulator that sign-off runs it in.
+# GATE_CASE names a folder of modules that stand in for the RTL files of the
+# same name, for the bad input.
+GATE_CASE ?=
+GATE_RUN ?= +test=ecc
+GATE_DIR = $(CHECKS_DIR)/$(if $(GATE_CASE),$(notdir $(GATE_CASE)),gate)
+GATE_REPLACED = $(if $(GATE_CASE),$(wildcard $(GATE_CASE)/*.sv))
+GATE_RTL = $(filter-out $(addprefix rtl/,$(notdir $(GATE_REPLACED))),$(RTL_FILES)) $(GATE_REPLACED)
+GATE_BENCH = $(shell python3 -c 'import tomllib; print(" ".join(tomllib.load(open("signoff/pluvialis_rts.toml", "rb"))["extra_bench"][0]["files"]))')
+
+gate-check:
+	mkdir -p $(GATE_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	    --top-module pluvialis_rts_tb -j 4 -Mdir $(GATE_DIR)/obj $(GATE_RTL) $(GATE_BENCH) $(MACRO_MODELS) $(RTL_MODELS) \
+	    > $(GATE_DIR)/build.log 2>&1 || { grep -A4 '%Error' $(GATE_DIR)/build.log | head -20; exit 1; }
+	$(GATE_DIR)/obj/Vpluvialis_rts_tb $(GATE_RUN) +period_ns=0.851 > $(GATE_DIR)/sim.log 2>&1 < /dev/null; \
+	status=$$?; \
+	grep -E "BENCH|Error" $(GATE_DIR)/sim.log | head -5; \
+	[ $$status -eq 0 ] && grep -q "^BENCH PASS" $(GATE_DIR)/sim.log && ! grep -q "%Error" $(GATE_DIR)/sim.log
 
 # SHIFT-MODE EXCEPTIONS
 # Every D pin that the shift constraints cut from hold must sit on a scan flop whose
@@ -122,6 +144,7 @@ check-cases:
 	$(call expect_failure,read-issue-latency LATENCY_CASE=tests/cases/latency_busy_bank.args,read_issue_latency,exceeds)
 	$(call expect_failure,return-latency RETURN_CASE=+earlier_read,return_latency,read return took)
 	$(call expect_failure,xcheck XCHECK_CASE=tests/cases/xcheck_reset_dropped,xcheck,unknown)
+	$(call expect_failure,gate-check GATE_CASE=tests/cases/gate_group3_held_open,gate_group3,u_cg_bank_group3.*gate open)
 	$(call expect_failure,scan-shift SCAN_NETLIST=tests/cases/scan_crossed_chains.v SCAN_DIR=$(CHECKS_DIR)/cases/crossed,scan_crossed,MISORDERED)
 	$(call expect_failure,scan-shift SCAN_NETLIST=tests/cases/scan_broken_chain.v SCAN_DIR=$(CHECKS_DIR)/cases/broken,scan_broken,BROKEN)
 	$(call expect_failure,scan-shift SCAN_NETLIST=tests/cases/scan_skipped_flop.v SCAN_DIR=$(CHECKS_DIR)/cases/skipped,scan_skipped,chains hold)
