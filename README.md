@@ -39,10 +39,13 @@ Open:
   miss of the design: the locked planned size is 156,000 cells, twice the requirements'
   estimate of about 78,000. Synthesis gives 76,873, and the sign-off's size check
   passes against its own bar.
-- Three mutants survive although the bars are met: `copy_first` held in reset in the
-  staging unit, bank group 3's clock enable held on (power only), and `read_forward`
-  without its reset in the return path. No test that the interface note supports
-  tells them apart from the design ([runs/r08_signoff_whole.rst](runs/r08_signoff_whole.rst)).
+- Two mutants survive although the bars are met: `copy_first` held in reset in the
+  staging unit, and `read_forward` without its reset in the return path. No test that
+  the interface note supports tells them apart from the design
+  ([runs/r08_signoff_whole.rst](runs/r08_signoff_whole.rst)). Bank group 3's clock
+  enable held on changes power only. The regional gate checks catch it (29 of 30), but
+  they are bound into the gate cells and so run in a second testbench build, which a
+  release does not count (28 of 30 there).
 - The sign-off's notes: drc judged 65 of 325 windows; LVS traces metal to pins only,
   since ASAP7 has no LVS deck; 15 of 58,776 equivalence compare points rest on random
   simulation; the register files have typical-only views, so their paths, power and
@@ -101,7 +104,8 @@ check of the final netlist. Other targets:
 | `make model`, `make model-faults` | the Murphi models, and each pre-fix rule failing (outside CI, needs the Debian package rumur) |
 | `make synth place cts route eco finish gds` | the flow stages; each restarts from the first stage whose inputs changed |
 | `make checks` | the project's own checks: SLVT share, gated share, clock report, read-issue and read-return bounds, four-state reset check, scan shift, shift-mode hold cuts |
-| `make check-cases` | each of those checks on its own bad input, where it must fail |
+| `make gate-check` | the testbench build with the regional gate checks, on one short run |
+| `make check-cases` | each of those checks, and the gate check, on its own bad input, where it must fail |
 | `make issue-rates` | the issue rate at other queue depths and stream leads (the specification's tables) |
 | `make views`, `make check-views` | the hand-off views in `build/views` (GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF, SDC of both modes, per-region clock report), and a check that they agree |
 | `make signoff` | the layout from a clean checkout, the whole sign-off and the project's own checks |
