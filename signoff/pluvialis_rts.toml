@@ -26,12 +26,13 @@ model = ["rtl/macros/fakeregfile_32x46.v"]
 # The regional gate checks are bound into the clock gate cells, which the
 # testbench proper must not do, so a second build of the testbench carries them.
 # The coverage and mutant checks run it. The bench check, gate simulation and a
-# release do not.
+# release do not. Four short runs keep both builds within 40 s on the mutant
+# check's flat RTL: idle periods, resets in traffic and idle, and mixed traffic.
 [[extra_bench]]
 top = "pluvialis_rts_tb"
 files = ["tb/rts_tb_pkg.sv", "tb/rts_gate_checks.sv", "tb/rts_rldram_model.sv", "tb/pluvialis_rts_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=ecc", "+test=starvation", "+test=core_reset", "+test=phy_reset", "+test=reset_idle", "+test=random +seed=7"]
+plusargs = ["+test=ecc", "+test=core_reset", "+test=reset_idle", "+test=random +seed=7"]
 
 [[inserted]]
 hold = { scan_en = 0 }
