@@ -583,14 +583,14 @@ write burst until the next write, which costs clock power but no function.
 The testbench checks these rules from the ports, with a check bound into each
 gate's cell. The testbench proper may not reach into the design, so the check
 runs in a second build of it, which the sign-off's coverage and mutant checks
-run on the RTL but gate simulation and a release do not. A read is outstanding
-from the edge that takes it to the edge at which its response is seen. A bank
-group with no read outstanding holds none and has none announced, so its gate
-must be closed. The return gates must be closed while no read or config read is
-outstanding and no response was seen at the last edge. The staging gates are
-checked only from each reset to the first write, because of the drain requests
-above, and 48 cycles after the last request, because a config write waits for
-its fence in the client stage.
+and ``make gate-check`` run on the RTL, but not the bench check, gate
+simulation or a release. A read is outstanding from the edge that takes it to
+the edge at which its response is seen. A bank group with no read outstanding
+holds none and has none announced, so its gate must be closed. The return gates
+must be closed while no read or config read is outstanding and no response was
+seen at the last edge. The staging gates are checked only from each reset to
+the first write, because of the drain requests above, and 48 cycles after the
+last request, because a config write waits for its fence in the client stage.
 
 Tree targets
 ~~~~~~~~~~~~
