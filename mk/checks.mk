@@ -38,7 +38,7 @@ $(CHECKS_DIR)/cells/%.v:
 .PHONY: checks vt-share gated-share read-issue-latency return-latency gate-check shift-exceptions issue-rates check-views \
     check-cases floorplan-targets route-targets
 
-checks: vt-share gated-share clock-report read-issue-latency return-latency xcheck scan-shift shift-exceptions
+checks: vt-share gated-share clock-report read-issue-latency return-latency gate-check xcheck scan-shift shift-exceptions
 
 # CELL AND CLOCK SHARES
 vt-share:
@@ -76,7 +76,7 @@ GATE_BENCH = $(shell python3 -c 'import tomllib; print(" ".join(tomllib.load(ope
 
 gate-check:
 	mkdir -p $(GATE_DIR)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	taskset -c $(FLOW_CPUS) verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
 	    --top-module pluvialis_rts_tb -j 4 -Mdir $(GATE_DIR)/obj $(GATE_RTL) $(GATE_BENCH) $(MACRO_MODELS) $(RTL_MODELS) \
 	    > $(GATE_DIR)/build.log 2>&1 || { grep -A4 '%Error' $(GATE_DIR)/build.log | head -20; exit 1; }
 	$(GATE_DIR)/obj/Vpluvialis_rts_tb $(GATE_RUN) +period_ns=0.851 > $(GATE_DIR)/sim.log 2>&1 < /dev/null; \
