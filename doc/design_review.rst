@@ -12,6 +12,12 @@ faults of the ordering rules that the Murphi models found, and P3 to P5 are
 faults of the RTL that the testbench found. Each is fixed in the
 specification and the RTL.
 
+Rows Q1 to Q3 were found after the RTL freeze, by the gate checks and by the
+analysis of the surviving mutants. Q1 costs clock power only and stays in the
+frozen RTL. Q2 and Q3 are mutants that no test supported by the interface
+note can tell from the design. The arguments are by reasoning. No proof was
+run, and the sign-off's own analysis left both as survivors.
+
 Bench runs are named by their ``test=`` plusarg, and a directed case by its
 file in ``tests/cases``, which the ordering run replays. The ordering model
 and the pipeline model are the Murphi models run by ``make model``.
@@ -221,3 +227,36 @@ and the pipeline model are the Murphi models run by ``make model``.
      - No new AREF is raised while a config write waits, staging is empty and
        no read is queued.
      - ``refresh_interval_fence.txt`` in test=ordering
+   * - Q1
+     - A burst of writes ends and staging drains. An entry still counts in
+       ``stage_count`` until its retire has left staging's retire pipeline,
+       so the drain window requests entries that staging does not yet have.
+       The requests stay outstanding until the next write commits (seen for
+       800 idle cycles in test=core_reset), and hold both staging gates open.
+     - minor
+     - None in the frozen RTL: clock power only, with no effect at the ports.
+       The specification states it, and the gate checks judge the staging
+       gates only up to the first write after each reset.
+     - second testbench build with the gate checks, ``make gate-check``
+   * - Q2
+     - Mutant 1: ``copy_first`` in staging held at its reset value, so the
+       drain read wins every same-bank clash with a forward copy. A copy that
+       loses waits one cycle, since the drain's next read goes to the other
+       bank. A forwarded read's response, or a staged write's entry to the
+       window, moves by at most a cycle per clash. Data, response order and
+       WRITEs are unchanged, and the interface note fixes none of those
+       cycles.
+     - none
+     - None: the order of the two requesters is free at the ports. A test of
+       the forwarded response's exact cycle would check the implementation,
+       not the interface.
+     - no test; survivor in runs 08 to 10
+   * - Q3
+     - Mutant 98: ``read_forward`` in the return path without its reset. It is
+       written at the same edges as ``read_valid`` and read only while
+       ``read_valid`` is 1. ``read_valid`` keeps its reset, so whenever it is
+       1 both were last written outside reset, with the same values in the
+       design and the mutant. Every output is the same in every cycle.
+     - none
+     - None: equivalent at the ports by this argument.
+     - no test; survivor in runs 08 to 10
