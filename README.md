@@ -12,44 +12,49 @@ register files.
 
 ![Routed layout, 240 x 120 um core](runs/layout.png)
 
-The routed layout of run 08 (commit `4081999`): staging and directory columns at the
-west, the bank queues and scheduler in the middle, the return buffer and command
-crossing at the east.
+The routed layout of runs 08 and 09 (commits `4081999` and `9f8788f`, the same layout):
+staging and directory columns at the west, the bank queues and scheduler in the middle,
+the return buffer and command crossing at the east.
 
 ## Status
 
-The design is **signed off** at commit `4081999`: on a clean clone of it, the layout
-was rebuilt to GDS and views, the whole sign-off gave **SIGNOFF PASS** (run 08: 28
+The design is **signed off** at commit `9f8788f`: on a clean clone of it, `make
+signoff` rebuilt the layout at the frozen outline (242.676 x 122.580 um) to GDS and
+views, the whole sign-off gave **SIGNOFF PASS** with an empty pending list (run 09: 28
 checks pass, both modes, slow, typical and fast corners), and every one of the
-project's own checks passed, each also failing on its own bad input. Later commits
-change only documents, run records, the figure in the pending row, and `make views`,
-which now also hands off the clock report.
+project's own checks passed, each also failing on its own bad input. Later commits add
+the regional gate checks, stand-alone hand-off SDC, the scan shift models, the routed
+database and DEF among the views, and flow fixes that leave the layout unchanged; the
+release run on them is still to come.
 
 Closed: the RTL, frozen at commit `39820a0`, and its testbench (twelve runs, 100% line
-and branch coverage, 28 of 30 and 19 of 20 mutants caught); both Murphi models and the
-Python model; synthesis, scan (12 chains with lockup latches), the clock trees with
-their regional gates, routing on M1 to M7 with power on M8 and M9, GDS, and the
-hand-off views; equivalence of the synthesized and final netlists; timing in both modes
-at three corners, IR drop, power, DRC, LVS, crossings and gate-level simulation in the
-sign-off.
+and branch coverage, 28 of 30 and 19 of 20 mutants caught, 29 of 30 with the regional
+gate checks); both Murphi models and the Python model; synthesis, scan (12 chains with
+lockup latches), the clock trees with their regional gates, the frozen outline, routing
+on M1 to M7 with power on M8 and M9, GDS, and the hand-off views; equivalence of the
+synthesized and final netlists; timing in both modes at three corners, IR drop, power,
+DRC, LVS, crossings and gate-level simulation in the sign-off.
 
 Open:
 
-- `limits-cells` in [signoff/pending](signoff/pending), an item of the limits and not a
-  miss of the design: the locked planned size is 156,000 cells, twice the requirements'
-  estimate of about 78,000. Synthesis gives 76,873, and the sign-off's size check
-  passes against its own bar.
 - Two mutants survive although the bars are met: `copy_first` held in reset in the
   staging unit, and `read_forward` without its reset in the return path. No test that
-  the interface note supports tells them apart from the design
-  ([runs/r08_signoff_whole.rst](runs/r08_signoff_whole.rst)). Bank group 3's clock
-  enable held on changes power only. The regional gate checks catch it (29 of 30), but
-  they are bound into the gate cells and so run in a second testbench build, which a
-  release does not count (28 of 30 there).
+  the interface note supports tells them apart from the design, and no proof was run
+  ([doc/design_review.rst](doc/design_review.rst), rows Q2 and Q3). Bank group 3's
+  clock enable held on changes power only. The regional gate checks catch it, but they
+  are bound into the gate cells and so run in a second testbench build, which a release
+  does not count.
+- The staging gates stay open from the end of a write burst until the next write,
+  because the drain window requests entries that staging still counts (row Q1). This
+  costs clock power only and stays in the frozen RTL.
 - The sign-off's notes: drc judged 65 of 325 windows; LVS traces metal to pins only,
   since ASAP7 has no LVS deck; 15 of 58,776 equivalence compare points rest on random
   simulation; the register files have typical-only views, so their paths, power and
   IR drop are estimates.
+- The hand-off SDC names internal reference pins, so it reads with the netlist and not
+  with the Liberty models, and the timer drops the exceptions' reasons, which the
+  integration notes list. The router's timer and OpenSTA read a reference pin on an
+  output delay with opposite early and late arrivals, by up to 33 ps of output slack.
 - STREAM_LEAD 3, 4 and 5 are legal but limit the issue rate to 57%, 71% and 84%; 6 and
   above keep the full rate (specification, section Stream lead).
 - Neither the model nor the testbench shows the fall in issue rate at small queue depths
@@ -58,33 +63,36 @@ Open:
 
 ## Targets
 
-All figures come from run 08, the whole sign-off and the project's own checks on a clean
-clone of commit `4081999` ([runs/r08_signoff_whole.rst](runs/r08_signoff_whole.rst)),
+All figures come from run 09, the whole sign-off and the project's own checks on a clean
+clone of commit `9f8788f` ([runs/r09_signoff_fixed_outline.rst](runs/r09_signoff_fixed_outline.rst)),
 unless the row names another source. The RTL is frozen at commit `39820a0`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core_clk setup, SS with 5% OCV | 0.851 ns period | +33.3 ps (sign-off); +23.3 ps (flow) | run 08 (slack, 48 of 48; `make route-gate`) |
-| phy_clk setup | 1.876 ns period | +628.4 ps (flow) | run 08, `make route-gate` |
-| hold, both modes, SS/TT/FF | 8 ps uncertainty | +7.1 ps (sign-off, func FF); +7.7 ps (flow, shift FF) | run 08 (slack; `make route-gate`) |
-| slew, capacitance, port buffers, clock slew | Liberty and SDC limits, 60 ps | all pass; clock slew 27.2 ps | run 08 (electrical, clocks) |
-| issue rate, sustained workload | at least 85% | 95.9% (testbench, depth 14) | run 08, bench `test=workload` |
-| read issue, west pins to crossing write | at most 8 core_clk cycles | 8 cycles over 40 reads | run 08, `make read-issue-latency` |
-| read return, east to west pins | 2 phy_clk + 6 core_clk (8.858 ns) | 6.130 ns worst over 8 phase bins | run 08, `make return-latency` |
-| insertion delay per clock | at most 380 ps | 321.2 ps core_clk, 296.1 ps phy_clk | run 08, `make route-clock-report` |
-| skew per clock, flops and macro pins | at most 60 ps | 40.0 ps core_clk, 13.1 ps phy_clk | run 08, `make route-clock-report` |
-| core_clk flops behind regional gates | at least 85% | 92.10% (15,391 of 16,712) | run 08, `make gated-share` |
-| regional gate enables on propagated clocks | met | at least 377.2 ps of setup slack | run 08, `make route-clock-report` |
-| SLVT share of cells | at most 35% | 3.19% of 87,954 cells (clock trees only) | run 08, `make vt-share` |
-| static IR drop per rail | at most 3% | 1.80% VDD (12.6 mV), 1.95% VSS (13.7 mV) | run 08 (ir) |
-| power, workload at TT | estimate | 208.1 mW, of which 181.5 mW in the register files and 12.4 mW in the clock network | run 08 (power) |
-| starting utilization | 63% | 63% at floorplan; 65.4% routed (cells, taps, macros) | run 08, `make check-floorplan` |
-| cells | about 78,000 | 76,873 synthesized, 87,954 placed | run 08 |
-| router DRC, sign-off DRC and LVS | none | 0; drc and lvs pass | run 08 |
-| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 28 of 30 and 19 of 20 | run 08 |
+| core_clk setup, SS with 5% OCV | 0.851 ns period | +33.3 ps (sign-off); +23.3 ps (flow) | run 09 (slack, 48 of 48; `make route-gate`) |
+| phy_clk setup | 1.876 ns period | +628.4 ps (flow) | run 09, `make route-gate` |
+| hold, both modes, SS/TT/FF | 8 ps uncertainty | +7.1 ps (sign-off, func FF) | run 09 (slack) |
+| slew, capacitance, port buffers, clock slew | Liberty and SDC limits, 60 ps | all pass; clock slew 27.2 ps | run 09 (electrical, clocks) |
+| issue rate, sustained workload | at least 85% | 95.9% (testbench, depth 14) | run 09, bench `test=workload` |
+| read issue, west pins to crossing write | at most 8 core_clk cycles | 8 cycles over 40 reads | run 09, `make read-issue-latency` |
+| read return, east to west pins | 2 phy_clk + 6 core_clk (8.858 ns) | 6.130 ns worst over 8 phase bins | run 09, `make return-latency` |
+| insertion delay per clock | at most 380 ps | 321.2 ps core_clk, 296.1 ps phy_clk | run 09, `make route-clock-report` |
+| skew per clock, flops and macro pins | at most 60 ps | 40.0 ps core_clk, 13.1 ps phy_clk | run 09, `make route-clock-report` |
+| core_clk flops behind regional gates | at least 85% | 92.10% (15,391 of 16,712) | run 09, `make gated-share` |
+| regional gate enables on propagated clocks | met | at least 377.2 ps of setup slack | run 09, `make route-clock-report` |
+| SLVT share of cells | at most 35% | 3.19% of 87,954 cells (clock trees only) | run 09, `make vt-share` |
+| static IR drop per rail | at most 3% | 1.80% VDD (12.6 mV), 1.95% VSS (13.7 mV) | run 09 (ir) |
+| power, workload at TT | estimate | 208.1 mW | run 09 (power) |
+| outline | 29,750 um2 (locked) | 242.676 x 122.580 um, 29,747 um2 | run 09 (goals) |
+| starting utilization | 63% | 62.9% at the floorplan; 65.4% placed (cells, taps, macros) | run 09, `make check-floorplan` |
+| cells | about 78,000 | 76,873 synthesized, 87,954 placed | run 09 |
+| router DRC, sign-off DRC and LVS | none | 0; drc and lvs pass | run 09 |
+| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 28 of 30 and 19 of 20 | run 09 |
 
 Figures through the register files rest on their typical-only Liberty views and are
-estimates.
+estimates. The flow's own hold figures at the fast corner, once its reference pins were
+picked after extraction (commit `311a579`), are +7.6 ps in the functional mode and +4.2 ps
+in the shift mode, on the same layout.
 
 ## Building and testing
 
@@ -103,12 +111,12 @@ check of the final netlist. Other targets:
 | `make sim-verilator` | the twelve testbench runs in Verilator |
 | `make model`, `make model-faults` | the Murphi models, and each pre-fix rule failing (outside CI, needs the Debian package rumur) |
 | `make synth place cts route eco finish gds` | the flow stages; each restarts from the first stage whose inputs changed |
-| `make checks` | the project's own checks: SLVT share, gated share, clock report, read-issue and read-return bounds, four-state reset check, scan shift, shift-mode hold cuts |
-| `make gate-check` | the testbench build with the regional gate checks, on one short run |
-| `make check-cases` | each of those checks, and the gate check, on its own bad input, where it must fail |
+| `make checks` | the project's own checks: SLVT share, gated share, clock report, read-issue and read-return bounds, regional gate checks, four-state reset check, scan shift, shift-mode hold cuts |
+| `make check-floorplan`, `make route-gate` | the floorplan, outline and scan targets on the placed design; slack and router DRC of the final layout |
+| `make check-cases` | each of the project's checks on its own bad input, where it must fail |
 | `make issue-rates` | the issue rate at other queue depths and stream leads (the specification's tables) |
-| `make views`, `make check-views` | the hand-off views in `build/views` (GDS, LEF, functional Liberty at the slow, typical and fast corners, scan shift Liberty at the slow and fast ones, netlist, SPEF, SDC of both modes, per-region clock report), and a check that they agree |
-| `make signoff` | the layout from a clean checkout, the whole sign-off and the project's own checks |
+| `make views`, `make check-views` | the hand-off views in `build/views` (GDS, LEF, functional Liberty at the slow, typical and fast corners, scan shift Liberty at the slow and fast ones, netlist, SPEF, routed database and DEF, plain SDC of both modes, per-region clock report), and a check that they agree and that each SDC reads alone and gives the block's own port slacks |
+| `make signoff` | the layout from a clean checkout, the whole sign-off and the project's own checks; a release gives `SIGNOFF_ARGS="--release --record"` |
 
 ## Tools
 
