@@ -29,7 +29,8 @@ check-floorplan: $(BUILD)/flow/4_place.def
 
 # The whole sign-off on the final layout, then the project's own checks of the targets
 # that the command does not measure, and their bad inputs. Either failing fails the
-# target. A release gives SIGNOFF_ARGS="--release --record".
+# target. A release gives SIGNOFF_ARGS=--release, which compares its figures with the
+# record of an earlier run instead of writing one.
 SIGNOFF_ARGS ?=
 
 signoff: gds finish views

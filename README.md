@@ -116,7 +116,7 @@ check of the final netlist. Other targets:
 | `make check-cases` | each of the project's checks on its own bad input, where it must fail |
 | `make issue-rates` | the issue rate at other queue depths and stream leads (the specification's tables) |
 | `make views`, `make check-views` | the hand-off views in `build/views` (GDS, LEF, functional Liberty at the slow, typical and fast corners, scan shift Liberty at the slow and fast ones, netlist, SPEF, routed database and DEF, plain SDC of both modes, per-region clock report), and a check that they agree and that each SDC reads alone and gives the block's own port slacks |
-| `make signoff` | the layout from a clean checkout, the whole sign-off and the project's own checks; a release gives `SIGNOFF_ARGS="--release --record"` |
+| `make signoff` | the layout from a clean checkout, the whole sign-off and the project's own checks; a release gives `SIGNOFF_ARGS=--release`, which compares its figures with runs/signoff.csv |
 
 ## Tools
 
