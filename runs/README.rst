@@ -98,3 +98,12 @@ standard-cell area with macros and the utilization of the core.
      - 0
      - 0
      - 19,300 um2, 67.1%; IR 1.80% / 1.95% (sign-off)
+   * - `10 <r10_release_1_0.rst>`_
+     - release 1.0, run 09's layout, commit 707fa27
+     - GDS, views, whole sign-off with ``--release`` and own checks: SIGNOFF PASS
+     - +23.3 (sign-off +33.3)
+     - 0
+     - +7.6 (sign-off +7.1)
+     - 0
+     - 0
+     - 19,300 um2, 67.1%; IR 1.80% / 1.95% (sign-off)
