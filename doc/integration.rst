@@ -19,6 +19,8 @@ slow one. For the shift models it also checks that ``scan_clk`` is the only
 clock pin, that every scan input and ``scan_en`` has setup and hold, that every
 scan output has a rising-edge arc, and that no other port has an arc.
 
+The views of release 1.0 (commit 707fa27) were built and checked in run 10.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 30 50
@@ -88,7 +90,7 @@ clock's registers at every corner (within 0.1 ps). The files thus name internal
 pins and read with the netlist, not with the Liberty models. The mean arrival,
 midway between early and late, is also given in a comment of each file.
 
-.. list-table:: Mean clock arrival at the registers (ps), final layout of run 08
+.. list-table:: Mean clock arrival at the registers (ps), final layout of release 1.0 (run 10)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -192,8 +194,8 @@ the functional inputs to D pins, but no flop loads D during shift, so those
 arcs would only make the chip top repair hold that is never needed. The
 functional ports and ``test_mode`` are therefore static pins in these models.
 
-These figures are read from the models at the smallest clock slew and load of
-their tables. The models carry no derates, which the chip top applies itself.
+These figures are read from the release 1.0 models (run 10) at the smallest
+clock slew and load of their tables. The models carry no derates, which the chip top applies itself.
 With the 5% derates the routed block gives ``scan_clk`` an insertion delay of
 216 to 330 ps at SS and 135 to 211 ps at FF.
 
@@ -403,7 +405,7 @@ layer.
 
 The specification's limit on static IR drop is 3% per rail, and since the
 block is flat it has taken the whole of that limit. With the supply held at every M9 pin, the
-drop inside the block is 1.80% on VDD and 1.95% on VSS (run 08). The chip
+drop inside the block is 1.80% on VDD and 1.95% on VSS (run 10, release 1.0). The chip
 grid's own drop to these pins comes on top of that, so a chip that holds the
 whole path to 3% must bring the supply to the M9 pins within 1.05% (the
 larger of the two rails), or give the block a share of its own budget.

@@ -12,28 +12,60 @@ register files.
 
 ![Routed layout, 240 x 120 um core](runs/layout.png)
 
-The routed layout of runs 08 and 09 (commits `4081999` and `9f8788f`, the same layout):
+The routed layout of release 1.0 (run 10, commit `707fa27`; the same as runs 08 and 09):
 staging and directory columns at the west, the bank queues and scheduler in the middle,
 the return buffer and command crossing at the east.
 
+## Targets
+
+All figures come from run 10, the release run of the whole sign-off and the project's own
+checks on a clean clone of commit `707fa27` ([runs/r10_release_1_0.rst](runs/r10_release_1_0.rst)),
+unless the row names another source. The RTL is frozen at commit `39820a0`.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| core_clk setup, SS with 5% OCV | 0.851 ns period | +33.3 ps (sign-off); +23.3 ps (flow) | run 10 (slack, 48 of 48; `make route-gate`) |
+| phy_clk setup | 1.876 ns period | +628.4 ps (flow) | run 10, `make route-gate` |
+| hold, both modes, SS/TT/FF | 8 ps uncertainty | +7.1 ps (sign-off, func FF); +7.6 ps func and +4.2 ps shift (flow, FF) | run 10 (slack; `make route-gate`) |
+| slew, capacitance, port buffers, clock slew | Liberty and SDC limits, 60 ps | all pass; clock slew 27.2 ps | run 10 (electrical, clocks) |
+| issue rate, sustained workload | at least 85% | 95.9% (testbench, depth 14) | run 10, bench `test=workload` |
+| read issue, west pins to crossing write | at most 8 core_clk cycles | 8 cycles over 40 reads | run 10, `make read-issue-latency` |
+| read return, east to west pins | 2 phy_clk + 6 core_clk (8.858 ns) | 6.130 ns worst over 8 phase bins | run 10, `make return-latency` |
+| insertion delay per clock | at most 380 ps | 321.2 ps core_clk, 296.1 ps phy_clk | run 10, `make route-clock-report` |
+| skew per clock, flops and macro pins | at most 60 ps | 40.0 ps core_clk, 13.1 ps phy_clk | run 10, `make route-clock-report` |
+| core_clk flops behind regional gates | at least 85% | 92.10% (15,391 of 16,712) | run 10, `make gated-share` |
+| regional gate enables on propagated clocks | met | at least 377.2 ps of setup slack | run 10, `make route-clock-report` |
+| SLVT share of cells | at most 35% | 3.19% of 87,954 cells (clock trees only) | run 10, `make vt-share` |
+| static IR drop per rail | at most 3% | 1.80% VDD (12.6 mV), 1.95% VSS (13.7 mV) | run 10 (ir) |
+| power, workload at TT | estimate | 208.1 mW | run 10 (power) |
+| outline | 29,750 um2 (locked) | 242.676 x 122.580 um, 29,747 um2 | run 10 (goals) |
+| starting utilization | 63% | 62.9% at the floorplan; 65.4% placed (cells, taps, macros) | run 10, `make check-floorplan` |
+| cells | about 78,000 | 76,873 synthesized, 87,954 placed | run 10 |
+| router DRC, sign-off DRC and LVS | none | 0; drc and lvs pass | run 10 |
+| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 28 of 30 and 19 of 20 (29 of 30 with the regional gate checks) | run 10; 29 of 30 from the sign-off's mutant check with the second testbench build (`make function` groups) at commit `1a34e8e` |
+
+Figures through the register files rest on their typical-only Liberty views and are
+estimates. The layout of runs 08, 09 and 10 is the same, byte for byte in its DEF.
+
 ## Status
 
-The design is **signed off** at commit `9f8788f`: on a clean clone of it, `make
-signoff` rebuilt the layout at the frozen outline (242.676 x 122.580 um) to GDS and
-views, the whole sign-off gave **SIGNOFF PASS** with an empty pending list (run 09: 28
-checks pass, both modes, slow, typical and fast corners), and every one of the
-project's own checks passed, each also failing on its own bad input. Later commits add
-the regional gate checks, stand-alone hand-off SDC, the scan shift models, the routed
-database and DEF among the views, and flow fixes that leave the layout unchanged; the
-release run on them is still to come.
+**Release 1.0** is commit `707fa27` (tag `v1.0`), and it is **signed off**: on a clean
+checkout of it with an empty build folder, `make signoff SIGNOFF_ARGS=--release`
+rebuilt the layout at the frozen outline (242.676 x 122.580 um) to GDS and views, the
+whole sign-off gave **SIGNOFF PASS** with `--release` and an empty pending list (run 10:
+29 checks pass, both modes, slow, typical and fast corners, figures within 2% of the
+record), and every one of the project's own checks passed, each also failing on its own
+bad input. Later commits change only documents and run records.
 
 Closed: the RTL, frozen at commit `39820a0`, and its testbench (twelve runs, 100% line
 and branch coverage, 28 of 30 and 19 of 20 mutants caught, 29 of 30 with the regional
 gate checks); both Murphi models and the Python model; synthesis, scan (12 chains with
 lockup latches), the clock trees with their regional gates, the frozen outline, routing
-on M1 to M7 with power on M8 and M9, GDS, and the hand-off views; equivalence of the
-synthesized and final netlists; timing in both modes at three corners, IR drop, power,
-DRC, LVS, crossings and gate-level simulation in the sign-off.
+on M1 to M7 with power on M8 and M9, GDS, and the hand-off views (routed database, DEF,
+GDS, LEF, functional and scan shift Liberty, netlist, SPEF, plain SDC of both modes,
+clock report) with the integration notes; equivalence of the synthesized and final
+netlists; timing in both modes at three corners, IR drop, power, DRC, LVS, crossings
+and gate-level simulation in the sign-off.
 
 Open:
 
@@ -60,39 +92,6 @@ Open:
 - Neither the model nor the testbench shows the fall in issue rate at small queue depths
   that the requirements expect (95.9% at depth 4); the reason is given in the
   specification, section Rate budget.
-
-## Targets
-
-All figures come from run 09, the whole sign-off and the project's own checks on a clean
-clone of commit `9f8788f` ([runs/r09_signoff_fixed_outline.rst](runs/r09_signoff_fixed_outline.rst)),
-unless the row names another source. The RTL is frozen at commit `39820a0`.
-
-| target | limit | measured | source |
-|---|---|---|---|
-| core_clk setup, SS with 5% OCV | 0.851 ns period | +33.3 ps (sign-off); +23.3 ps (flow) | run 09 (slack, 48 of 48; `make route-gate`) |
-| phy_clk setup | 1.876 ns period | +628.4 ps (flow) | run 09, `make route-gate` |
-| hold, both modes, SS/TT/FF | 8 ps uncertainty | +7.1 ps (sign-off, func FF) | run 09 (slack) |
-| slew, capacitance, port buffers, clock slew | Liberty and SDC limits, 60 ps | all pass; clock slew 27.2 ps | run 09 (electrical, clocks) |
-| issue rate, sustained workload | at least 85% | 95.9% (testbench, depth 14) | run 09, bench `test=workload` |
-| read issue, west pins to crossing write | at most 8 core_clk cycles | 8 cycles over 40 reads | run 09, `make read-issue-latency` |
-| read return, east to west pins | 2 phy_clk + 6 core_clk (8.858 ns) | 6.130 ns worst over 8 phase bins | run 09, `make return-latency` |
-| insertion delay per clock | at most 380 ps | 321.2 ps core_clk, 296.1 ps phy_clk | run 09, `make route-clock-report` |
-| skew per clock, flops and macro pins | at most 60 ps | 40.0 ps core_clk, 13.1 ps phy_clk | run 09, `make route-clock-report` |
-| core_clk flops behind regional gates | at least 85% | 92.10% (15,391 of 16,712) | run 09, `make gated-share` |
-| regional gate enables on propagated clocks | met | at least 377.2 ps of setup slack | run 09, `make route-clock-report` |
-| SLVT share of cells | at most 35% | 3.19% of 87,954 cells (clock trees only) | run 09, `make vt-share` |
-| static IR drop per rail | at most 3% | 1.80% VDD (12.6 mV), 1.95% VSS (13.7 mV) | run 09 (ir) |
-| power, workload at TT | estimate | 208.1 mW | run 09 (power) |
-| outline | 29,750 um2 (locked) | 242.676 x 122.580 um, 29,747 um2 | run 09 (goals) |
-| starting utilization | 63% | 62.9% at the floorplan; 65.4% placed (cells, taps, macros) | run 09, `make check-floorplan` |
-| cells | about 78,000 | 76,873 synthesized, 87,954 placed | run 09 |
-| router DRC, sign-off DRC and LVS | none | 0; drc and lvs pass | run 09 |
-| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 28 of 30 and 19 of 20 | run 09 |
-
-Figures through the register files rest on their typical-only Liberty views and are
-estimates. The flow's own hold figures at the fast corner, once its reference pins were
-picked after extraction (commit `311a579`), are +7.6 ps in the functional mode and +4.2 ps
-in the shift mode, on the same layout.
 
 ## Building and testing
 
