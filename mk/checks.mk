@@ -65,17 +65,20 @@ return-latency:
 # REGIONAL GATES
 # The second testbench build of the sign-off configuration, which carries the
 # gate checks, on one short run in the simulator that sign-off runs it in.
-# GATE_CASE names a folder of modules that stand in for the RTL files of the
-# same name, for the bad input.
+# For the bad input, GATE_CASE names a sed script that edits the RTL file named
+# by GATE_CASE_RTL into a copy, which stands in for it.
 GATE_CASE ?=
+GATE_CASE_RTL ?=
 GATE_RUN ?= +test=ecc
-GATE_DIR = $(CHECKS_DIR)/$(if $(GATE_CASE),$(notdir $(GATE_CASE)),gate)
-GATE_REPLACED = $(if $(GATE_CASE),$(wildcard $(GATE_CASE)/*.sv))
-GATE_RTL = $(filter-out $(addprefix rtl/,$(notdir $(GATE_REPLACED))),$(RTL_FILES)) $(GATE_REPLACED)
+GATE_DIR = $(CHECKS_DIR)/$(if $(GATE_CASE),$(basename $(notdir $(GATE_CASE))),gate)
+GATE_REPLACED = $(if $(GATE_CASE),$(GATE_DIR)/$(GATE_CASE_RTL))
+GATE_RTL = $(filter-out $(addprefix rtl/,$(GATE_CASE_RTL)),$(RTL_FILES)) $(GATE_REPLACED)
 GATE_BENCH = $(shell python3 -c 'import tomllib; print(" ".join(tomllib.load(open("signoff/pluvialis_rts.toml", "rb"))["extra_bench"][0]["files"]))')
 
 gate-check:
 	mkdir -p $(GATE_DIR)
+	$(if $(GATE_CASE),sed -f $(GATE_CASE) rtl/$(GATE_CASE_RTL) > $(GATE_REPLACED) && ! cmp -s rtl/$(GATE_CASE_RTL) $(GATE_REPLACED) \
+	    || { echo "gate-check: $(GATE_CASE) changes nothing in rtl/$(GATE_CASE_RTL)"; exit 1; })
 	taskset -c $(FLOW_CPUS) verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
 	    --top-module pluvialis_rts_tb -j 4 -Mdir $(GATE_DIR)/obj $(GATE_RTL) $(GATE_BENCH) $(MACRO_MODELS) $(RTL_MODELS) \
 	    > $(GATE_DIR)/build.log 2>&1 || { grep -A4 '%Error' $(GATE_DIR)/build.log | head -20; exit 1; }
@@ -182,7 +185,7 @@ check-cases:
 	$(call expect_failure,read-issue-latency LATENCY_CASE=tests/cases/latency_busy_bank.args,read_issue_latency,exceeds)
 	$(call expect_failure,return-latency RETURN_CASE=+earlier_read,return_latency,read return took)
 	$(call expect_failure,xcheck XCHECK_CASE=tests/cases/xcheck_reset_dropped,xcheck,unknown)
-	$(call expect_failure,gate-check GATE_CASE=tests/cases/gate_group3_held_open,gate_group3,u_cg_bank_group3.*gate open)
+	$(call expect_failure,gate-check GATE_CASE=tests/cases/gate_group3_held_open.sed GATE_CASE_RTL=rts_bank_group.sv,gate_group3,u_cg_bank_group3.*gate open)
 	$(call expect_failure,scan-shift SCAN_NETLIST=tests/cases/scan_crossed_chains.v SCAN_DIR=$(CHECKS_DIR)/cases/crossed,scan_crossed,MISORDERED)
 	$(call expect_failure,scan-shift SCAN_NETLIST=tests/cases/scan_broken_chain.v SCAN_DIR=$(CHECKS_DIR)/cases/broken,scan_broken,BROKEN)
 	$(call expect_failure,scan-shift SCAN_NETLIST=tests/cases/scan_skipped_flop.v SCAN_DIR=$(CHECKS_DIR)/cases/skipped,scan_skipped,chains hold)
