@@ -55,7 +55,9 @@ rebuilt the layout at the frozen outline (242.676 x 122.580 um) to GDS and views
 whole sign-off gave **SIGNOFF PASS** with `--release` and an empty pending list (run 10:
 29 checks pass, both modes, slow, typical and fast corners, figures within 2% of the
 record), and every one of the project's own checks passed, each also failing on its own
-bad input. Later commits change only documents and run records.
+bad input. Later commits change documents and run records, and turn the gate check's
+bad input from a copy of an RTL file into a sed edit of it, which `make check-cases`
+ran again at the last commit.
 
 Closed: the RTL, frozen at commit `39820a0`, and its testbench (twelve runs, 100% line
 and branch coverage, 28 of 30 and 19 of 20 mutants caught, 29 of 30 with the regional
@@ -79,19 +81,21 @@ Open:
 - The staging gates stay open from the end of a write burst until the next write,
   because the drain window requests entries that staging still counts (row Q1). This
   costs clock power only and stays in the frozen RTL.
-- The sign-off's notes: drc judged 65 of 325 windows; LVS traces metal to pins only,
-  since ASAP7 has no LVS deck; 15 of 58,776 equivalence compare points rest on random
-  simulation; the register files have typical-only views, so their paths, power and
-  IR drop are estimates.
+- The sign-off's notes in run 10 (commit `707fa27`): drc judged 65 of 325 windows; LVS
+  traces metal to pins only, since ASAP7 has no LVS deck; 15 of 58,776 equivalence
+  compare points rest on random simulation; the register files have typical-only views,
+  so their paths, power and IR drop are estimates.
 - The hand-off SDC names internal reference pins, so it reads with the netlist and not
   with the Liberty models, and the timer drops the exceptions' reasons, which the
   integration notes list. The router's timer and OpenSTA read a reference pin on an
-  output delay with opposite early and late arrivals, by up to 33 ps of output slack.
+  output delay with opposite early and late arrivals: on the layout of run 10, OpenSTA
+  gives up to 33 ps more output slack (hand-off SDC check sessions at commit `4d11859`).
 - STREAM_LEAD 3, 4 and 5 are legal but limit the issue rate to 57%, 71% and 84%; 6 and
-  above keep the full rate (specification, section Stream lead).
+  above keep the full rate (`make issue-rates` at commit `4081999`; specification,
+  section Stream lead).
 - Neither the model nor the testbench shows the fall in issue rate at small queue depths
-  that the requirements expect (95.9% at depth 4); the reason is given in the
-  specification, section Rate budget.
+  that the requirements expect (95.9% at depth 4, `make issue-rates` at commit
+  `4081999`); the reason is given in the specification, section Rate budget.
 
 ## Building and testing
 
