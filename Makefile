@@ -13,6 +13,7 @@ all: place
 -include tools/sim.mk
 -include mk/model.mk
 -include mk/checks.mk
+-include mk/eco.mk
 
 # SIGN-OFF GROUPS
 bench:
