@@ -5,7 +5,7 @@ diff -ruN a/rtl/pluvialis_rts.sv b/rtl/pluvialis_rts.sv
    logic         drain_rvalid;
    logic [167:0] drain_rdata;
    logic [7:0]   drain_index;
-+  logic [8:0]   drain_claimed;
++  logic         drain_ready;
    logic         retire_valid;
    logic [7:0]   retire_index;
  
@@ -13,50 +13,74 @@ diff -ruN a/rtl/pluvialis_rts.sv b/rtl/pluvialis_rts.sv
      .drain_rvalid      (drain_rvalid),
      .drain_rdata       (drain_rdata),
      .drain_index       (drain_index),
-+    .drain_claimed     (drain_claimed),
++    .drain_ready       (drain_ready),
      .retire_valid      (retire_valid),
      .retire_index      (retire_index),
      .clock_enable_next (staging_enable_next)
-@@ -452,6 +454,7 @@
+@@ -451,7 +453,7 @@
+   rts_drain u_drain (
      .clk               (stage_east_clk),
      .rst_n             (core_rst_n_int),
-     .stage_count       (stage_count),
-+    .drain_claimed     (drain_claimed),
+-    .stage_count       (stage_count),
++    .drain_ready       (drain_ready),
      .drain_rd          (drain_rd),
      .drain_rvalid      (drain_rvalid),
      .drain_rdata       (drain_rdata),
 diff -ruN a/rtl/rts_drain.sv b/rtl/rts_drain.sv
 --- a/rtl/rts_drain.sv
 +++ b/rtl/rts_drain.sv
-@@ -4,6 +4,7 @@
+@@ -3,7 +3,7 @@
+   input  logic             clk,
    input  logic             rst_n,
  
-   input  logic [8:0]       stage_count,
-+  input  logic [8:0]       drain_claimed,
+-  input  logic [8:0]       stage_count,
++  input  logic             drain_ready,
    output logic             drain_rd,
    input  logic             drain_rvalid,
    input  logic [167:0]     drain_rdata,
-@@ -105,17 +106,15 @@
+@@ -32,8 +32,8 @@
+ );
+ 
+   // Cycles that a refill may take before the window counts as unable to
+-  // issue. Staging serves a request in about three cycles once the entry is
+-  // committed, and a longer wait means no committed entry is there.
++  // issue. Staging serves a request in about three cycles, and later only
++  // while forward copies win its read port.
+   localparam logic [3:0] REFILL_PATIENCE = 4'd8;
+ 
+   // SLOTS
+@@ -105,18 +105,15 @@
    end
  
    // REQUESTS
 -  // Entries are requested only while staging holds more than the window
 -  // knows of, so the window and its clock stop when staging is empty.
-+  // Entries are requested only while staging holds more than it has read out
-+  // or been asked for, so the window and its clock stop when staging is empty.
++  // Entries are requested only while staging holds committed entries that
++  // the window has not asked for, so the window and its clock stop when
++  // staging has nothing left to drain.
    logic [2:0] valid_count;
 -  logic [3:0] held;
    logic       room;
-   logic       staging_more;
+-  logic       staging_more;
  
    assign valid_count = 3'(valid[0]) + 3'(valid[1]) + 3'(valid[2]) + 3'(valid[3]);
 -  assign held = 4'(valid_count) + 4'(outstanding) + 4'(retire_valid);
    assign room = (4'(valid_count) + 4'(outstanding)) < (4'd4 + 4'(freeing));
 -  assign staging_more = stage_count > 9'(held);
-+  assign staging_more = stage_count > drain_claimed;
-   assign drain_rd = enabled && room && staging_more;
+-  assign drain_rd = enabled && room && staging_more;
++  assign drain_rd = enabled && room && drain_ready;
  
    logic [2:0] outstanding_next;
+ 
+@@ -232,7 +229,7 @@
+   // CLOCK ENABLE
+   // drain_rd is only raised when the gate was already open for the edge that
+   // counts it, which the enabled flop records.
+-  assign clock_enable_next = (valid != 4'b0) || (outstanding != 3'd0) || retire_valid || staging_more;
++  assign clock_enable_next = (valid != 4'b0) || (outstanding != 3'd0) || retire_valid || drain_ready;
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
 diff -ruN a/rtl/rts_staging.sv b/rtl/rts_staging.sv
 --- a/rtl/rts_staging.sv
 +++ b/rtl/rts_staging.sv
@@ -64,19 +88,19 @@ diff -ruN a/rtl/rts_staging.sv b/rtl/rts_staging.sv
    output logic         drain_rvalid,
    output logic [167:0] drain_rdata,
    output logic [7:0]   drain_index,
-+  output logic [8:0]   drain_claimed,    // read out and not yet freed, or requested
++  output logic         drain_ready,      // a committed entry not yet read or requested
    input  logic         retire_valid,
    input  logic [7:0]   retire_index,
  
-@@ -231,6 +232,11 @@
+@@ -242,6 +243,11 @@
      end
    end
  
-+  // Entries stay in stage_count until they are freed, long after the window has
-+  // read them, so the window compares stage_count with this count and requests
-+  // only entries that staging holds and nobody has asked for.
-+  assign drain_claimed = (drain_ptr - head) + 9'(drain_requests);
++  // The window may ask only for committed entries. An entry that is read out
++  // stays in stage_count until it is freed, so a request made on that count
++  // can find no entry and would wait for the next write.
++  assign drain_ready = (commit_ptr - drain_ptr) > 9'(drain_requests);
 +
-   // COMMIT BOUNDARY
-   // A write commits when it leaves the lookup pipeline, after every older
-   // read has been queued or forwarded, so entries below commit_ptr may drain.
+   // RETIRE PIPELINE
+   // Step 1 looks the entry up, step 2 clears its way if it still owns it,
+   // step 3 marks it retired. The mark comes a cycle after the invalidation,
