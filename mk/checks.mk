@@ -63,29 +63,44 @@ return-latency:
 	grep -q "BENCH PASS" $(CHECKS_DIR)/return_latency.log
 
 # REGIONAL GATES
-# The second testbench build of the sign-off configuration, which carries the
-# gate checks, on one short run in the simulator that sign-off runs it in.
-# For the bad input, GATE_CASE names a sed script that edits the RTL file named
-# by GATE_CASE_RTL into a copy, which stands in for it.
+# The second testbench build of release 1.1's sign-off configuration, which
+# carries the gate checks, on its runs in the simulator that sign-off runs it in.
+# GATE_RUN names one run instead. For the bad input, GATE_CASE names a sed script
+# that edits the patched RTL file named by GATE_CASE_RTL into a copy, which stands
+# in for it.
+include mk/eco.mk
+
+GATE_CONFIG = signoff/pluvialis_rts_eco.toml
 GATE_CASE ?=
 GATE_CASE_RTL ?=
-GATE_RUN ?= +test=ecc
+GATE_RUN ?=
+GATE_JOBS ?= 4
 GATE_DIR = $(CHECKS_DIR)/$(if $(GATE_CASE),$(basename $(notdir $(GATE_CASE))),gate)
+GATE_SOURCE = $(if $(GATE_CASE),$(ECO_SRC)/rtl/$(GATE_CASE_RTL))
 GATE_REPLACED = $(if $(GATE_CASE),$(GATE_DIR)/$(GATE_CASE_RTL))
-GATE_RTL = $(filter-out $(addprefix rtl/,$(GATE_CASE_RTL)),$(RTL_FILES)) $(GATE_REPLACED)
-GATE_BENCH = $(shell python3 -c 'import tomllib; print(" ".join(tomllib.load(open("signoff/pluvialis_rts.toml", "rb"))["extra_bench"][0]["files"]))')
+GATE_RTL = $(filter-out $(GATE_SOURCE),$(ECO_RTL_FILES)) $(GATE_REPLACED)
+GATE_BENCH_READ = import tomllib; bench = tomllib.load(open("$(GATE_CONFIG)", "rb"))["extra_bench"][0];
+GATE_BENCH = $(shell python3 -c '$(GATE_BENCH_READ) print(" ".join(bench["files"]))')
 
-gate-check:
+gate-check: $(ECO_SRC)/applied
 	mkdir -p $(GATE_DIR)
-	$(if $(GATE_CASE),sed -f $(GATE_CASE) rtl/$(GATE_CASE_RTL) > $(GATE_REPLACED) && ! cmp -s rtl/$(GATE_CASE_RTL) $(GATE_REPLACED) \
-	    || { echo "gate-check: $(GATE_CASE) changes nothing in rtl/$(GATE_CASE_RTL)"; exit 1; })
+	$(if $(GATE_CASE),sed -f $(GATE_CASE) $(GATE_SOURCE) > $(GATE_REPLACED) && ! cmp -s $(GATE_SOURCE) $(GATE_REPLACED) \
+	    || { echo "gate-check: $(GATE_CASE) changes nothing in $(GATE_SOURCE)"; exit 1; })
 	taskset -c $(FLOW_CPUS) verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-	    --top-module pluvialis_rts_tb -j 4 -Mdir $(GATE_DIR)/obj $(GATE_RTL) $(GATE_BENCH) $(MACRO_MODELS) $(RTL_MODELS) \
+	    --top-module pluvialis_rts_tb -j $(GATE_JOBS) -Mdir $(GATE_DIR)/obj $(GATE_RTL) $(GATE_BENCH) $(MACRO_MODELS) $(RTL_MODELS) \
 	    > $(GATE_DIR)/build.log 2>&1 || { grep -A4 '%Error' $(GATE_DIR)/build.log | head -20; exit 1; }
-	$(GATE_DIR)/obj/Vpluvialis_rts_tb $(GATE_RUN) +period_ns=0.851 > $(GATE_DIR)/sim.log 2>&1 < /dev/null; \
-	status=$$?; \
-	grep -E "BENCH|Error" $(GATE_DIR)/sim.log | head -5; \
-	[ $$status -eq 0 ] && grep -q "^BENCH PASS" $(GATE_DIR)/sim.log && ! grep -q "%Error" $(GATE_DIR)/sim.log
+	$(if $(GATE_RUN),echo '$(GATE_RUN)',python3 -c '$(GATE_BENCH_READ) print("\n".join(bench["plusargs"]))') > $(GATE_DIR)/runs.txt
+	@status=0; \
+	while read -r arguments; do \
+	    log=$(GATE_DIR)/sim_$$(echo $$arguments | tr -d '+' | tr ' =' '_-').log; \
+	    taskset -c $(FLOW_CPUS) $(GATE_DIR)/obj/Vpluvialis_rts_tb $$arguments +period_ns=0.851 > $$log 2>&1 < /dev/null; \
+	    code=$$?; \
+	    verdict=$$(grep -E '^BENCH' $$log | tail -1); \
+	    echo "$$arguments: $${verdict:-no verdict}"; \
+	    grep -E "BENCH FAIL|Error" $$log | head -3; \
+	    [ $$code -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "%Error" $$log || status=1; \
+	done < $(GATE_DIR)/runs.txt; \
+	exit $$status
 
 # SHIFT-MODE EXCEPTIONS
 # Every D pin that the shift constraints cut from hold must sit on a scan flop whose

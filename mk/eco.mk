@@ -1,6 +1,8 @@
 # RELEASE 1.1 SOURCES
 # rtl/ and tb/ stay as release 1.0 froze them, so that the flow rebuilds its layout.
 # The change of release 1.1 is a patch of each, applied to a copy in the build folder.
+# mk/checks.mk reads this file as well, for the gate checks, so it is read only once.
+ifndef ECO_SRC
 ECO_DIR = $(BUILD)/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_PATCHES = $(wildcard eco/*.patch)
@@ -20,3 +22,5 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/macros/*.v tb/*.sv) d
 	touch $@
 
 $(ECO_RTL_FILES): $(ECO_SRC)/applied ;
+
+endif
