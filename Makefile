@@ -1,40 +1,44 @@
 SHELL := /bin/bash
 TOP := pluvialis_rts
-SIGNOFF_CONFIG := signoff/$(TOP).toml
 BUILD := build
 
 .PHONY: all ci bench function early check-floorplan signoff model readme-picture clean
 
 all: place
 
+-include mk/eco.mk
 -include tools/flow.mk
 -include tools/flow_back.mk
 -include tools/equivalence.mk
 -include tools/sim.mk
 -include mk/model.mk
 -include mk/checks.mk
--include mk/eco.mk
+-include tools/eco.mk
 
 # SIGN-OFF GROUPS
-bench:
+# Each runs on the release that RELEASE names (mk/eco.mk), release 1.1 by default.
+EARLY_DEF = $(if $(filter 1.0,$(RELEASE)),$(FLOW_DIR)/4_place.def,$(ECO_DIR)/eco_2_place.def)
+
+bench: $(DESIGN_READY)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
-function:
+function: $(DESIGN_READY)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
 
-early: $(BUILD)/flow/4_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/4_place.def
+early: $(EARLY_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF)
 
-check-floorplan: $(BUILD)/flow/4_place.def
+check-floorplan: $(FLOW_DIR)/4_place.def
 	$(MAKE) --no-print-directory -f mk/checks.mk floorplan-targets FLOORPLAN_DEF=$<
 
 # The whole sign-off on the final layout, then the project's own checks of the targets
 # that the command does not measure, and their bad inputs. Either failing fails the
-# target. A release gives SIGNOFF_ARGS=--release, which compares its figures with the
-# record of an earlier run instead of writing one.
+# target. Release 1.1's layout is release 1.0's, rebuilt by the flow, with the ECO
+# stages on it. A release gives SIGNOFF_ARGS=--release, which compares its figures with
+# the record of an earlier run instead of writing one.
 SIGNOFF_ARGS ?=
 
-signoff: gds finish views
+signoff: gds views $(FINAL_DIR)/reports/6_final.shift.corners.txt
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS); \
 	status=$$?; \
 	$(MAKE) --no-print-directory route-gate checks check-floorplan check-views check-cases || status=1; \
@@ -44,8 +48,8 @@ ci:
 	bash .ci/run
 
 # The README's picture is the final layout, reduced to 640 pixels and 64 colours.
-readme-picture: $(BUILD)/flow/6_final.png
+readme-picture: $(FINAL_DIR)/6_final.png
 	convert $< -resize 640x -colors 64 runs/layout.png
 
 clean:
-	rm -rf $(BUILD)/flow $(BUILD)/signoff
+	rm -rf $(BUILD)/flow $(BUILD)/eco $(BUILD)/signoff

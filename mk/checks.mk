@@ -3,20 +3,22 @@ include flow/settings.mk
 BUILD ?= build
 CHECKS_DIR = $(BUILD)/checks
 FLOW_DIR ?= $(BUILD)/flow
+include mk/eco.mk
 KIT_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 # DESIGNS UNDER CHECK
-VT_DESIGN ?= $(FLOW_DIR)/6_final.def
-GATED_DESIGN ?= $(FLOW_DIR)/6_final.def
-CLOCK_DESIGN ?= $(FLOW_DIR)/6_final.def
+# The final layout is that of the release (mk/eco.mk); the floorplan is release 1.0's.
+VT_DESIGN ?= $(FINAL_DIR)/6_final.def
+GATED_DESIGN ?= $(FINAL_DIR)/6_final.def
+CLOCK_DESIGN ?= $(FINAL_DIR)/6_final.def
 CLOCK_SDC ?= $(FUNC_SDC)
-CLOCK_SPEF ?= $(if $(filter $(FLOW_DIR)/6_final.def,$(CLOCK_DESIGN)),$(wildcard $(FLOW_DIR)/6_final.spef))
-SCAN_NETLIST ?= $(FLOW_DIR)/6_final.v
-SHIFT_NETLIST ?= $(FLOW_DIR)/6_final.v
+CLOCK_SPEF ?= $(if $(filter $(FINAL_DIR)/6_final.def,$(CLOCK_DESIGN)),$(wildcard $(FINAL_DIR)/6_final.spef))
+SCAN_NETLIST ?= $(FINAL_DIR)/6_final.v
+SHIFT_NETLIST ?= $(FINAL_DIR)/6_final.v
 FLOORPLAN_DEF ?= $(FLOW_DIR)/4_place.def
 FLOORPLAN_ONLY ?= outline,utilization,macros,keepouts,pins,layers,chains
-ROUTE_CORNERS ?= func=$(FLOW_DIR)/reports/6_final.corners.txt shift=$(FLOW_DIR)/reports/6_final.shift.corners.txt
-ROUTE_DRC ?= $(lastword $(wildcard $(addprefix $(FLOW_DIR)/reports/,6_route.drc.rpt 7_eco_shift.drc.rpt 7_eco.drc.rpt)))
+ROUTE_CORNERS ?= func=$(FINAL_DIR)/reports/6_final.corners.txt shift=$(FINAL_DIR)/reports/6_final.shift.corners.txt
+ROUTE_DRC ?= $(lastword $(wildcard $(addprefix $(FINAL_DIR)/reports/,$(FINAL_DRC_REPORTS))))
 LATENCY_CASE ?=
 
 # SIMULATION MODELS
@@ -48,8 +50,8 @@ gated-share:
 	python3 scripts/gated_share.py $(GATED_DESIGN) --lef $(CELL_LEFS) $(MACRO_LEFS)
 
 # READ-ISSUE LATENCY
-read-issue-latency:
-	python3 scripts/read_issue_latency.py --build-dir $(CHECKS_DIR)/latency \
+read-issue-latency: $(DESIGN_READY)
+	python3 scripts/read_issue_latency.py --build-dir $(CHECKS_DIR)/latency --rtl-dir $(DESIGN_RTL_DIR) \
 	    $(if $(LATENCY_CASE),--case $(LATENCY_CASE))
 
 # READ RETURN BOUND
@@ -63,26 +65,24 @@ return-latency:
 	grep -q "BENCH PASS" $(CHECKS_DIR)/return_latency.log
 
 # REGIONAL GATES
-# The second testbench build of release 1.1's sign-off configuration, which
+# The second testbench build of the release's sign-off configuration, which
 # carries the gate checks, on its runs in the simulator that sign-off runs it in.
 # GATE_RUN names one run instead. For the bad input, GATE_CASE names a sed script
-# that edits the patched RTL file named by GATE_CASE_RTL into a copy, which stands
-# in for it.
-include mk/eco.mk
-
-GATE_CONFIG = signoff/pluvialis_rts_eco.toml
+# that edits the release's RTL file named by GATE_CASE_RTL into a copy, which
+# stands in for it.
+GATE_CONFIG = $(SIGNOFF_CONFIG)
 GATE_CASE ?=
 GATE_CASE_RTL ?=
 GATE_RUN ?=
 GATE_JOBS ?= 4
 GATE_DIR = $(CHECKS_DIR)/$(if $(GATE_CASE),$(basename $(notdir $(GATE_CASE))),gate)
-GATE_SOURCE = $(if $(GATE_CASE),$(ECO_SRC)/rtl/$(GATE_CASE_RTL))
+GATE_SOURCE = $(if $(GATE_CASE),$(DESIGN_RTL_DIR)/$(GATE_CASE_RTL))
 GATE_REPLACED = $(if $(GATE_CASE),$(GATE_DIR)/$(GATE_CASE_RTL))
-GATE_RTL = $(filter-out $(GATE_SOURCE),$(ECO_RTL_FILES)) $(GATE_REPLACED)
+GATE_RTL = $(filter-out $(GATE_SOURCE),$(DESIGN_RTL)) $(GATE_REPLACED)
 GATE_BENCH_READ = import tomllib; bench = tomllib.load(open("$(GATE_CONFIG)", "rb"))["extra_bench"][0];
 GATE_BENCH = $(shell python3 -c '$(GATE_BENCH_READ) print(" ".join(bench["files"]))')
 
-gate-check: $(ECO_SRC)/applied
+gate-check: $(DESIGN_READY)
 	mkdir -p $(GATE_DIR)
 	$(if $(GATE_CASE),sed -f $(GATE_CASE) $(GATE_SOURCE) > $(GATE_REPLACED) && ! cmp -s $(GATE_SOURCE) $(GATE_REPLACED) \
 	    || { echo "gate-check: $(GATE_CASE) changes nothing in $(GATE_SOURCE)"; exit 1; })
@@ -191,7 +191,7 @@ check-cases:
 	$(call expect_failure,floorplan-targets FLOORPLAN_DEF=tests/cases/floorplan_rotated_macro.def FLOORPLAN_ONLY=macros,floorplan_macro,is W)
 	$(call expect_failure,route-targets ROUTE_CORNERS=func=tests/cases/route_gate_negative_slack.txt \
 	    ROUTE_DRC=/dev/null,route_slack,slow/setup/core_clk .*FAIL)
-	$(call expect_failure,route-targets ROUTE_CORNERS=func=$(FLOW_DIR)/reports/6_final.corners.txt \
+	$(call expect_failure,route-targets ROUTE_CORNERS=func=$(FINAL_DIR)/reports/6_final.corners.txt \
 	    ROUTE_DRC=tests/cases/route_gate_drc_marker.rpt,route_drc,route-gate/drc .*FAIL)
 	$(call expect_failure,vt-share VT_DESIGN=tests/cases/vt_share_slvt_heavy.def,vt_share,vt_share: FAIL)
 	$(call expect_failure,gated-share GATED_DESIGN=tests/cases/gated_share_trunk_heavy.v,gated_share,gated_share: FAIL)

@@ -17,7 +17,7 @@ KIT_MODELS = ["asap7sc7p5t_SEQ_RVT_TT_220101.v", "asap7sc7p5t_AO_RVT_TT_201020.v
 
 def build(args):
     kit = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell")
-    sources = sorted(glob.glob("rtl/*.sv")) + sorted(glob.glob("rtl/macros/*.v"))
+    sources = sorted(glob.glob(os.path.join(args.rtl_dir, "*.sv"))) + sorted(glob.glob("rtl/macros/*.v"))
     command = ["verilator", "--binary", "--timing", "-j", str(args.threads), "--top-module", "issue_latency_tb",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "-Wno-TIMESCALEMOD",
                "--Mdir", args.build_dir, "-o", "issue_latency_tb",
@@ -36,6 +36,7 @@ def build(args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build-dir", default="build/checks/latency")
+    parser.add_argument("--rtl-dir", default="rtl", help="folder of the RTL under test")
     parser.add_argument("--case", help="file of plusargs for the testbench")
     parser.add_argument("--limit", type=int, default=8, help="core_clk cycles")
     parser.add_argument("--threads", type=int, default=4)
