@@ -26,9 +26,9 @@ clock-report:
 XCHECK_CASE ?=
 XCHECK_DIR = $(CHECKS_DIR)/xcheck$(if $(XCHECK_CASE),_$(notdir $(XCHECK_CASE)))
 XCHECK_REPLACED = $(if $(XCHECK_CASE),$(wildcard $(XCHECK_CASE)/*.sv))
-XCHECK_RTL = $(filter-out $(addprefix rtl/,$(notdir $(XCHECK_REPLACED))),$(RTL_FILES)) $(XCHECK_REPLACED)
+XCHECK_RTL = $(filter-out $(addprefix $(DESIGN_RTL_DIR)/,$(notdir $(XCHECK_REPLACED))),$(DESIGN_RTL)) $(XCHECK_REPLACED)
 
-xcheck:
+xcheck: $(DESIGN_READY)
 	mkdir -p $(XCHECK_DIR)
 	$(SIMULATOR) --top xcheck_tb --seed 1 -nospecify tests/xcheck/xcheck_tb.sv $(XCHECK_RTL) $(MACRO_MODELS) \
 	    $(RTL_MODELS) > $(XCHECK_DIR)/sim.log 2>&1; \

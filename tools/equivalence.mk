@@ -7,23 +7,32 @@ EQ_PARAMETERS = $(if $(BANK_QUEUE_DEPTH),-G BANK_QUEUE_DEPTH=$(BANK_QUEUE_DEPTH)
 EQ_THREADS = $(FLOW_THREADS)
 EQ_BUDGET_S = 900
 
-.PHONY: equivalence-synth equivalence-final
+.PHONY: equivalence-synth equivalence-final equivalence-eco-synth equivalence-release-1-0
 
 equivalence-synth: $(FLOW_DIR)/1_synth.v tools/eqcheck_netlist.py $(RTL_FILES)
-	$(call eqcheck_run,synth,$<,,)
+	$(call eqcheck_run,synth,$<,,,$(RTL_FILES))
 
-# Scan shift is held off, so the chains end only in scan_out, which the RTL ties to 0.
-equivalence-final: $(FLOW_DIR)/6_final.v tools/eqcheck_netlist.py $(RTL_FILES)
-	$(call eqcheck_run,final,$<,scan_out,scan_en)
+# The release's final netlist against the release's RTL. Scan shift is held off, so the
+# chains end only in scan_out, which the RTL ties to 0.
+equivalence-final: $(FINAL_DIR)/6_final.v tools/eqcheck_netlist.py $(DESIGN_RTL)
+	$(call eqcheck_run,final,$<,scan_out,scan_en,$(DESIGN_RTL))
 
-# Arguments: run name, netlist, output to take off, scan enable to hold at 0.
+# Release 1.1's synthesis against its RTL, and release 1.0's final netlist against
+# release 1.1's RTL, which must differ only at the registers that the change names.
+equivalence-eco-synth: $(ECO_DIR)/1_synth.v tools/eqcheck_netlist.py $(ECO_RTL_FILES)
+	$(call eqcheck_run,eco_synth,$<,,,$(ECO_RTL_FILES))
+
+equivalence-release-1-0: $(FLOW_DIR)/6_final.v tools/eqcheck_netlist.py $(ECO_RTL_FILES)
+	$(call eqcheck_run,release_1_0,$<,scan_out,scan_en,$(ECO_RTL_FILES))
+
+# Arguments: run name, netlist, output to take off, scan enable to hold at 0, RTL files.
 # The clock-root mux is a black box in both designs, so that the inferred clock gates
 # behind it are taken for enables. Without it none of them pairs and the search runs out.
 define eqcheck_run
 	rm -rf $(EQ_DIR)/$(1) && mkdir -p $(EQ_DIR)/$(1)/inputs
 	gatesyn ref --top $(DESIGN_TOP) $(EQ_LIBS) $(EQ_PARAMETERS) --blackbox rts_clock_mux \
 	    $(if $(3),--remove-port $(3)) -o $(EQ_DIR)/$(1)/inputs/reference.v \
-	    --findings $(EQ_DIR)/$(1)/findings.txt $(RTL_FILES) > $(EQ_DIR)/$(1)/reference.log 2>&1 \
+	    --findings $(EQ_DIR)/$(1)/findings.txt $(5) > $(EQ_DIR)/$(1)/reference.log 2>&1 \
 	    || (tail -5 $(EQ_DIR)/$(1)/reference.log; exit 1)
 	python3 tools/eqcheck_netlist.py $(2) $(EQ_DIR)/$(1)/inputs/netlist.v \
 	    $(if $(3),--remove-port $(3)) $(if $(4),--scan-enable $(4))

@@ -7,8 +7,8 @@ route: $(FLOW_DIR)/6_route.odb
 eco: $(FLOW_DIR)/7_eco.odb
 finish: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/reports/6_final.shift.corners.txt
 shift-timing: $(FLOW_DIR)/reports/6_final.shift.corners.txt
-gds: $(FLOW_DIR)/6_final.gds
-final-picture: $(FLOW_DIR)/6_final.png
+gds: $(FINAL_DIR)/6_final.gds
+final-picture: $(FINAL_DIR)/6_final.png
 
 # CLOCK TREES AND ROUTING
 # Scan chains are stitched inside placement. Both stages take the recipe of flow.mk.
@@ -40,22 +40,22 @@ $(FLOW_DIR)/reports/6_final.shift.corners.txt: $(FLOW_DIR)/6_final.odb flow/shif
 	cat $@
 
 # GDS
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/stream_gds.py
+$(FINAL_DIR)/6_final.gds: $(FINAL_DIR)/6_final.def flow/stream_gds.py
 	$(KLAYOUT_PYTHON) flow/stream_gds.py --def $< --tech $(KLAYOUT_TECH) \
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) \
-	    --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(LOG_DIR)/gds.log 2>&1 || (tail -20 $(LOG_DIR)/gds.log; exit 1)
-	tail -1 $(LOG_DIR)/gds.log
+	    --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(FINAL_DIR)/logs/gds.log 2>&1 || (tail -20 $(FINAL_DIR)/logs/gds.log; exit 1)
+	tail -1 $(FINAL_DIR)/logs/gds.log
 
-$(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.def scripts/layout_picture.tcl
-	LAYOUT_DEF=$< LAYOUT_PNG=$@ $(OPENROAD) scripts/layout_picture.tcl > $(LOG_DIR)/final_picture.log 2>&1 || (tail -20 $(LOG_DIR)/final_picture.log; exit 1)
+$(FINAL_DIR)/6_final.png: $(FINAL_DIR)/6_final.def scripts/layout_picture.tcl
+	LAYOUT_DEF=$< LAYOUT_PNG=$@ $(OPENROAD) scripts/layout_picture.tcl > $(FINAL_DIR)/logs/final_picture.log 2>&1 || (tail -20 $(FINAL_DIR)/logs/final_picture.log; exit 1)
 
 # ROUTE GATE
 # Negative slack in either mode and router markers fail, unless signoff/pending lists them.
 # The markers are those of the last detailed route, in the ECO if it made any change.
-route-gate: $(FLOW_DIR)/reports/6_final.shift.corners.txt
-	python3 scripts/route_gate.py --corners func=$(FLOW_DIR)/reports/6_final.corners.txt \
-	    shift=$(FLOW_DIR)/reports/6_final.shift.corners.txt \
-	    --drc $(lastword $(wildcard $(addprefix $(FLOW_DIR)/reports/,6_route.drc.rpt 7_eco_shift.drc.rpt 7_eco.drc.rpt)))
+route-gate: $(FINAL_DIR)/reports/6_final.shift.corners.txt
+	python3 scripts/route_gate.py --corners func=$(FINAL_DIR)/reports/6_final.corners.txt \
+	    shift=$(FINAL_DIR)/reports/6_final.shift.corners.txt \
+	    --drc $(lastword $(wildcard $(addprefix $(FINAL_DIR)/reports/,$(FINAL_DRC_REPORTS))))
 
 # CLOCK REPORTS
 # Per region insertion delay, skew and gated share, after the tree and on the routed design.
@@ -63,9 +63,9 @@ cts-clock-report: $(FLOW_DIR)/5_cts.def
 	$(MAKE) --no-print-directory -f mk/checks.mk clock-report CLOCK_DESIGN=$< \
 	    CLOCK_REPORT_FILE=$(FLOW_DIR)/reports/5_cts.clock.txt
 
-route-clock-report: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef
-	$(MAKE) --no-print-directory -f mk/checks.mk clock-report CLOCK_DESIGN=$< CLOCK_SPEF=$(FLOW_DIR)/6_final.spef \
-	    CLOCK_REPORT_FILE=$(FLOW_DIR)/reports/6_final.clock.txt
+route-clock-report: $(FINAL_DIR)/6_final.def $(FINAL_DIR)/6_final.spef
+	$(MAKE) --no-print-directory -f mk/checks.mk clock-report CLOCK_DESIGN=$< CLOCK_SPEF=$(FINAL_DIR)/6_final.spef \
+	    CLOCK_REPORT_FILE=$(FINAL_DIR)/reports/6_final.clock.txt
 
 # HAND-OFF VIEWS
 # Copied or written from the final layout. The abstract and each corner's timing model
@@ -73,7 +73,7 @@ route-clock-report: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef
 VIEWS_DIR ?= $(BUILD)/views
 VIEW_WORK = $(VIEWS_DIR)/work
 VIEW_CORNERS = slow typical fast
-VIEW_LAYOUT = taskset -c $(FLOW_CPUS) laypnr -exit -no_splash -threads 4
+VIEW_LAYOUT = FLOW_DIR=$(FINAL_DIR) taskset -c $(FLOW_CPUS) laypnr -exit -no_splash -threads 4
 VIEW_SDC = $(VIEW_WORK)/$(DESIGN_TOP).model.sdc
 VIEW_SHIFT_CORNERS = slow fast
 VIEW_SHIFT_SDC = $(VIEW_WORK)/$(DESIGN_TOP).shift_model.sdc
@@ -86,17 +86,17 @@ VIEW_CLOCK_REPORT = $(VIEWS_DIR)/$(DESIGN_TOP).clock.txt
 views: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib) $(VIEW_SHIFT_LIBS) \
     $(VIEW_COPIES) $(VIEW_MODES) $(VIEW_CLOCK_REPORT)
 
-$(VIEW_COPIES): $(VIEWS_DIR)/$(DESIGN_TOP).%: $(FLOW_DIR)/6_final.%
+$(VIEW_COPIES): $(VIEWS_DIR)/$(DESIGN_TOP).%: $(FINAL_DIR)/6_final.%
 	mkdir -p $(@D)
 	cp $< $@
 
 # The per-region clock report of the routed design is handed off with the views.
-$(VIEW_CLOCK_REPORT): $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef
+$(VIEW_CLOCK_REPORT): $(FINAL_DIR)/6_final.def $(FINAL_DIR)/6_final.spef
 	$(MAKE) --no-print-directory route-clock-report
 	mkdir -p $(@D)
-	cp $(FLOW_DIR)/reports/6_final.clock.txt $@
+	cp $(FINAL_DIR)/reports/6_final.clock.txt $@
 
-$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(FLOW_DIR)/6_final.odb flow/9_views.tcl flow/load.tcl
+$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(FINAL_DIR)/6_final.odb flow/9_views.tcl flow/load.tcl
 	mkdir -p $(VIEW_WORK)
 	VIEW_CORNER=slow VIEW_LEF=$@ \
 	    $(VIEW_LAYOUT) -log $(VIEW_WORK)/lef.log flow/9_views.tcl > /dev/null 2>&1 || (tail -30 $(VIEW_WORK)/lef.log; exit 1)
@@ -109,7 +109,7 @@ $(VIEW_SDC): $(FUNC_SDC)
 	mkdir -p $(@D)
 	sed '/^ *set_driving_cell/d' $< > $@
 
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef $(VIEW_SDC) flow/9_views.tcl flow/load.tcl
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(FINAL_DIR)/6_final.odb $(FINAL_DIR)/6_final.spef $(VIEW_SDC) flow/9_views.tcl flow/load.tcl
 	VIEW_CORNER=$* VIEW_LIB=$@ VIEW_SDC=$(VIEW_SDC) \
 	    $(VIEW_LAYOUT) -log $(VIEW_WORK)/$*.log flow/9_views.tcl > /dev/null 2>&1 || (tail -30 $(VIEW_WORK)/$*.log; exit 1)
 	echo "$@: $$(grep -c 'timing_type' $@) timing groups"
@@ -121,7 +121,7 @@ $(VIEW_SHIFT_SDC): $(SHIFT_SDC)
 	mkdir -p $(@D)
 	sed -e '/^ *set_driving_cell/d' -e '/^ *set_case_analysis [01] \[get_ports scan_en\]/d' $< > $@
 
-$(VIEW_SHIFT_LIBS): $(VIEWS_DIR)/$(DESIGN_TOP)_shift_%.lib: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef $(VIEW_SHIFT_SDC) \
+$(VIEW_SHIFT_LIBS): $(VIEWS_DIR)/$(DESIGN_TOP)_shift_%.lib: $(FINAL_DIR)/6_final.odb $(FINAL_DIR)/6_final.spef $(VIEW_SHIFT_SDC) \
     flow/9_views.tcl flow/load.tcl
 	VIEW_CORNER=$* VIEW_LIB=$@ VIEW_SDC=$(VIEW_SHIFT_SDC) VIEW_MODE=shift \
 	    $(VIEW_LAYOUT) -log $(VIEW_WORK)/shift_$*.log flow/9_views.tcl > /dev/null 2>&1 || (tail -30 $(VIEW_WORK)/shift_$*.log; exit 1)
@@ -131,7 +131,7 @@ $(VIEW_SHIFT_LIBS): $(VIEWS_DIR)/$(DESIGN_TOP)_shift_%.lib: $(FLOW_DIR)/6_final.
 # Each mode's SDC is written by the timer from the routed layout, once the mode's own
 # constraints have resolved their references there. The same session records the
 # block's own port slacks, which check-views-sdc holds the written file to.
-$(VIEW_MODES): $(VIEWS_DIR)/$(DESIGN_TOP).%.sdc: constraints/$(DESIGN_TOP).%.sdc $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef \
+$(VIEW_MODES): $(VIEWS_DIR)/$(DESIGN_TOP).%.sdc: constraints/$(DESIGN_TOP).%.sdc $(FINAL_DIR)/6_final.odb $(FINAL_DIR)/6_final.spef \
     flow/9_views_sdc.tcl flow/load.tcl scripts/port_timing.tcl scripts/handoff_sdc.py
 	mkdir -p $(VIEW_WORK)
 	VIEW_MODE_SDC=$< VIEW_SDC_WRITTEN=$(VIEW_WORK)/$*.written.sdc VIEW_SDC_OWN=$(VIEW_WORK)/$*.own.txt \

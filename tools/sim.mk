@@ -1,6 +1,7 @@
 # TESTBENCH RUNS
-# Sources and runs are read from design.json, so that these targets run what sign-off runs.
-BENCH_DIR ?= build/bench
+# Sources and runs are read from the release's design file, so that these targets run
+# what sign-off runs.
+BENCH_DIR ?= build/bench$(if $(filter 1.0,$(RELEASE)),_1_0)
 BENCH_PERIOD_NS ?= 0.851
 BENCH_THREADS ?= 4
 BENCH_SEED ?= 1
@@ -12,15 +13,15 @@ BENCH_VERILATOR = $(BENCH_DIR)/verilator/Vpluvialis_rts_tb
 
 sim-files: $(BENCH_DIR)/bench.f $(BENCH_DIR)/runs.txt
 
-$(BENCH_DIR)/bench.f: design.json
+$(BENCH_DIR)/bench.f: $(DESIGN_JSON) $(DESIGN_READY)
 	mkdir -p $(@D)
-	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' > $@
+	python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print("\n".join(d["files"] + d["bench"]["files"]))' > $@
 	ls rtl/macros/*.v >> $@
 	printf '%s\n' $(BENCH_KIT_MODELS) >> $@
 
-$(BENCH_DIR)/runs.txt: design.json
+$(BENCH_DIR)/runs.txt: $(DESIGN_JSON)
 	mkdir -p $(@D)
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $@
+	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' > $@
 
 $(BENCH_VERILATOR): $(BENCH_DIR)/bench.f $(shell cat $(BENCH_DIR)/bench.f 2>/dev/null)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
