@@ -92,14 +92,15 @@ diff -ruN a/rtl/rts_staging.sv b/rtl/rts_staging.sv
    input  logic         retire_valid,
    input  logic [7:0]   retire_index,
  
-@@ -242,6 +243,11 @@
+@@ -242,6 +243,12 @@
      end
    end
  
 +  // The window may ask only for committed entries. An entry that is read out
 +  // stays in stage_count until it is freed, so a request made on that count
-+  // can find no entry and would wait for the next write.
-+  assign drain_ready = (commit_ptr - drain_ptr) > 9'(drain_requests);
++  // can find no entry and would wait for the next write. Requests never pass
++  // commit_ptr, so an entry is left to ask for while they have not reached it.
++  assign drain_ready = commit_ptr != drain_ptr + 9'(drain_requests);
 +
    // RETIRE PIPELINE
    // Step 1 looks the entry up, step 2 clears its way if it still owns it,
