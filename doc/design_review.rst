@@ -13,10 +13,11 @@ faults of the RTL that the testbench found. Each is fixed in the
 specification and the RTL.
 
 Rows Q1 to Q3 were found after the RTL freeze, by the gate checks and by the
-analysis of the surviving mutants. Q1 costs clock power only and stays in the
-frozen RTL. Q2 and Q3 are mutants that no test supported by the interface
-note can tell from the design. The arguments are by reasoning. No proof was
-run, and the sign-off's own analysis left both as survivors.
+analysis of the surviving mutants. Q1 costs clock power only. It was left in
+release 1.0 and fixed in release 1.1 by an ECO (``eco/rtl.patch``), the one
+change made to the frozen RTL. Q2 and Q3 are mutants that no test supported by
+the interface note can tell from the design. The arguments are by reasoning. No
+proof was run, and the sign-off's own analysis left both as survivors.
 
 Bench runs are named by their ``test=`` plusarg, and a directed case by its
 file in ``tests/cases``, which the ordering run replays. The ordering model
@@ -230,14 +231,20 @@ and the pipeline model are the Murphi models run by ``make model``.
    * - Q1
      - A burst of writes ends and staging drains. An entry still counts in
        ``stage_count`` until its retire has left staging's retire pipeline,
-       so the drain window requests entries that staging does not yet have.
-       The requests stay outstanding until the next write commits (seen for
-       800 idle cycles in test=core_reset), and hold both staging gates open.
+       so the drain window of release 1.0 requested entries that staging did
+       not yet have. The requests stayed outstanding until the next write
+       committed and held both staging gates open. With the gate check over
+       the whole run, release 1.0's RTL fails in test=core_reset on
+       u_cg_stage_west at 804.195 ns (core cycle 945) and in test=reset_idle
+       at 1383.726 ns.
      - minor
-     - None in the frozen RTL: clock power only, with no effect at the ports.
-       The specification states it, and the gate checks judge the staging
-       gates only up to the first write after each reset.
-     - second testbench build with the gate checks, ``make gate-check``
+     - Release 1.1 (commits fb51870 and 1b6e437): the window asks only for a
+       committed entry that is neither read out nor requested
+       (``drain_ready``), so every request is served. The staging gate check
+       now judges the whole run.
+     - second testbench build with the gate checks (test=core_reset,
+       test=reset_idle), ``make gate-check``, and its bad input
+       ``gate_staging_request_on_retire.sed`` in ``make check-cases``
    * - Q2
      - Mutant 1: ``copy_first`` in staging held at its reset value, so the
        drain read wins every same-bank clash with a forward copy. A copy that

@@ -573,12 +573,14 @@ The gates are forced open while ``late_rst_n`` is asserted (section
 the two reset pins rises, so an idle region's gate passes the seventh edge and
 is closed from the eighth.
 
-Note that staging still counts an entry in ``stage_count`` until its retire
-has passed staging's retire pipeline and the entry is freed, a few cycles after
-it has left the drain window. The window requests entries in that time that
-staging does not have yet, and those requests stay outstanding until the next
-write commits. The staging gates can therefore stay open from the end of a
-write burst until the next write, which costs clock power but no function.
+The drain window asks staging for an entry only while a committed entry is
+neither read out nor requested (``drain_ready``: ``commit_ptr`` differs from
+``drain_ptr`` plus the requests that staging holds). Requests never pass
+``commit_ptr``, so each one is served within a few cycles and the staging gates
+close once the last write has drained. The count of entries in staging
+(``stage_count``) cannot serve here, because an entry stays in it until its
+retire has passed staging's retire pipeline and the entry is freed, a few
+cycles after it has left the window.
 
 The testbench checks these rules from the ports, with a check bound into each
 gate's cell. The testbench proper may not reach into the design, so the check
@@ -588,9 +590,11 @@ simulation or a release. A read is outstanding from the edge that takes it to
 the edge at which its response is seen. A bank group with no read outstanding
 holds none and has none announced, so its gate must be closed. The return gates
 must be closed while no read or config read is outstanding and no response was
-seen at the last edge. The staging gates are checked only from each reset to
-the first write, because of the drain requests above, and 48 cycles after the
-last request, because a config write waits for its fence in the client stage.
+seen at the last edge. Staging is busy while a read or config read is
+outstanding, at the edge that takes a request, and while a taken write has not
+yet reached the device, itself or through a later write to its address. The
+staging gates must be closed from the 49th edge after staging was last busy,
+because a config write waits for its fence in the client stage.
 
 Tree targets
 ~~~~~~~~~~~~
