@@ -49,7 +49,7 @@ diff -ruN a/rtl/rts_drain.sv b/rtl/rts_drain.sv
    localparam logic [3:0] REFILL_PATIENCE = 4'd8;
  
    // SLOTS
-@@ -105,18 +105,15 @@
+@@ -105,22 +105,22 @@
    end
  
    // REQUESTS
@@ -70,9 +70,17 @@ diff -ruN a/rtl/rts_drain.sv b/rtl/rts_drain.sv
 -  assign drain_rd = enabled && room && staging_more;
 +  assign drain_rd = enabled && room && drain_ready;
  
++  // drain_rd is late, so it selects between counts that are ready before it.
++  logic [2:0] outstanding_left;
    logic [2:0] outstanding_next;
  
-@@ -232,7 +229,7 @@
+-  assign outstanding_next = outstanding + 3'(drain_rd) - 3'(drain_rvalid);
++  assign outstanding_left = outstanding - 3'(drain_rvalid);
++  assign outstanding_next = drain_rd ? outstanding_left + 3'd1 : outstanding_left;
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+@@ -232,7 +232,7 @@
    // CLOCK ENABLE
    // drain_rd is only raised when the gate was already open for the edge that
    // counts it, which the enabled flop records.
@@ -92,7 +100,30 @@ diff -ruN a/rtl/rts_staging.sv b/rtl/rts_staging.sv
    input  logic         retire_valid,
    input  logic [7:0]   retire_index,
  
-@@ -242,6 +243,12 @@
+@@ -204,8 +205,13 @@
+   end
+ 
+   // DRAIN READ
++  // drain_rd comes late from the window at the east end, so it only selects
++  // between two request counts that are ready before it.
+   logic       drain_stage_valid;
+   logic [7:0] drain_stage_index;
++  logic [3:0] requests_left;
++
++  assign requests_left = drain_requests - 4'(drain_grant);
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+@@ -214,7 +220,7 @@
+       drain_stage_valid <= 1'b0;
+       drain_rvalid <= 1'b0;
+     end else begin
+-      drain_requests <= drain_requests + 4'(drain_rd) - 4'(drain_grant);
++      drain_requests <= drain_rd ? requests_left + 4'd1 : requests_left;
+       if (drain_grant) begin
+         drain_ptr <= drain_ptr + 9'd1;
+       end
+@@ -242,6 +248,12 @@
      end
    end
  
