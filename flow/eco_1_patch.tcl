@@ -51,31 +51,41 @@ foreach name $eco_swept {
 }
 
 # PROVISIONAL PLACES
-# Each new cell starts at the mean place of the pins that it connects to, ten times over,
-# so that cells inside a cone settle between their drivers and loads. The place stage
-# makes them legal.
-set placed {}
+# Each new cell starts at the mean of the centres of its nets, each net counting once at
+# the centre of its placed pins. Nets of more than 16 pins are left out, since a register
+# output that fans out across the block says little about where one gate belongs. Ten
+# passes let cells inside a cone settle between their drivers and loads, and a cell that
+# has only large nets takes them in the last. The place stage makes them legal.
 foreach inst $eco_added {
     $inst setPlacementStatus NONE
 }
 for {set pass 0} {$pass < 10} {incr pass} {
     foreach inst $eco_added {
+        set largest [expr {$pass == 9 && [$inst getPlacementStatus] eq "NONE" ? 1000000 : 16}]
         set sum_x 0.0
         set sum_y 0.0
         set count 0
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $largest} {
                 continue
             }
+            set net_x 0.0
+            set net_y 0.0
+            set pins 0
             foreach other [$net getITerms] {
                 set neighbour [$other getInst]
                 if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "NONE"} {
                     continue
                 }
                 set box [$neighbour getBBox]
-                set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-                set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+                set net_x [expr {$net_x + ([$box xMin] + [$box xMax]) / 2.0}]
+                set net_y [expr {$net_y + ([$box yMin] + [$box yMax]) / 2.0}]
+                incr pins
+            }
+            if {$pins > 0} {
+                set sum_x [expr {$sum_x + $net_x / $pins}]
+                set sum_y [expr {$sum_y + $net_y / $pins}]
                 incr count
             }
         }

@@ -202,6 +202,7 @@ check-cases:
 	$(call expect_failure,xcheck XCHECK_CASE=tests/cases/xcheck_reset_dropped,xcheck,unknown)
 	$(call expect_failure,gate-check GATE_CASE=tests/cases/gate_group3_held_open.sed GATE_CASE_RTL=rts_bank_group.sv,gate_group3,u_cg_bank_group3.*gate open)
 	$(call expect_failure,gate-check GATE_CASE=tests/cases/gate_staging_request_on_retire.sed GATE_CASE_RTL=rts_drain.sv,gate_staging,u_cg_stage_.*gate open)
+	$(call expect_failure,-f mk/eco.mk eco-start ECO_START_DEF=tests/cases/views_small.def,eco_start,not release 1.0)
 	$(call expect_failure,scan-shift SCAN_NETLIST=tests/cases/scan_crossed_chains.v SCAN_DIR=$(CHECKS_DIR)/cases/crossed,scan_crossed,MISORDERED)
 	$(call expect_failure,scan-shift SCAN_NETLIST=tests/cases/scan_broken_chain.v SCAN_DIR=$(CHECKS_DIR)/cases/broken,scan_broken,BROKEN)
 	$(call expect_failure,scan-shift SCAN_NETLIST=tests/cases/scan_skipped_flop.v SCAN_DIR=$(CHECKS_DIR)/cases/skipped,scan_skipped,chains hold)

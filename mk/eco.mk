@@ -50,4 +50,25 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/macros/*.v tb/*.sv) d
 
 $(ECO_RTL_FILES): $(ECO_SRC)/applied ;
 
+# START OF THE ECO
+# The ECO must start from release 1.0's final layout. The rebuilt final DEF is held to
+# the hash in eco/release_1_0.sha256, that of the DEF rebuilt from release 1.0's commit
+# in a clean clone. ECO_START_DEF names another DEF for the bad input.
+ECO_START_DEF ?= $(FLOW_DIR)/6_final.def
+
+.PHONY: eco-start
+
+eco-start:
+	@hash=$$(sha256sum $(ECO_START_DEF) | cut -d' ' -f1); \
+	if [ "$$hash" = "$$(cat eco/release_1_0.sha256)" ]; then \
+	    echo "eco-start: $(ECO_START_DEF) is release 1.0's final DEF, sha256 $$hash"; \
+	else \
+	    echo "eco-start: $(ECO_START_DEF) has sha256 $$hash, not release 1.0's $$(cat eco/release_1_0.sha256)"; exit 1; \
+	fi
+
+$(ECO_DIR)/start.checked: $(FLOW_DIR)/6_final.def eco/release_1_0.sha256
+	@$(MAKE) --no-print-directory -f mk/eco.mk eco-start BUILD=$(BUILD) FLOW_DIR=$(FLOW_DIR) ECO_START_DEF=$<
+	@mkdir -p $(@D)
+	@touch $@
+
 endif

@@ -208,34 +208,105 @@ def buffered_port_net(target, port, library):
     return net
 
 
-def plan_edit(new, target, changed, cells, library):
-    """Cells, nets and connections that copy the new cones into the target."""
-    copied = set()
-    leaves = set()
-    for endpoint in changed:
-        cone_cells, cone_leaves = new.cone(new.endpoints[endpoint])
-        copied |= cone_cells
-        leaves |= cone_leaves
+def signatures(logic, nets, rounds):
+    """The values of each net over every pattern, as a digest."""
+    words = {net: [] for net in nets}
+    for round_ in range(rounds):
+        logic.simulate(round_)
+        for net in nets:
+            words[net].append(logic.value(net))
+    return {net: hashlib.blake2b(b"".join(w.to_bytes(8, "little") for w in values), digest_size=16).digest()
+            for net, values in words.items()}
 
-    target_net_of_leaf = {}
+
+def read_places(def_path):
+    """Lower-left corner of each placed component of a DEF."""
+    places = {}
+    with open(def_path) as text:
+        inside = False
+        for line in text:
+            if line.startswith("COMPONENTS"):
+                inside = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            if inside and line.lstrip().startswith("-"):
+                found = re.search(r"^\s*-\s+(\S+)\s.*\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                if found:
+                    places[netlist_reader._def_name(found.group(1))] = (int(found.group(2)), int(found.group(3)))
+    return places
+
+
+def plan_edit(new, target_logic, changed, library, rounds, places):
+    """Cells, nets and connections that copy the new cones into the target. A net of the new
+    cone whose values equal those of a net that the layout already has is taken from the
+    layout instead, from the driver nearest to the endpoint, so that only logic that is
+    really new is copied and the register outputs that the cones read gain few loads."""
+    target = target_logic.design
+    cone_nets = set()
+    for endpoint in changed:
+        cells_, leaves_ = new.cone(new.endpoints[endpoint])
+        for name in cells_:
+            cone_nets |= {net for net in new.design.pins[name].values() if net is not None}
+    target_nets = set(target_logic.driver) | set(target_logic.leaf)
+    new_signature = signatures(new, sorted(cone_nets), rounds)
+    target_signature = signatures(target_logic, sorted(target_nets), rounds)
+    by_signature = {}
+    for net, signature in target_signature.items():
+        by_signature.setdefault(signature, []).append(net)
+
+    def driver_place(net):
+        source = target_logic.driver.get(net)
+        name = source[0] if source else target_logic.leaf.get(net, "").split("/")[0]
+        return places.get(name)
+
+    copied = set()
+    leaves = {}              # net of the new netlist -> ("net", target net) or ("pin", instance, pin) or constant
+    reused = set()
     problems = []
-    for net in sorted(leaves):
-        if net in ("<0>", "<1>"):
-            target_net_of_leaf[net] = net
-            continue
-        source = new.leaf.get(net)
-        if source is None:
-            problems.append(f"cone leaf {net} has no driver in the new netlist")
-            continue
-        if source.startswith("port "):
-            target_net_of_leaf[net] = ("net", buffered_port_net(target, source[5:], library))
-            continue
-        instance, pin = source.rsplit("/", 1)
-        if instance not in target.cells:
-            problems.append(f"cone leaf {source}: no instance {instance} in the layout")
-            continue
-        existing = target.pins[instance].get(pin)
-        target_net_of_leaf[net] = ("net", existing) if existing else ("pin", instance, pin)
+    for endpoint in changed:
+        instance = endpoint.rsplit("/", 1)[0]
+        anchor = places.get(instance, (0, 0))
+        stack = [new.endpoints[endpoint]]
+        while stack:
+            net = stack.pop()
+            if net in leaves:
+                continue
+            if net in ("<0>", "<1>"):
+                leaves[net] = net
+                continue
+            if net in new.driver:
+                name, _ = new.driver[net]
+                if name in copied:
+                    continue
+                matches = by_signature.get(new_signature.get(net), [])
+                if matches:
+                    best = min(matches, key=lambda candidate: (
+                        abs((driver_place(candidate) or anchor)[0] - anchor[0]) +
+                        abs((driver_place(candidate) or anchor)[1] - anchor[1]), candidate))
+                    leaves[net] = ("net", best)
+                    reused.add(best)
+                    continue
+                copied.add(name)
+                pins = new.design.pins[name]
+                for pin in new.cells.inputs[new.design.cells[name]]:
+                    if pins.get(pin) is not None:
+                        stack.append(pins[pin])
+                continue
+            source = new.leaf.get(net)
+            if source is None:
+                problems.append(f"cone leaf {net} has no driver in the new netlist")
+                continue
+            if source.startswith("port "):
+                leaves[net] = ("net", buffered_port_net(target, source[5:], library))
+                reused.add(leaves[net][1])
+                continue
+            leaf_instance, pin = source.rsplit("/", 1)
+            if leaf_instance not in target.cells:
+                problems.append(f"cone leaf {source}: no instance {leaf_instance} in the layout")
+                continue
+            existing = target.pins[leaf_instance].get(pin)
+            leaves[net] = ("net", existing) if existing else ("pin", leaf_instance, pin)
 
     new_nets = {}
     for name in sorted(copied):
@@ -243,12 +314,13 @@ def plan_edit(new, target, changed, cells, library):
             if net is None or net in leaves:
                 continue
             new_nets.setdefault(net, f"eco_net{len(new_nets)}")
-    return copied, leaves, target_net_of_leaf, new_nets, problems
+    return copied, leaves, new_nets, reused, problems
 
 
-def sweep(target, cells, library, disconnected):
-    """Target cells that drive nothing once the endpoints have left their old nets."""
-    loads = {}
+def sweep(target, cells, library, disconnected, reused=()):
+    """Target cells that drive nothing once the endpoints have left their old nets. Nets
+    that the copied cells read keep their drivers."""
+    loads = {net: {("copied", "")} for net in reused}
     for name, pins in target.pins.items():
         master = target.cells[name]
         for pin, net in pins.items():
@@ -285,6 +357,7 @@ def main():
     parser.add_argument("--old", required=True, help="netlist synthesized from the frozen RTL")
     parser.add_argument("--new", required=True, help="netlist synthesized from the changed RTL")
     parser.add_argument("--target", required=True, help="final netlist of the layout that is edited")
+    parser.add_argument("--target-def", required=True, help="final DEF of that layout, for the places of its cells")
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--lef", nargs="+", default=[])
     parser.add_argument("--top", required=True)
@@ -297,7 +370,8 @@ def main():
     library = netlist_reader.Library(args.lef)
     old = Logic(netlist_reader.read_verilog([args.old], args.top), cells, library)
     new = Logic(netlist_reader.read_verilog([args.new], args.top), cells, library)
-    target = netlist_reader.read_verilog([args.target], args.top)
+    target_logic = Logic(netlist_reader.read_verilog([args.target], args.top), cells, library)
+    target = target_logic.design
 
     changed, old_only, new_only = changed_endpoints(old, new, args.rounds)
     problems = []
@@ -307,8 +381,9 @@ def main():
         if endpoint.startswith("port "):
             problems.append(f"output {endpoint} changed; the edit rewires register and macro inputs only")
 
-    copied, leaves, leaf_nets, new_nets, more = plan_edit(new, target, [e for e in changed if not e.startswith("port ")],
-                                                          cells, library)
+    copied, leaf_nets, new_nets, reused, more = plan_edit(new, target_logic, [e for e in changed if not e.startswith("port ")],
+                                                          library, args.rounds, read_places(args.target_def))
+    leaves = set(leaf_nets)
     problems += more
     endpoint_pins = []
     for endpoint in changed:
@@ -321,7 +396,8 @@ def main():
         endpoint_pins.append((instance, pin, new.endpoints[endpoint]))
     # Cells that drove nothing before the edit are left as they are.
     unloaded = set(sweep(target, cells, library, set()))
-    dead = [name for name in sweep(target, cells, library, {(i, p) for i, p, _ in endpoint_pins}) if name not in unloaded]
+    dead = [name for name in sweep(target, cells, library, {(i, p) for i, p, _ in endpoint_pins}, reused)
+            if name not in unloaded]
 
     with open(args.report, "w") as report:
         report.write(f"endpoints in both netlists: {len(set(old.endpoints) & set(new.endpoints))}, "
@@ -330,9 +406,10 @@ def main():
         for endpoint in changed:
             report.write(f"  {endpoint}\n")
         report.write(f"cells copied from the new netlist: {len(copied)}\n")
-        report.write(f"cone leaves: {len(leaves)}\n")
-        for net in sorted(leaves):
-            report.write(f"  {new.leaf.get(net, net)}\n")
+        report.write(f"cone leaves: {len(leaves)}, of which {len(reused)} nets of the layout reused\n")
+        for net, where in sorted(leaf_nets.items()):
+            shown = where if isinstance(where, str) else " ".join(where[1:])
+            report.write(f"  {new.leaf.get(net, 'logic')}: {shown}\n")
         report.write(f"cells without loads before the edit, left in place: {len(unloaded)}\n")
         report.write(f"cells left without loads in the layout: {len(dead)}\n")
         for name in dead:

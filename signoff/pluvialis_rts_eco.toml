@@ -72,3 +72,10 @@ scheme = "static"
 from = ["u_config.cfg_rl"]
 to = ["u_phy_seq.write_odd", "u_phy_seq.write_tap"]
 reason = "RL changes only under the config fence, when no command is held and no write data is pending on the PHY side"
+
+# Release 1.1 is an ECO on release 1.0's routed layout, which the flow rebuilds from
+# the frozen RTL and scripts.
+[frozen]
+start = "build/flow/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+layers = ["M8", "V8", "M9"]

@@ -1,0 +1,1 @@
+cdaa8be09fa155b33517c497d90ad97d0b8c6b80a3777829c54a8192d61537cf
