@@ -24,13 +24,13 @@ $(ECO_DIR)/1_synth.v: $(ECO_SRC)/applied tools/synth.tcl $(FUNC_SDC) flow/settin
 	cat $(ECO_DIR)/synth_results.txt
 
 # The edit compares the two synthesized netlists and writes the odb commands of the patch.
-$(ECO_EDIT): $(FLOW_DIR)/1_synth.v $(ECO_DIR)/1_synth.v $(FLOW_DIR)/6_final.v scripts/eco_cones.py scripts/netlist_reader.py
+$(ECO_EDIT): $(FLOW_DIR)/1_synth.v $(ECO_DIR)/1_synth.v $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.def scripts/eco_cones.py scripts/netlist_reader.py
 	mkdir -p $(@D)
 	taskset -c $(FLOW_CPUS) python3 scripts/eco_cones.py --old $(FLOW_DIR)/1_synth.v --new $(ECO_DIR)/1_synth.v \
-	    --target $(FLOW_DIR)/6_final.v --top $(DESIGN_TOP) --lib $(SLOW_LIBS) --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	    --target $(FLOW_DIR)/6_final.v --target-def $(FLOW_DIR)/6_final.def --top $(DESIGN_TOP) --lib $(SLOW_LIBS) --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	    --tcl $@ --report $(ECO_DIR)/patch/cones.txt
 
-$(ECO_DIR)/eco_1_patch.odb: $(ECO_EDIT) $(FLOW_DIR)/6_final.odb flow/eco_1_patch.tcl flow/load.tcl
+$(ECO_DIR)/eco_1_patch.odb: $(ECO_EDIT) $(FLOW_DIR)/6_final.odb $(ECO_DIR)/start.checked flow/eco_1_patch.tcl flow/load.tcl
 	mkdir -p $(ECO_LOG_DIR)
 	ECO_START=$(FLOW_DIR)/6_final.odb ECO_EDIT=$(ECO_EDIT) \
 	    $(ECO_LAYOUT) -log $(ECO_LOG_DIR)/eco_1_patch.log flow/eco_1_patch.tcl > /dev/null 2>&1 \
