@@ -48,7 +48,40 @@ diff -ruN a/tb/rts_gate_checks.sv b/tb/rts_gate_checks.sv
    localparam int STAGING_QUIET_EDGES = 48;
  
    typedef enum {NONE, BANK_GROUP, STAGING, RETURN} region_t;
-@@ -53,9 +54,10 @@
+@@ -27,6 +28,10 @@
+   int released_edges = 0;
+   int quiet_edges = 0;
+   bit busy;
++  string gate_name;
++  bit print_share = 0;
++  int counted_edges = 0;
++  int open_edges = 0;
+ 
+   // REGION BY INSTANCE NAME
+   function automatic bit contains(string text, string part);
+@@ -35,9 +40,21 @@
+     return 0;
+   endfunction
+ 
++  function automatic string gate_instance(string path);
++    int start = 0;
++    for (int i = 0; i <= path.len(); i++)
++      if (i == path.len() || path[i] == ".") begin
++        if (i - start > 5 && path.substr(start, start + 4) == "u_cg_") return path.substr(start, i - 1);
++        start = i + 1;
++      end
++    return path;
++  endfunction
++
+   initial begin
+     string path;
+     path = $sformatf("%m");
++    gate_name = gate_instance(path);
++    print_share = $test$plusargs("gate_share");
+     for (int g = 0; g < 4; g++)
+       if (contains(path, $sformatf("u_cg_bank_group%0d.", g))) begin
+         region = BANK_GROUP;
+@@ -53,9 +70,10 @@
    // ENABLE AGAINST THE PORTS
    // Sampled at the falling edge, where the enable register has settled and the
    // cell's latch is open, so a high enable here passes the next rising edge.
@@ -62,7 +95,7 @@ diff -ruN a/tb/rts_gate_checks.sv b/tb/rts_gate_checks.sv
    always @(negedge clock)
      if (region != NONE) begin
        if (reset_pin_low) released_edges = 0;
-@@ -64,13 +66,13 @@
+@@ -64,15 +82,29 @@
        case (region)
          BANK_GROUP: busy = group_reads_in_flight[group] != 0;
          RETURN: busy = reads_in_flight != 0 || response_seen;
@@ -75,9 +108,25 @@ diff -ruN a/tb/rts_gate_checks.sv b/tb/rts_gate_checks.sv
          assert (!enable)
 -        else $error("gate open with its region quiet at the ports for %0d edges", quiet_edges);
 +        else $error("gate open with its region quiet at the ports for %0d edges, at %0.3f ns", quiet_edges, $realtime);
++
++      if (released_edges == RESET_EDGES) begin
++        counted_edges++;
++        if (enable) open_edges++;
++      end
      end
  
++  // OPEN SHARE
++  // Each sample above stands for the rising edge after it. The lines are printed
++  // only with +gate_share, because they follow the testbench's verdict, which
++  // must stay the last line of a run.
++  final
++    if (region != NONE && print_share)
++      $display("GATE %s open %0d of %0d edges (%0.1f%%)", gate_name, open_edges, counted_edges,
++               counted_edges == 0 ? 0.0 : 100.0 * open_edges / counted_edges);
++
  endmodule
+ 
+ bind ICGx1_ASAP7_75t_R rts_gate_check u_gate_check (.clock(CLK), .enable(ENA));
 diff -ruN a/tb/rts_tb_pkg.sv b/tb/rts_tb_pkg.sv
 --- a/tb/rts_tb_pkg.sv
 +++ b/tb/rts_tb_pkg.sv
