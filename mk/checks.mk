@@ -37,7 +37,7 @@ $(CHECKS_DIR)/cells/%.v:
 	sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$(notdir $(@D))/g" \
 	    $(KIT_MODEL_DIR)/$(notdir $@) > $@
 
-.PHONY: checks vt-share gated-share read-issue-latency return-latency gate-check shift-exceptions issue-rates check-views \
+.PHONY: checks vt-share gated-share read-issue-latency return-latency gate-check gate-share shift-exceptions issue-rates check-views \
     check-cases floorplan-targets route-targets
 
 checks: vt-share gated-share clock-report read-issue-latency return-latency gate-check xcheck scan-shift shift-exceptions
@@ -81,13 +81,14 @@ GATE_REPLACED = $(if $(GATE_CASE),$(GATE_DIR)/$(GATE_CASE_RTL))
 GATE_RTL = $(filter-out $(GATE_SOURCE),$(DESIGN_RTL)) $(GATE_REPLACED)
 GATE_BENCH_READ = import tomllib; bench = tomllib.load(open("$(GATE_CONFIG)", "rb"))["extra_bench"][0];
 GATE_BENCH = $(shell python3 -c '$(GATE_BENCH_READ) print(" ".join(bench["files"]))')
+GATE_BUILD = taskset -c $(FLOW_CPUS) verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    -Wno-SPECIFYIGN --top-module pluvialis_rts_tb -j $(GATE_JOBS)
 
 gate-check: $(DESIGN_READY)
 	mkdir -p $(GATE_DIR)
 	$(if $(GATE_CASE),sed -f $(GATE_CASE) $(GATE_SOURCE) > $(GATE_REPLACED) && ! cmp -s $(GATE_SOURCE) $(GATE_REPLACED) \
 	    || { echo "gate-check: $(GATE_CASE) changes nothing in $(GATE_SOURCE)"; exit 1; })
-	taskset -c $(FLOW_CPUS) verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-	    --top-module pluvialis_rts_tb -j $(GATE_JOBS) -Mdir $(GATE_DIR)/obj $(GATE_RTL) $(GATE_BENCH) $(MACRO_MODELS) $(RTL_MODELS) \
+	$(GATE_BUILD) -Mdir $(GATE_DIR)/obj $(GATE_RTL) $(GATE_BENCH) $(MACRO_MODELS) $(RTL_MODELS) \
 	    > $(GATE_DIR)/build.log 2>&1 || { grep -A4 '%Error' $(GATE_DIR)/build.log | head -20; exit 1; }
 	$(if $(GATE_RUN),echo '$(GATE_RUN)',python3 -c '$(GATE_BENCH_READ) print("\n".join(bench["plusargs"]))') > $(GATE_DIR)/runs.txt
 	@status=0; \
@@ -100,6 +101,56 @@ gate-check: $(DESIGN_READY)
 	    grep -E "BENCH FAIL|Error" $$log | head -3; \
 	    [ $$code -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "%Error" $$log || status=1; \
 	done < $(GATE_DIR)/runs.txt; \
+	exit $$status
+
+# OPEN SHARE OF THE REGIONAL GATES
+# Release 1.1's second testbench build prints, with +gate_share, the core_clk edges
+# at which each regional gate was open, counted where its gate check is armed.
+# GATE_SHARE_RTL names the RTL under it (release 1.0's or 1.1's, RELEASE's by
+# default), GATE_SHARE_RUNS the runs, one plusarg set between commas.
+# The error limit is raised because the simulator ends a run at its first error,
+# before the shares are printed, and release 1.0's RTL fails the staging check.
+# The errors are counted instead, and they still fail the target.
+GATE_SHARE_RTL ?= $(RELEASE)
+GATE_SHARE_RUNS ?= +test=workload,+test=core_reset,+test=reset_idle
+GATE_SHARE_DIR = $(CHECKS_DIR)/gate_share_$(subst .,_,$(GATE_SHARE_RTL))
+GATE_SHARE_SOURCES = $(if $(filter 1.0,$(GATE_SHARE_RTL)),$(sort $(wildcard rtl/*.sv)),$(ECO_RTL_FILES))
+GATE_SHARE_BENCH = $(shell python3 -c 'import tomllib; \
+    bench = tomllib.load(open("signoff/pluvialis_rts_eco.toml", "rb"))["extra_bench"][0]; print(" ".join(bench["files"]))')
+ifneq ($(filter gate-share,$(MAKECMDGOALS)),)
+ifeq ($(filter 1.0 1.1,$(GATE_SHARE_RTL)),)
+$(error GATE_SHARE_RTL is $(GATE_SHARE_RTL), not 1.0 or 1.1)
+endif
+endif
+
+$(GATE_SHARE_DIR)/obj/Vpluvialis_rts_tb: $(ECO_SRC)/applied $(GATE_SHARE_SOURCES) $(MACRO_MODELS)
+	mkdir -p $(GATE_SHARE_DIR)
+	$(GATE_BUILD) -Mdir $(GATE_SHARE_DIR)/obj $(GATE_SHARE_SOURCES) $(GATE_SHARE_BENCH) $(MACRO_MODELS) $(RTL_MODELS) \
+	    > $(GATE_SHARE_DIR)/build.log 2>&1 || { grep -A4 '%Error' $(GATE_SHARE_DIR)/build.log | head -20; exit 1; }
+
+gate-share: $(GATE_SHARE_DIR)/obj/Vpluvialis_rts_tb
+	@echo '$(GATE_SHARE_RUNS)' | tr ',' '\n' > $(GATE_SHARE_DIR)/runs.txt
+	@echo "gate-share: release $(GATE_SHARE_RTL) RTL under release 1.1's testbench"
+	@while read -r arguments; do \
+	    log=$(GATE_SHARE_DIR)/sim_$$(echo $$arguments | tr -d '+' | tr ' =' '_-').log; \
+	    { taskset -c $(FLOW_CPUS) $< $$arguments +gate_share +verilator+error+limit+1000000000 +period_ns=0.851 \
+	        > $$log 2>&1 < /dev/null; echo $$? > $$log.code; } & \
+	done < $(GATE_SHARE_DIR)/runs.txt; \
+	wait
+	@status=0; \
+	while read -r arguments; do \
+	    log=$(GATE_SHARE_DIR)/sim_$$(echo $$arguments | tr -d '+' | tr ' =' '_-').log; \
+	    verdict=$$(grep -E '^BENCH' $$log | tail -1); \
+	    cycles=$$(sed -n 's/^FIGURE cycles //p' $$log); \
+	    errors=$$(grep -c '%Error' $$log); \
+	    echo "$$arguments: $${verdict:-no verdict}, $${cycles:-no} core cycles, $$errors errors"; \
+	    grep -m 1 '%Error' $$log; \
+	    grep '^GATE u_cg_stage_' $$log; \
+	    awk '/^GATE u_cg_/ { open += $$4; edges += $$6; gates++ } \
+	        END { printf "GATE total of %d gates open %d of %d edges (%.1f%%)\n", gates, open, edges, edges ? 100 * open / edges : 0 }' $$log; \
+	    [ "$$(cat $$log.code)" -eq 0 ] && grep -q '^BENCH PASS' $$log && [ $$errors -eq 0 ] && grep -q '^GATE u_cg_stage_' $$log \
+	        || status=1; \
+	done < $(GATE_SHARE_DIR)/runs.txt; \
 	exit $$status
 
 # SHIFT-MODE EXCEPTIONS
