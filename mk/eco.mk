@@ -39,13 +39,17 @@ export RELEASE
 
 eco-src: $(ECO_SRC)/applied
 
+# The patched copy is made aside and only files whose content changed replace those of
+# the last copy, so that a change of one patch restarts only what reads those files.
 $(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/macros/*.v tb/*.sv) design.json
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
+	rm -rf $(ECO_DIR)/src.new
+	mkdir -p $(ECO_DIR)/src.new $(ECO_SRC)
+	cp -r rtl tb $(ECO_DIR)/src.new/
 	for patch in $(ECO_PATCHES); do \
-	    patch -p1 --no-backup-if-mismatch --forward --batch -d $(ECO_SRC) < $$patch || exit 1; \
+	    patch -p1 --no-backup-if-mismatch --forward --batch -d $(ECO_DIR)/src.new < $$patch || exit 1; \
 	done
+	rsync -r --checksum --delete --exclude applied $(ECO_DIR)/src.new/ $(ECO_SRC)/
+	rm -rf $(ECO_DIR)/src.new
 	touch $@
 
 $(ECO_RTL_FILES): $(ECO_SRC)/applied ;
