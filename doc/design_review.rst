@@ -12,12 +12,13 @@ faults of the ordering rules that the Murphi models found, and P3 to P5 are
 faults of the RTL that the testbench found. Each is fixed in the
 specification and the RTL.
 
-Rows Q1 to Q3 were found after the RTL freeze, by the gate checks and by the
+Rows Q1 to Q4 were found after the RTL freeze, by the gate checks and by the
 analysis of the surviving mutants. Q1 costs clock power only. It was left in
 release 1.0 and fixed in release 1.1 by an ECO (``eco/rtl.patch``), the one
 change made to the frozen RTL. Q2 and Q3 are mutants that no test supported by
 the interface note can tell from the design. The arguments are by reasoning. No
-proof was run, and the sign-off's own analysis left both as survivors.
+proof was run, and the sign-off's own analysis left both as survivors. Q4 is a
+mutant of release 1.1's draw that a new step of the testbench now catches.
 
 Bench runs are named by their ``test=`` plusarg, and a directed case by its
 file in ``tests/cases``, which the ordering run replays. The ordering model
@@ -267,3 +268,15 @@ and the pipeline model are the Murphi models run by ``make model``.
      - none
      - None: equivalent at the ports by this argument.
      - no test; survivor in runs 08 to 10
+   * - Q4
+     - Mutant 3 of the release 1.1 draw: slot 2 of the drain window counted as
+       full in the window's room. With three window writes held by queued
+       reads of their addresses and the fourth issued, a write taken next
+       cannot enter the window until a held write leaves, against the four
+       window writes of section "Units" and the batch rule of section
+       "Scheduler and throughput". No run had the window full of held writes.
+     - minor
+     - A better test. The RTL is unchanged.
+     - test=starvation, step "a write taken behind three held window writes"
+       (the late write must issue while 11 of the 12 reads of each held write
+       are still queued)

@@ -1074,9 +1074,10 @@ now include their fixes.
 Decisions the plan left open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* A bank queue issues in order. In write mode a bank's head read is eligible
-  while any read of that bank is flagged, since the flagged read may sit
-  behind it.
+* A bank queue issues in order in read mode. In write mode only reads that a
+  live window write has flagged may issue, the oldest of them first, so a
+  flagged read can pass older reads of its bank. READ order is free at the
+  ports (interface note).
 * A window write waits while a flagged read of its address is queued or in
   the pick bypass. A write that has lost ownership also waits for that read
   and is retired as soon as the read issues.
@@ -1085,8 +1086,8 @@ Decisions the plan left open
   which counts WRITEs issued while a read is queued.
 * A write batch ends when no window write can issue and none is on its way
   into the window (window empty with nothing staged, or full of blocked
-  writes). After that, write mode is forced again only after DRAIN.min_reads
-  READs or when no read waits.
+  writes). After a batch that ended on DRAIN.batch_limit, write mode is
+  forced again only after DRAIN.min_reads READs or when no read waits.
 * Staging entries and the directory way are claimed at the compare stage. The
   directory is written at the end of that cycle and the staging word at the
   queue stage. A forward copy never reads an entry whose word is not yet
