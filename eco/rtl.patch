@@ -17,11 +17,10 @@ diff -ruN a/rtl/pluvialis_rts.sv b/rtl/pluvialis_rts.sv
      .retire_valid      (retire_valid),
      .retire_index      (retire_index),
      .clock_enable_next (staging_enable_next)
-@@ -451,7 +453,7 @@
-   rts_drain u_drain (
+@@ -452,6 +454,7 @@
      .clk               (stage_east_clk),
      .rst_n             (core_rst_n_int),
--    .stage_count       (stage_count),
+     .stage_count       (stage_count),
 +    .drain_ready       (drain_ready),
      .drain_rd          (drain_rd),
      .drain_rvalid      (drain_rvalid),
@@ -29,16 +28,15 @@ diff -ruN a/rtl/pluvialis_rts.sv b/rtl/pluvialis_rts.sv
 diff -ruN a/rtl/rts_drain.sv b/rtl/rts_drain.sv
 --- a/rtl/rts_drain.sv
 +++ b/rtl/rts_drain.sv
-@@ -3,7 +3,7 @@
-   input  logic             clk,
+@@ -4,6 +4,7 @@
    input  logic             rst_n,
  
--  input  logic [8:0]       stage_count,
+   input  logic [8:0]       stage_count,
 +  input  logic             drain_ready,
    output logic             drain_rd,
    input  logic             drain_rvalid,
    input  logic [167:0]     drain_rdata,
-@@ -32,8 +32,8 @@
+@@ -32,8 +33,8 @@
  );
  
    // Cycles that a refill may take before the window counts as unable to
@@ -49,7 +47,7 @@ diff -ruN a/rtl/rts_drain.sv b/rtl/rts_drain.sv
    localparam logic [3:0] REFILL_PATIENCE = 4'd8;
  
    // SLOTS
-@@ -105,22 +105,22 @@
+@@ -105,22 +106,22 @@
    end
  
    // REQUESTS
@@ -80,12 +78,16 @@ diff -ruN a/rtl/rts_drain.sv b/rtl/rts_drain.sv
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -232,7 +232,7 @@
+@@ -231,8 +232,10 @@
+ 
    // CLOCK ENABLE
    // drain_rd is only raised when the gate was already open for the edge that
-   // counts it, which the enabled flop records.
+-  // counts it, which the enabled flop records.
 -  assign clock_enable_next = (valid != 4'b0) || (outstanding != 3'd0) || retire_valid || staging_more;
-+  assign clock_enable_next = (valid != 4'b0) || (outstanding != 3'd0) || retire_valid || drain_ready;
++  // counts it, which the enabled flop records. Staging holds an entry whenever
++  // one is ready to drain, so its count stands for drain_ready here, which
++  // keeps the regional enable off the path through the ready compare.
++  assign clock_enable_next = (valid != 4'b0) || (outstanding != 3'd0) || retire_valid || (stage_count != 9'd0);
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin

@@ -171,11 +171,17 @@ def changed_endpoints(old, new, rounds):
 
 
 def leaf_word(seed, source):
-    """64 patterns of one leaf. Each round draws a share of ones for each register word
+    """64 patterns of one leaf. Most rounds draw a share of ones for each register word
     (the bits of a bus together), from nearly none to nearly all, so that states such
-    as an empty window or a zero count are reached as well as random ones."""
-    bus = re.sub(r"\[\d+\]", "", source)
-    bias = hashlib.blake2b(f"{seed}:{bus}".encode(), digest_size=1).digest()[0] % 5
+    as an empty window or a zero count are reached as well as random ones. Every third
+    round gives all leaves the same share, nearly none or nearly all, so that states in
+    which every unit is idle at once are reached too (a clock enable that only differs
+    while all other terms of its OR are off)."""
+    if seed % 3 == 0:
+        bias = 0 if (seed // 3) % 2 == 0 else 4
+    else:
+        bus = re.sub(r"\[\d+\]", "", source)
+        bias = hashlib.blake2b(f"{seed}:{bus}".encode(), digest_size=1).digest()[0] % 5
     digest = hashlib.blake2b(f"{seed}:{source}".encode(), digest_size=48).digest()
     parts = [int.from_bytes(digest[8 * k:8 * k + 8], "little") for k in range(6)]
     if bias == 0:
