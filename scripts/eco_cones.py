@@ -66,7 +66,6 @@ class Cells:
 def _python(expression):
     text = expression.replace("!", " ~").replace("*", " & ").replace("+", " | ")
     text = re.sub(r"\b1\b", "WORD", text)
-    text = re.sub(r"\b0\b", "0", text)
     return compile(text.strip(), expression, "eval")
 
 

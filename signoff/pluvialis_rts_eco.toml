@@ -80,9 +80,9 @@ start = "build/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["M8", "V8", "M9"]
 except = [
-    "_086237_", "_099590_", "_099591_", "_114713_", "_114741_", "_114742_",
-    "_114743_", "_114744_", "_114745_", "_114746_", "_114747_", "_114764_",
-    "_114765_", "_114766_", "_114767_", "_122005_", "_122006_", "_122007_",
-    "_127673_", "_127674_", "_127675_", "remap17786",
+    "_086237_", "_099590_", "_099591_", "_114741_", "_114742_", "_114743_",
+    "_114744_", "_114745_", "_114746_", "_114747_", "_114764_", "_114765_",
+    "_114766_", "_114767_", "_122005_", "_122006_", "_122007_", "_127673_",
+    "_127674_", "_127675_", "remap17786",
 ]
 reason = "gates of release 1.0's drain request logic that drive nothing once the changed register inputs take their new cones; the ECO sweeps them (build/eco/patch/cones.txt lists them)"
