@@ -11,6 +11,7 @@ import sys
 import netlist_reader
 
 WORD = (1 << 64) - 1
+CHECK_SEED = 1 << 20      # rounds from here on draw each leaf's share of ones apart
 
 
 # LIBERTY
@@ -176,7 +177,9 @@ def leaf_word(seed, source):
     round gives all leaves the same share, nearly none or nearly all, so that states in
     which every unit is idle at once are reached too (a clock enable that only differs
     while all other terms of its OR are off)."""
-    if seed % 3 == 0:
+    if seed >= CHECK_SEED:
+        bias = hashlib.blake2b(f"{seed}:{source}:bias".encode(), digest_size=1).digest()[0] % 5
+    elif seed % 3 == 0:
         bias = 0 if (seed // 3) % 2 == 0 else 4
     else:
         bus = re.sub(r"\[\d+\]", "", source)
@@ -242,7 +245,19 @@ def read_places(def_path):
     return places
 
 
-def plan_edit(new, target_logic, changed, library, rounds, places):
+def agree(first, first_net, second, second_net, rounds):
+    """Whether two nets also agree on patterns drawn apart from those of the signatures.
+    Signatures alone once took a net of release 1.0 that differed from the new one only
+    where several bits of a count were set together."""
+    for round_ in range(CHECK_SEED, CHECK_SEED + rounds):
+        first.simulate(round_)
+        second.simulate(round_)
+        if first.value(first_net) != second.value(second_net):
+            return False
+    return True
+
+
+def plan_edit(new, target_logic, changed, library, rounds, places, check_rounds=512):
     """Cells, nets and connections that copy the new cones into the target. A net of the new
     cone whose values equal those of a net that the layout already has is taken from the
     layout instead, from the driver nearest to the endpoint, so that only logic that is
@@ -284,11 +299,12 @@ def plan_edit(new, target_logic, changed, library, rounds, places):
                 name, _ = new.driver[net]
                 if name in copied:
                     continue
-                matches = by_signature.get(new_signature.get(net), [])
-                if matches:
-                    best = min(matches, key=lambda candidate: (
-                        abs((driver_place(candidate) or anchor)[0] - anchor[0]) +
-                        abs((driver_place(candidate) or anchor)[1] - anchor[1]), candidate))
+                matches = sorted(by_signature.get(new_signature.get(net), []), key=lambda candidate: (
+                    abs((driver_place(candidate) or anchor)[0] - anchor[0]) +
+                    abs((driver_place(candidate) or anchor)[1] - anchor[1]), candidate))
+                best = next((candidate for candidate in matches
+                             if agree(new, net, target_logic, candidate, check_rounds)), None)
+                if best is not None:
                     leaves[net] = ("net", best)
                     reused.add(best)
                     continue
