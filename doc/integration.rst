@@ -19,6 +19,12 @@ slow one. For the shift models it also checks that ``scan_clk`` is the only
 clock pin, that every scan input and ``scan_en`` has setup and hold, that every
 scan output has a rising-edge arc, and that no other port has an arc.
 
+The views of release 1.1 come from its ECO layout (``build/eco``), which keeps
+release 1.0's outline, pins, pin order, placement, clock trees and power grid
+(the sign-off's frozen check). Only the drain request logic inside the block
+changed. The figures below were read from release 1.0's views (run 10), and the
+mean clock arrivals of release 1.1's views are the same to 0.1 ps.
+``make views RELEASE=1.0`` writes release 1.0's views into ``build/views_1_0``.
 The views of release 1.0 (commit 707fa27) were built and checked in run 10.
 
 .. list-table::

@@ -99,7 +99,9 @@ standard-cell area with macros and the utilization of the core.
      - 0
      - 19,300 um2, 67.1%; IR 1.80% / 1.95% (sign-off)
    * - `10 <r10_release_1_0.rst>`_
-     - release 1.0, run 09's layout, commit 707fa27
+     - release 1.0, run 09's layout, commit 707fa27; final DEF sha256
+       cdaa8be09fa155b33517c497d90ad97d0b8c6b80a3777829c54a8192d61537cf
+       (rebuilt from 707fa27 in a clean clone; run 10 recorded none)
      - GDS, views, whole sign-off with ``--release`` and own checks: SIGNOFF PASS
      - +23.3 (sign-off +33.3)
      - 0
@@ -107,3 +109,14 @@ standard-cell area with macros and the utilization of the core.
      - 0
      - 0
      - 19,300 um2, 67.1%; IR 1.80% / 1.95% (sign-off)
+   * - `11 <r11_eco_record.rst>`_
+     - release 1.1, ECO of commit caa6466 on release 1.0's final layout
+       (start DEF sha256 as run 10's)
+     - ECO stages, GDS, views, whole sign-off with ``--record``: equiv FAIL,
+       rtl stopped unfinished, 26 checks pass
+     - +13.1
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 61 cells added, 21 removed, none moved; frozen 10 of 10

@@ -7,22 +7,69 @@ requests over one valid/ready channel. Writes are SEC-DED encoded and staged, a 
 queues. A scheduler places READ, WRITE and AREF commands around the device's write
 latency and sends them through a two-clock crossing to the PHY on the east edge. Read
 data is corrected and returned in request order. The block is built flat in ASAP7 at
-1.175 GHz (core_clk) and 533 MHz (phy_clk), with 76,873 synthesized cells and 24
+1.175 GHz (core_clk) and 533 MHz (phy_clk), with about 77,000 synthesized cells and 24
 register files.
 
 ![Routed layout, 240 x 120 um core](runs/layout.png)
 
-The routed layout of release 1.0 (run 10, commit `707fa27`; the same as runs 08 and 09):
-staging and directory columns at the west, the bank queues and scheduler in the middle,
-the return buffer and command crossing at the east.
+The routed layout (release 1.0, run 10, commit `707fa27`; release 1.1's ECO changes 61
+cells and keeps every other cell in place): staging and directory columns at the west,
+the bank queues and scheduler in the middle, the return buffer and command crossing at
+the east.
+
+## Release 1.1
+
+Release 1.1 fixes design review row Q1 as a functional ECO on release 1.0's routed
+layout. In release 1.0 the drain window requested staging entries by comparing
+`stage_count` with its own count, but staging counts an entry until its retire has
+passed the retire pipeline, so after a write burst the window asked for entries that did
+not exist and both staging clock gates stayed open until the next write. Release 1.1's
+window asks only for a committed entry that is neither read out nor requested
+(`drain_ready`), so every request is served and the gates close once staging has
+drained. The staging gate check now judges the whole run; on release 1.0's RTL it fails
+in `test=core_reset` on `u_cg_stage_west` at 804.195 ns (core cycle 945).
+
+`rtl/` and `tb/` stay as release 1.0 froze them. The change is `eco/rtl.patch` and
+`eco/tb.patch`, which `make eco-src` applies to a copy in `build/eco/src`. The flow
+rebuilds release 1.0's layout in `build/flow`, and `make eco-start` holds its final DEF
+to the sha256 of a clean rebuild of commit `707fa27` (`eco/release_1_0.sha256`). The ECO
+stages (`make eco-synth eco-cones eco-patch eco-place eco-route eco-repair eco-finish`,
+[tools/README.rst](tools/README.rst)) synthesize the patched RTL with the flow's script,
+find the 7 register inputs whose logic changed (`outstanding` in the window,
+`drain_requests` in staging), copy their new cones into release 1.0's final database
+(61 cells, with 27 of 49 cone inputs taken from nets that the layout already has),
+sweep the 21 gates left without loads, place the new cells with every other cell locked,
+route the 119 touched nets again and run the flow's repair rounds and finishing stage.
+Outline, pins, pin order, clock trees, placement and the M8 and M9 power grid are those of
+release 1.0 (the sign-off's frozen check, 10 of 10 in run 11 on the ECO of commit
+`caa6466`, with the 21 swept gates listed). Release 1.0 is rebuilt with the
+same make targets and `RELEASE=1.0` (views in `build/views_1_0`), or from a checkout of
+tag `v1.0`.
+
+| figure | release 1.0 (run 10) | release 1.1 |
+|---|---|---|
+| staging gates open, `test=reset_idle` | 17.7% of core_clk edges | 11.2% (`make gate-share` at commit `cdb805b`) |
+| staging gates open, `test=core_reset` | 92.9% | 71.7% (the two runs take different traffic) |
+| staging gates open, `test=workload` | 98.6% | 98.4% |
+| all eight regional gates open, `test=reset_idle` | 18.0% | 16.4% |
+| core_clk setup at SS, flow | +23.3 ps | +2.3 ps (ECO of commit `f2ac350`) |
+| hold at FF, flow, func and shift | +7.6 ps, +4.2 ps | +7.6 ps, +4.2 ps |
+| mutants, own testbench (what a release counts) | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 (29 of 30 with the gate checks; run 11) |
+
+The sustained workload keeps the staging gates open in nearly every cycle in both
+releases, so the fix saves clock power only in idle periods after writes. The gated
+share of flops (92.10%) is unchanged, since no register moved between regions.
 
 ## Targets
 
-All figures come from run 10, the release run of the whole sign-off and the project's own
-checks on a clean clone of commit `707fa27` ([runs/r10_release_1_0.rst](runs/r10_release_1_0.rst)),
-unless the row names another source. The RTL is frozen at commit `39820a0`.
+Release 1.0's figures come from run 10, the release run of the whole sign-off and the
+project's own checks on a clean clone of commit `707fa27`
+([runs/r10_release_1_0.rst](runs/r10_release_1_0.rst)). Release 1.1's sign-off is run 11
+([runs/r11_eco_record.rst](runs/r11_eco_record.rst)) on the ECO of commit `caa6466`
+and its record run (figures only) on that of commit `f2ac350`; the release run follows
+in run 12.
 
-| target | limit | measured | source |
+| target | limit | release 1.0 (run 10) | source |
 |---|---|---|---|
 | core_clk setup, SS with 5% OCV | 0.851 ns period | +33.3 ps (sign-off); +23.3 ps (flow) | run 10 (slack, 48 of 48; `make route-gate`) |
 | phy_clk setup | 1.876 ns period | +628.4 ps (flow) | run 10, `make route-gate` |
@@ -42,35 +89,35 @@ unless the row names another source. The RTL is frozen at commit `39820a0`.
 | starting utilization | 63% | 62.9% at the floorplan; 65.4% placed (cells, taps, macros) | run 10, `make check-floorplan` |
 | cells | about 78,000 | 76,873 synthesized, 87,954 placed | run 10 |
 | router DRC, sign-off DRC and LVS | none | 0; drc and lvs pass | run 10 |
-| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 28 of 30 and 19 of 20 (29 of 30 with the regional gate checks) | run 10; 29 of 30 from the sign-off's mutant check with the second testbench build (`make function` groups) at commit `1a34e8e` |
+| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 28 of 30 and 19 of 20 | run 10 |
 
 Figures through the register files rest on their typical-only Liberty views and are
-estimates. The layout of runs 08, 09 and 10 is the same, byte for byte in its DEF.
+estimates.
 
 ## Status
 
-**Release 1.0** is commit `707fa27` (tag `v1.0`), and it is **signed off**: on a clean
-checkout of it with an empty build folder, `make signoff SIGNOFF_ARGS=--release`
-rebuilt the layout at the frozen outline (242.676 x 122.580 um) to GDS and views, the
-whole sign-off gave **SIGNOFF PASS** with `--release` and an empty pending list (run 10:
-29 checks pass, both modes, slow, typical and fast corners, figures within 2% of the
-record), and every one of the project's own checks passed, each also failing on its own
-bad input. Later commits change documents and run records, and turn the gate check's
-bad input from a copy of an RTL file into a sed edit of it, which `make check-cases`
-ran again at the last commit.
+**Release 1.0** is commit `707fa27` (tag `v1.0`), and it is **signed off** (run 10:
+SIGNOFF PASS with `--release` on a clean clone, 29 checks, and every own check with its
+bad input).
 
-Closed: the RTL, frozen at commit `39820a0`, and its testbench (twelve runs, 100% line
-and branch coverage, 28 of 30 and 19 of 20 mutants caught, 29 of 30 with the regional
-gate checks); both Murphi models and the Python model; synthesis, scan (12 chains with
-lockup latches), the clock trees with their regional gates, the frozen outline, routing
-on M1 to M7 with power on M8 and M9, GDS, and the hand-off views (routed database, DEF,
-GDS, LEF, functional and scan shift Liberty, netlist, SPEF, plain SDC of both modes,
-clock report) with the integration notes; equivalence of the synthesized and final
-netlists; timing in both modes at three corners, IR drop, power, DRC, LVS, crossings
-and gate-level simulation in the sign-off.
+**Release 1.1** is not yet signed off. Run 11, the whole sign-off with `--record` on the
+ECO layout of commit `caa6466`, passed 26 checks, among them frozen (10 of 10), slack
+(48 of 48), drc, lvs, gatesim, power, ir, coverage and mutants, and failed equiv: the
+next states of `drain_requests[2]` and `[3]` differed from the synthesized netlist,
+because the cone copy had taken a net of release 1.0 whose values matched the new one on
+every sampled pattern but not where several bits of the count were set together. The rtl
+check had not finished after 105 minutes and the run was stopped, so it wrote no record.
+Commit `f2ac350` checks each such net on a second, independent pattern draw; the flow's
+equivalence check then proves the final netlist equal to release 1.1's RTL (EQUIVALENT,
+1.5 minutes), where it had ended without proof before. The flow's setup slack on that
+layout is +2.3 ps at SS.
 
 Open:
 
+- Release 1.1's release run (run 12) on commit `f2ac350`'s layout, and its record.
+- The flow's setup slack of release 1.1 is +2.3 ps on the path from staging's
+  `drain_ptr` through the window's `drain_rd` into `drain_requests[3]`, against +23.3 ps
+  in release 1.0; the ECO's repair round resized 4 cells and stopped at met.
 - Two mutants survive although the bars are met: `copy_first` held in reset in the
   staging unit, and `read_forward` without its reset in the return path. No test that
   the interface note supports tells them apart from the design, and no proof was run
@@ -78,9 +125,13 @@ Open:
   clock enable held on changes power only. The regional gate checks catch it, but they
   are bound into the gate cells and so run in a second testbench build, which a release
   does not count.
-- The staging gates stay open from the end of a write burst until the next write,
-  because the drain window requests entries that staging still counts (row Q1). This
-  costs clock power only and stays in the frozen RTL.
+- With requests only for committed entries, no run reaches the branch that stops the
+  drain window's refill wait at its limit (branch coverage 99.7%, 356 of 357), since a
+  refill now waits longer only while forward copies win staging's read port.
+- The ECO finds changed register inputs and reusable nets by simulation on sampled
+  patterns, not by proof. Only the equivalence checks afterwards prove the result, and
+  the first draw missed two staging enable registers that the flow's equivalence check
+  then named.
 - The sign-off's notes in run 10 (commit `707fa27`): drc judged 65 of 325 windows; LVS
   traces metal to pins only, since ASAP7 has no LVS deck; 15 of 58,776 equivalence
   compare points rest on random simulation; the register files have typical-only views,
