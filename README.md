@@ -154,17 +154,21 @@ The test command, which CI runs on every landing, is:
 
     bash .ci/run
 
-It runs the sign-off command's lock, design, bench, coverage and mutants checks, the
-flow at full size from synthesis to the final routed timing, a gate that fails on
+It runs the sign-off command's lock, design, bench, coverage and mutants checks on
+release 1.1, the flow at full size from synthesis to release 1.0's final routed timing,
+the ECO stages of release 1.1 on that layout, a gate that fails on
 negative slack or a router DRC marker that [signoff/pending](signoff/pending) does not
 list, the early sign-off on the placed design, the floorplan check and the equivalence
-check of the final netlist. Other targets:
+check of release 1.1's final netlist against its RTL. Every target below takes the
+release that `RELEASE` names, 1.1 by default. Other targets:
 
 | target | what it does |
 |---|---|
 | `make sim-verilator` | the twelve testbench runs in Verilator |
 | `make model`, `make model-faults` | the Murphi models, and each pre-fix rule failing (outside CI, needs the Debian package rumur) |
 | `make synth place cts route eco finish gds` | the flow stages; each restarts from the first stage whose inputs changed |
+| `make eco-src`, `make eco-finish` | release 1.1's patched sources in `build/eco/src`; the ECO stages on release 1.0's final layout, after `make eco-start` has checked its hash |
+| `make gate-check`, `make gate-share` | the regional gate checks in the second testbench build; the share of edges at which each gate was open (`GATE_SHARE_RTL=1.0` for release 1.0's RTL) |
 | `make checks` | the project's own checks: SLVT share, gated share, clock report, read-issue and read-return bounds, regional gate checks, four-state reset check, scan shift, shift-mode hold cuts |
 | `make check-floorplan`, `make route-gate` | the floorplan, outline and scan targets on the placed design; slack and router DRC of the final layout |
 | `make check-cases` | each of the project's checks on its own bad input, where it must fail |
