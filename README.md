@@ -12,8 +12,9 @@ register files.
 
 ![Routed layout, 240 x 120 um core](runs/layout.png)
 
-The routed layout (release 1.0, run 10, commit `707fa27`; release 1.1's ECO changes 61
-cells and keeps every other cell in place): staging and directory columns at the west,
+The routed layout of release 1.1 (the ECO of commit `f2ac350` on release 1.0's layout,
+which adds 61 cells, removes 21 and keeps every other cell in place): staging and
+directory columns at the west,
 the bank queues and scheduler in the middle, the return buffer and command crossing at
 the east.
 
