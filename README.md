@@ -53,7 +53,9 @@ tag `v1.0`.
 | staging gates open, `test=core_reset` | 92.9% | 71.7% (the two runs take different traffic) |
 | staging gates open, `test=workload` | 98.6% | 98.4% |
 | all eight regional gates open, `test=reset_idle` | 18.0% | 16.4% |
-| core_clk setup at SS, flow | +23.3 ps | +2.3 ps (ECO of commit `f2ac350`) |
+| core_clk setup at SS, sign-off and flow | +33.3 ps, +23.3 ps | +21.1 ps, +2.3 ps (record run on the ECO of commit `f2ac350`) |
+| hold at FF, sign-off | +7.1 ps | +7.1 ps (the same record run) |
+| power, workload at TT (sign-off) | 208.1 mW | 208.0 mW (the same record run; of it 12.4 mW clock); the idle case after writes was not given a power run |
 | hold at FF, flow, func and shift | +7.6 ps, +4.2 ps | +7.6 ps, +4.2 ps |
 | mutants, own testbench (what a release counts) | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 (29 of 30 with the gate checks; run 11) |
 
@@ -110,8 +112,11 @@ every sampled pattern but not where several bits of the count were set together.
 check had not finished after 105 minutes and the run was stopped, so it wrote no record.
 Commit `f2ac350` checks each such net on a second, independent pattern draw; the flow's
 equivalence check then proves the final netlist equal to release 1.1's RTL (EQUIVALENT,
-1.5 minutes), where it had ended without proof before. The flow's setup slack on that
-layout is +2.3 ps at SS.
+1.5 minutes), where it had ended without proof before. On that layout a record run of
+the checks that give the recorded figures (`--record --only` lock, design, bench, size,
+placement, routing, slack, exceptions, power, goals) wrote runs/signoff.csv: setup
++21.1 ps and hold +7.1 ps in the sign-off (+2.3 ps setup in the flow), power 208.0 mW,
+cell area 13,992.6 um2.
 
 Open:
 
