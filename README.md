@@ -49,8 +49,8 @@ tag `v1.0`.
 
 | figure | release 1.0 (run 10) | release 1.1 |
 |---|---|---|
-| staging gates open, `test=reset_idle` | 17.7% of core_clk edges | 11.2% (`make gate-share` at commit `cdb805b`) |
-| staging gates open, `test=core_reset` | 92.9% | 71.7% (the two runs take different traffic) |
+| staging gates open, `test=reset_idle` | 17.7% of core_clk edges | 11.2% (`make gate-share` at commit `955d23c`, both RTLs) |
+| staging gates open, `test=core_reset` | 92.9% | 72.0% (the two runs take different traffic) |
 | staging gates open, `test=workload` | 98.6% | 98.4% |
 | all eight regional gates open, `test=reset_idle` | 18.0% | 16.4% |
 | core_clk setup at SS, sign-off and flow | +33.3 ps, +23.3 ps | +21.1 ps, +2.3 ps (record run on the ECO of commit `f2ac350`) |
