@@ -119,6 +119,14 @@ The flow's equivalence check named them, and the draw now gives every third
 round the same share of ones to all leaves. The RTL change of commit d657aa0
 then kept those enables at release 1.0's function.
 
+Release 1.0's final netlist against release 1.1's RTL (``make
+equivalence-release-1-0``) cannot be proved, as it must not. With the first
+form of the change the checker named exactly ``drain_requests[0]`` to ``[2]``
+and ``outstanding[0]`` to ``[2]`` as differing. With the final form it ran out
+of its 900 s on 4 shared processors without naming a point, and the cone
+comparison of the two synthesized netlists names ``outstanding[0]`` to ``[2]``
+and ``drain_requests[0]`` to ``[3]``, the registers that the change names.
+
 Against run 10
 --------------
 
