@@ -120,3 +120,13 @@ standard-cell area with macros and the utilization of the core.
      - 0
      - 0
      - 61 cells added, 21 removed, none moved; frozen 10 of 10
+   * - `12 <r12_release_1_1.rst>`_
+     - release 1.1, commit 955d23c, ECO of f2ac350 on release 1.0's layout
+     - ECO stages, GDS, views, whole sign-off with ``--release`` and own
+       checks: SIGNOFF FAIL on record only (timed_endpoints not recorded)
+     - +2.3 (sign-off +21.1)
+     - 0
+     - +7.6 (sign-off +7.1)
+     - 0
+     - 0
+     - 61 cells added, 21 removed, 2 resized, 0 moved; IR 1.80% / 1.95%

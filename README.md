@@ -67,10 +67,11 @@ share of flops (92.10%) is unchanged, since no register moved between regions.
 
 Release 1.0's figures come from run 10, the release run of the whole sign-off and the
 project's own checks on a clean clone of commit `707fa27`
-([runs/r10_release_1_0.rst](runs/r10_release_1_0.rst)). Release 1.1's sign-off is run 11
-([runs/r11_eco_record.rst](runs/r11_eco_record.rst)) on the ECO of commit `caa6466`
-and its record run (figures only) on that of commit `f2ac350`; the release run follows
-in run 12.
+([runs/r10_release_1_0.rst](runs/r10_release_1_0.rst)). Release 1.1's run 12 on a
+clean clone of commit `955d23c` gave the same figures within 0.1 ps and 0.1% except
+those in the table of section Release 1.1 (setup +21.1 ps in the sign-off, branch coverage
+99.7%, 87,994 cells
+placed, 77,967 synthesized, power 207.98 mW); it is not signed off (section Status).
 
 | target | limit | release 1.0 (run 10) | source |
 |---|---|---|---|
@@ -103,24 +104,33 @@ estimates.
 SIGNOFF PASS with `--release` on a clean clone, 29 checks, and every own check with its
 bad input).
 
-**Release 1.1** is not yet signed off. Run 11, the whole sign-off with `--record` on the
-ECO layout of commit `caa6466`, passed 26 checks, among them frozen (10 of 10), slack
-(48 of 48), drc, lvs, gatesim, power, ir, coverage and mutants, and failed equiv: the
-next states of `drain_requests[2]` and `[3]` differed from the synthesized netlist,
-because the cone copy had taken a net of release 1.0 whose values matched the new one on
-every sampled pattern but not where several bits of the count were set together. The rtl
-check had not finished after 105 minutes and the run was stopped, so it wrote no record.
-Commit `f2ac350` checks each such net on a second, independent pattern draw; the flow's
-equivalence check then proves the final netlist equal to release 1.1's RTL (EQUIVALENT,
-1.5 minutes), where it had ended without proof before. On that layout a record run of
-the checks that give the recorded figures (`--record --only` lock, design, bench, size,
-placement, routing, slack, exceptions, power, goals) wrote runs/signoff.csv: setup
-+21.1 ps and hold +7.1 ps in the sign-off (+2.3 ps setup in the flow), power 208.0 mW,
-cell area 13,992.6 um2.
+**Release 1.1** is commit `955d23c` (tag `v1.1`), and it is **not signed off**. Run 12
+([runs/r12_release_1_1.rst](runs/r12_release_1_1.rst)), `make signoff
+SIGNOFF_ARGS=--release` on a clean clone of it with an empty build folder, rebuilt
+release 1.0's layout and the ECO and passed 29 checks of the sign-off, frozen (61 cells
+added, 21 removed, 2 resized, none moved, 151 nets rerouted), equiv, rtl, slack (+21.1 ps
+setup, +7.1 ps hold), drc, lvs, power (207.98 mW) and ir (1.80%, 1.95%) among them, and
+every one of the project's own checks with its 21 bad inputs. It failed only the record
+check: `timed_endpoints` is missing from runs/signoff.csv, because the record was
+written by a run of selected checks (run 11) that left out `constrained`. The other 19
+figures lay within 2%.
+
+Run 11 ([runs/r11_eco_record.rst](runs/r11_eco_record.rst)), the whole sign-off with
+`--record` on the ECO of commit `caa6466`, passed 26 checks and failed equiv: the cone
+copy had taken a net of release 1.0 whose values matched the new one on every sampled
+pattern but not where several bits of `drain_requests` were set together. Commit
+`f2ac350` checks each such net on a second, independent pattern draw. The rtl check of
+run 11 had not finished after 105 minutes, and the run was stopped without a record.
+
+CI: a dry run of `.ci/run` on a clean clone of commit `d56939f` with an empty HOME,
+pinned to 3 processors: 20 passed, 0 failed, 57.7 minutes. Later commits change only
+documents, run records and runs/signoff.csv.
 
 Open:
 
-- Release 1.1's release run (run 12) on commit `f2ac350`'s layout, and its record.
+- Release 1.1's sign-off: record `timed_endpoints` with `signoff run
+  signoff/pluvialis_rts_eco.toml --only constrained --record`, then repeat the release
+  run of run 12.
 - The flow's setup slack of release 1.1 is +2.3 ps on the path from staging's
   `drain_ptr` through the window's `drain_rd` into `drain_requests[3]`, against +23.3 ps
   in release 1.0; the ECO's repair round resized 4 cells and stopped at met.
