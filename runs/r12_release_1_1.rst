@@ -31,8 +31,11 @@ Every check of the design passed. The record check failed because the record
 of release 1.1 was written by a run of the checks that give the recorded
 figures (run 11), which left out ``constrained``, the check that gives
 ``timed_endpoints``. The other 19 figures lay within 2% of the record. Release
-1.1 is therefore not signed off. A run of ``--only constrained --record`` adds
-the missing figure, and the release run has to be repeated after it.
+1.1 is therefore not signed off. After run 12, ``signoff run
+signoff/pluvialis_rts_eco.toml --only constrained --record`` on a clean clone of
+f2ac350 (the same layout; constrained 19 of 19 in 34 minutes) wrote the missing
+figure, 80,992 timed endpoints as in release 1.0. The release run has still to
+be repeated.
 
 .. list-table:: Against run 10
    :header-rows: 1

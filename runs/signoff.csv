@@ -35,4 +35,5 @@ pluvialis_rts_eco,period_ns,0.851
 pluvialis_rts_eco,power_mw,207.982
 pluvialis_rts_eco,setup_slack_ns,0.021148
 pluvialis_rts_eco,synth_cells,77967
+pluvialis_rts_eco,timed_endpoints,80992
 pluvialis_rts_eco,wire_length_um,726062

@@ -128,9 +128,10 @@ documents, run records and runs/signoff.csv.
 
 Open:
 
-- Release 1.1's sign-off: record `timed_endpoints` with `signoff run
-  signoff/pluvialis_rts_eco.toml --only constrained --record`, then repeat the release
-  run of run 12.
+- Release 1.1's sign-off: after run 12, `signoff run signoff/pluvialis_rts_eco.toml
+  --only constrained --record` on the same layout (a clean clone of `f2ac350`) recorded
+  `timed_endpoints` (80,992, as in release 1.0), so the record is now complete; the
+  release run of run 12 has to be repeated on a clean checkout.
 - The flow's setup slack of release 1.1 is +2.3 ps on the path from staging's
   `drain_ptr` through the window's `drain_rd` into `drain_requests[3]`, against +23.3 ps
   in release 1.0; the ECO's repair round resized 4 cells and stopped at met.
