@@ -147,7 +147,8 @@ Against run 10
      - +7.6 ps, +4.2 ps
    * - mutants, own testbench alone
      - 28 of 30, 19 of 20
-     - 28 of 30, 19 of 20 (29 of 30 with the gate checks)
+     - 28 of 30, 19 of 20 by the testbench proper (29 of 30 with the gate
+       checks in the mutant check at commit adb0f40, not read from this run)
    * - cells
      - 76,873 synthesized, 87,954 placed
      - 77,991 in the synthesis of the patched RTL, of which only the changed

@@ -40,10 +40,12 @@ find the 7 register inputs whose logic changed (`outstanding` in the window,
 `drain_requests` in staging), copy their new cones into release 1.0's final database
 (61 cells, with 27 of 49 cone inputs taken from nets that the layout already has),
 sweep the 21 gates left without loads, place the new cells with every other cell locked,
-route the 119 touched nets again and run the flow's repair rounds and finishing stage.
-Outline, pins, pin order, clock trees, placement and the M8 and M9 power grid are those of
-release 1.0 (the sign-off's frozen check, 10 of 10 in run 11 on the ECO of commit
-`caa6466`, with the 21 swept gates listed). Release 1.0 is rebuilt with the
+route the 119 touched nets again and run the flow's repair rounds and finishing stage
+(figures of the ECO of commit `f2ac350`, the same in run 12). Outline, pins, pin order,
+clock trees, placement and the M8 and M9 power grid are those of release 1.0 (the
+sign-off's frozen check, 10 of 10 in run 12, with the 21 swept gates listed; it counts
+61 cells added, 21 removed, 2 resized, none moved and 151 nets rerouted, the repair
+round's included). Release 1.0 is rebuilt with the
 same make targets and `RELEASE=1.0` (views in `build/views_1_0`), or from a checkout of
 tag `v1.0`.
 
@@ -57,7 +59,7 @@ tag `v1.0`.
 | hold at FF, sign-off | +7.1 ps | +7.1 ps (the same record run) |
 | power, workload at TT (sign-off) | 208.1 mW | 208.0 mW (the same record run; of it 12.4 mW clock); the idle case after writes was not given a power run |
 | hold at FF, flow, func and shift | +7.6 ps, +4.2 ps | +7.6 ps, +4.2 ps |
-| mutants, own testbench (what a release counts) | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 (29 of 30 with the gate checks; run 11) |
+| mutants, own testbench (what a release counts) | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 (run 12; 29 of 30 with the gate checks, in the mutant check of the testbench change at commit `adb0f40`) |
 
 The sustained workload keeps the staging gates open in nearly every cycle in both
 releases, so the fix saves clock power only in idle periods after writes. The gated
