@@ -159,7 +159,9 @@ def changed_endpoints(old, new, rounds):
     new_only = sorted(set(new.endpoints) - set(old.endpoints))
     common = sorted(set(old.endpoints) & set(new.endpoints))
     differ = set()
-    for round_ in range(rounds):
+    # The rounds of the signatures, then as many drawn apart, as the reuse of nets is
+    # checked, since the first draw alone once missed two staging enables.
+    for round_ in list(range(rounds)) + list(range(CHECK_SEED, CHECK_SEED + rounds)):
         old.simulate(round_)
         new.simulate(round_)
         for endpoint in common:
