@@ -125,8 +125,11 @@ pattern but not where several bits of `drain_requests` were set together. Commit
 run 11 had not finished after 105 minutes, and the run was stopped without a record.
 
 CI: a dry run of `.ci/run` on a clean clone of commit `d56939f` with an empty HOME,
-pinned to 3 processors: 20 passed, 0 failed, 57.7 minutes. Later commits change only
-documents, run records and runs/signoff.csv.
+pinned to 3 processors: 20 passed, 0 failed, 57.7 minutes. Later commits change
+documents, run records and runs/signoff.csv, and commit `fe2eb6e` lets the ECO's search
+for changed register inputs also use the second pattern draw; on release 1.1 it writes
+the same edit byte for byte (about 6 minutes for that step on 8 processors), so the
+layout of run 12 stands. CI was not run again after it.
 
 Open:
 
@@ -147,10 +150,10 @@ Open:
 - With requests only for committed entries, no run reaches the branch that stops the
   drain window's refill wait at its limit (branch coverage 99.7%, 356 of 357), since a
   refill now waits longer only while forward copies win staging's read port.
-- The ECO finds changed register inputs and reusable nets by simulation on sampled
-  patterns, not by proof. Only the equivalence checks afterwards prove the result, and
-  the first draw missed two staging enable registers that the flow's equivalence check
-  then named.
+- The ECO finds changed register inputs and reusable nets by simulation on two
+  independent pattern draws, not by proof. Only the equivalence checks afterwards prove
+  the result; the first draw alone missed two staging enable registers and took one
+  wrong net (runs 11 and `f2ac350`).
 - The sign-off's notes in run 10 (commit `707fa27`): drc judged 65 of 325 windows; LVS
   traces metal to pins only, since ASAP7 has no LVS deck; 15 of 58,776 equivalence
   compare points rest on random simulation; the register files have typical-only views,
