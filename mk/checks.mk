@@ -69,22 +69,27 @@ return-latency:
 # carries the gate checks, on its runs in the simulator that sign-off runs it in.
 # GATE_RUN names one run instead. For the bad input, GATE_CASE names a sed script
 # that edits the release's RTL file named by GATE_CASE_RTL into a copy, which
-# stands in for it.
+# stands in for it. GATE_RTL_RELEASE=1.0 puts release 1.0's RTL under the
+# release's testbench, the bad input of the staging gate check.
 GATE_CONFIG = $(SIGNOFF_CONFIG)
 GATE_CASE ?=
 GATE_CASE_RTL ?=
 GATE_RUN ?=
 GATE_JOBS ?= 4
-GATE_DIR = $(CHECKS_DIR)/$(if $(GATE_CASE),$(basename $(notdir $(GATE_CASE))),gate)
-GATE_SOURCE = $(if $(GATE_CASE),$(DESIGN_RTL_DIR)/$(GATE_CASE_RTL))
+GATE_RTL_RELEASE ?= $(RELEASE)
+GATE_DESIGN_DIR = $(if $(filter 1.0,$(GATE_RTL_RELEASE)),$(RELEASE_1_0_DIR)/rtl,$(DESIGN_RTL_DIR))
+GATE_DESIGN_RTL = $(if $(filter 1.0,$(GATE_RTL_RELEASE)),$(RELEASE_1_0_RTL),$(DESIGN_RTL))
+GATE_READY = $(if $(filter 1.0,$(GATE_RTL_RELEASE) $(RELEASE)),$(RELEASE_1_0_READY))
+GATE_DIR = $(CHECKS_DIR)/$(if $(GATE_CASE),$(basename $(notdir $(GATE_CASE))),gate$(if $(filter-out $(RELEASE),$(GATE_RTL_RELEASE)),_rtl_$(subst .,_,$(GATE_RTL_RELEASE))))
+GATE_SOURCE = $(if $(GATE_CASE),$(GATE_DESIGN_DIR)/$(GATE_CASE_RTL))
 GATE_REPLACED = $(if $(GATE_CASE),$(GATE_DIR)/$(GATE_CASE_RTL))
-GATE_RTL = $(filter-out $(GATE_SOURCE),$(DESIGN_RTL)) $(GATE_REPLACED)
+GATE_RTL = $(filter-out $(GATE_SOURCE),$(GATE_DESIGN_RTL)) $(GATE_REPLACED)
 GATE_BENCH_READ = import tomllib; bench = tomllib.load(open("$(GATE_CONFIG)", "rb"))["extra_bench"][0];
 GATE_BENCH = $(shell python3 -c '$(GATE_BENCH_READ) print(" ".join(bench["files"]))')
 GATE_BUILD = taskset -c $(FLOW_CPUS) verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -Wno-SPECIFYIGN --top-module pluvialis_rts_tb -j $(GATE_JOBS)
 
-gate-check: $(DESIGN_READY)
+gate-check: $(GATE_READY)
 	mkdir -p $(GATE_DIR)
 	$(if $(GATE_CASE),sed -f $(GATE_CASE) $(GATE_SOURCE) > $(GATE_REPLACED) && ! cmp -s $(GATE_SOURCE) $(GATE_REPLACED) \
 	    || { echo "gate-check: $(GATE_CASE) changes nothing in $(GATE_SOURCE)"; exit 1; })
@@ -114,7 +119,7 @@ gate-check: $(DESIGN_READY)
 GATE_SHARE_RTL ?= $(RELEASE)
 GATE_SHARE_RUNS ?= +test=workload,+test=core_reset,+test=reset_idle
 GATE_SHARE_DIR = $(CHECKS_DIR)/gate_share_$(subst .,_,$(GATE_SHARE_RTL))
-GATE_SHARE_SOURCES = $(if $(filter 1.0,$(GATE_SHARE_RTL)),$(sort $(wildcard rtl/*.sv)),$(ECO_RTL_FILES))
+GATE_SHARE_SOURCES = $(if $(filter 1.0,$(GATE_SHARE_RTL)),$(RELEASE_1_0_RTL),$(RELEASE_1_1_RTL))
 GATE_SHARE_BENCH = $(shell python3 -c 'import tomllib; \
     bench = tomllib.load(open("signoff/pluvialis_rts_eco.toml", "rb"))["extra_bench"][0]; print(" ".join(bench["files"]))')
 ifneq ($(filter gate-share,$(MAKECMDGOALS)),)
@@ -123,7 +128,7 @@ $(error GATE_SHARE_RTL is $(GATE_SHARE_RTL), not 1.0 or 1.1)
 endif
 endif
 
-$(GATE_SHARE_DIR)/obj/Vpluvialis_rts_tb: $(ECO_SRC)/applied $(GATE_SHARE_SOURCES) $(MACRO_MODELS)
+$(GATE_SHARE_DIR)/obj/Vpluvialis_rts_tb: $(GATE_SHARE_SOURCES) $(GATE_SHARE_BENCH) $(MACRO_MODELS)
 	mkdir -p $(GATE_SHARE_DIR)
 	$(GATE_BUILD) -Mdir $(GATE_SHARE_DIR)/obj $(GATE_SHARE_SOURCES) $(GATE_SHARE_BENCH) $(MACRO_MODELS) $(RTL_MODELS) \
 	    > $(GATE_SHARE_DIR)/build.log 2>&1 || { grep -A4 '%Error' $(GATE_SHARE_DIR)/build.log | head -20; exit 1; }
@@ -252,6 +257,7 @@ check-cases:
 	$(call expect_failure,return-latency RETURN_CASE=+earlier_read,return_latency,read return took)
 	$(call expect_failure,xcheck XCHECK_CASE=tests/cases/xcheck_reset_dropped,xcheck,unknown)
 	$(call expect_failure,gate-check GATE_CASE=tests/cases/gate_group3_held_open.sed GATE_CASE_RTL=rts_bank_group.sv,gate_group3,u_cg_bank_group3.*gate open)
+	$(call expect_failure,gate-check GATE_RTL_RELEASE=1.0,gate_staging_release_1_0,u_cg_stage_.*gate open)
 	$(call expect_failure,gate-check GATE_CASE=tests/cases/gate_staging_request_on_retire.sed GATE_CASE_RTL=rts_drain.sv,gate_staging,u_cg_stage_.*gate open)
 	$(call expect_failure,-f mk/eco.mk eco-start ECO_START_DEF=tests/cases/views_small.def,eco_start,not release 1.0)
 	$(call expect_failure,scan-shift SCAN_NETLIST=tests/cases/scan_crossed_chains.v SCAN_DIR=$(CHECKS_DIR)/cases/crossed,scan_crossed,MISORDERED)

@@ -1,58 +1,63 @@
-# RELEASE 1.1 SOURCES
-# rtl/ and tb/ stay as release 1.0 froze them, so that the flow rebuilds its layout.
-# The change of release 1.1 is a patch of each, applied to a copy in the build folder.
+# RELEASE SOURCES
+# rtl/ and tb/ hold release 1.1. Release 1.0, whose layout the flow rebuilds as the start
+# of the ECO, is rebuilt in the build folder by applying the patches in eco/ in reverse.
 # The Makefile and mk/checks.mk both read this file, so it is read only once.
-ifndef ECO_SRC
+ifndef RELEASE_1_0_DIR
 BUILD ?= build
 FLOW_DIR ?= $(BUILD)/flow
 ECO_DIR = $(BUILD)/eco
-ECO_SRC = $(ECO_DIR)/src
+RELEASE_1_0_DIR = $(BUILD)/release_1_0
+RELEASE_1_0_READY = $(RELEASE_1_0_DIR)/applied
 ECO_PATCHES = $(wildcard eco/*.patch)
-ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv)))
+RELEASE_1_1_RTL = $(sort $(wildcard rtl/*.sv))
+RELEASE_1_0_RTL = $(patsubst rtl/%,$(RELEASE_1_0_DIR)/rtl/%,$(RELEASE_1_1_RTL))
 
 # RELEASE
-# Release 1.1 is the design: the patched sources and the layout of the ECO. RELEASE=1.0
-# points the simulations, checks, views and sign-off at release 1.0's sources and layout.
+# Release 1.1 is the design: the sources in rtl/ and tb/ and the layout of the ECO.
+# RELEASE=1.0 points the simulations, checks, views and sign-off at release 1.0's
+# rebuilt sources and the flow's layout.
 RELEASE ?= 1.1
 ifeq ($(RELEASE),1.0)
 SIGNOFF_CONFIG = signoff/pluvialis_rts.toml
-DESIGN_JSON = design.json
-DESIGN_RTL_DIR = rtl
-DESIGN_RTL = $(sort $(wildcard rtl/*.sv))
-DESIGN_READY =
+DESIGN_JSON = eco/release_1_0.json
+DESIGN_RTL_DIR = $(RELEASE_1_0_DIR)/rtl
+DESIGN_RTL = $(RELEASE_1_0_RTL)
+DESIGN_READY = $(RELEASE_1_0_READY)
 FINAL_DIR = $(FLOW_DIR)
 FINAL_DRC_REPORTS = 6_route.drc.rpt 7_eco_shift.drc.rpt 7_eco.drc.rpt
 VIEWS_DIR = $(BUILD)/views_1_0
 else
 SIGNOFF_CONFIG = signoff/pluvialis_rts_eco.toml
-DESIGN_JSON = eco/design.json
-DESIGN_RTL_DIR = $(ECO_SRC)/rtl
-DESIGN_RTL = $(ECO_RTL_FILES)
-DESIGN_READY = $(ECO_SRC)/applied
+DESIGN_JSON = design.json
+DESIGN_RTL_DIR = rtl
+DESIGN_RTL = $(RELEASE_1_1_RTL)
+DESIGN_READY =
 FINAL_DIR = $(ECO_DIR)
 FINAL_DRC_REPORTS = eco_3_route.drc.rpt 7_eco_shift.drc.rpt 7_eco.drc.rpt
 VIEWS_DIR = $(BUILD)/views
 endif
 export RELEASE
 
-.PHONY: eco-src
+.PHONY: release-1-0-src
 
-eco-src: $(ECO_SRC)/applied
+release-1-0-src: $(RELEASE_1_0_READY)
 
-# The patched copy is made aside and only files whose content changed replace those of
-# the last copy, so that a change of one patch restarts only what reads those files.
-$(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/macros/*.v tb/*.sv) design.json
-	rm -rf $(ECO_DIR)/src.new
-	mkdir -p $(ECO_DIR)/src.new $(ECO_SRC)
-	cp -r rtl tb $(ECO_DIR)/src.new/
-	for patch in $(ECO_PATCHES); do \
-	    patch -p1 --no-backup-if-mismatch --forward --batch -d $(ECO_DIR)/src.new < $$patch || exit 1; \
+# The copy is made aside, with the patches taken off in the reverse of their order, and
+# only files whose content changed replace those of the last copy, so that a change of
+# the testbench patch does not restart the flow. A hunk that does not apply exactly, or
+# that seems already taken off, stops the copy.
+$(RELEASE_1_0_READY): $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/macros/*.v tb/*.sv)
+	rm -rf $(RELEASE_1_0_DIR).new
+	mkdir -p $(RELEASE_1_0_DIR).new $(RELEASE_1_0_DIR)
+	cp -r rtl tb $(RELEASE_1_0_DIR).new/
+	for patch in $$(printf '%s\n' $(ECO_PATCHES) | tac); do \
+	    patch -R -p1 --fuzz=0 --no-backup-if-mismatch --forward --batch -d $(RELEASE_1_0_DIR).new < $$patch || exit 1; \
 	done
-	rsync -r --checksum --delete --exclude applied $(ECO_DIR)/src.new/ $(ECO_SRC)/
-	rm -rf $(ECO_DIR)/src.new
+	rsync -r --checksum --delete --exclude applied $(RELEASE_1_0_DIR).new/ $(RELEASE_1_0_DIR)/
+	rm -rf $(RELEASE_1_0_DIR).new
 	touch $@
 
-$(ECO_RTL_FILES): $(ECO_SRC)/applied ;
+$(RELEASE_1_0_RTL): $(RELEASE_1_0_READY) ;
 
 # START OF THE ECO
 # The ECO must start from release 1.0's final layout. The rebuilt final DEF is held to

@@ -336,6 +336,7 @@ module pluvialis_rts #(
   logic         drain_rvalid;
   logic [167:0] drain_rdata;
   logic [7:0]   drain_index;
+  logic         drain_ready;
   logic         retire_valid;
   logic [7:0]   retire_index;
 
@@ -374,6 +375,7 @@ module pluvialis_rts #(
     .drain_rvalid      (drain_rvalid),
     .drain_rdata       (drain_rdata),
     .drain_index       (drain_index),
+    .drain_ready       (drain_ready),
     .retire_valid      (retire_valid),
     .retire_index      (retire_index),
     .clock_enable_next (staging_enable_next)
@@ -452,6 +454,7 @@ module pluvialis_rts #(
     .clk               (stage_east_clk),
     .rst_n             (core_rst_n_int),
     .stage_count       (stage_count),
+    .drain_ready       (drain_ready),
     .drain_rd          (drain_rd),
     .drain_rvalid      (drain_rvalid),
     .drain_rdata       (drain_rdata),

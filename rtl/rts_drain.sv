@@ -4,6 +4,7 @@ module rts_drain (
   input  logic             rst_n,
 
   input  logic [8:0]       stage_count,
+  input  logic             drain_ready,
   output logic             drain_rd,
   input  logic             drain_rvalid,
   input  logic [167:0]     drain_rdata,
@@ -32,8 +33,8 @@ module rts_drain (
 );
 
   // Cycles that a refill may take before the window counts as unable to
-  // issue. Staging serves a request in about three cycles once the entry is
-  // committed, and a longer wait means no committed entry is there.
+  // issue. Staging serves a request in about three cycles, and later only
+  // while forward copies win its read port.
   localparam logic [3:0] REFILL_PATIENCE = 4'd8;
 
   // SLOTS
@@ -105,22 +106,22 @@ module rts_drain (
   end
 
   // REQUESTS
-  // Entries are requested only while staging holds more than the window
-  // knows of, so the window and its clock stop when staging is empty.
+  // Entries are requested only while staging holds committed entries that
+  // the window has not asked for, so the window and its clock stop when
+  // staging has nothing left to drain.
   logic [2:0] valid_count;
-  logic [3:0] held;
   logic       room;
-  logic       staging_more;
 
   assign valid_count = 3'(valid[0]) + 3'(valid[1]) + 3'(valid[2]) + 3'(valid[3]);
-  assign held = 4'(valid_count) + 4'(outstanding) + 4'(retire_valid);
   assign room = (4'(valid_count) + 4'(outstanding)) < (4'd4 + 4'(freeing));
-  assign staging_more = stage_count > 9'(held);
-  assign drain_rd = enabled && room && staging_more;
+  assign drain_rd = enabled && room && drain_ready;
 
+  // drain_rd is late, so it selects between counts that are ready before it.
+  logic [2:0] outstanding_left;
   logic [2:0] outstanding_next;
 
-  assign outstanding_next = outstanding + 3'(drain_rd) - 3'(drain_rvalid);
+  assign outstanding_left = outstanding - 3'(drain_rvalid);
+  assign outstanding_next = drain_rd ? outstanding_left + 3'd1 : outstanding_left;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -231,8 +232,10 @@ module rts_drain (
 
   // CLOCK ENABLE
   // drain_rd is only raised when the gate was already open for the edge that
-  // counts it, which the enabled flop records.
-  assign clock_enable_next = (valid != 4'b0) || (outstanding != 3'd0) || retire_valid || staging_more;
+  // counts it, which the enabled flop records. Staging holds an entry whenever
+  // one is ready to drain, so its count stands for drain_ready here, which
+  // keeps the regional enable off the path through the ready compare.
+  assign clock_enable_next = (valid != 4'b0) || (outstanding != 3'd0) || retire_valid || (stage_count != 9'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -42,6 +42,7 @@ module rts_staging (
   output logic         drain_rvalid,
   output logic [167:0] drain_rdata,
   output logic [7:0]   drain_index,
+  output logic         drain_ready,      // a committed entry not yet read or requested
   input  logic         retire_valid,
   input  logic [7:0]   retire_index,
 
@@ -204,8 +205,13 @@ module rts_staging (
   end
 
   // DRAIN READ
+  // drain_rd comes late from the window at the east end, so it only selects
+  // between two request counts that are ready before it.
   logic       drain_stage_valid;
   logic [7:0] drain_stage_index;
+  logic [3:0] requests_left;
+
+  assign requests_left = drain_requests - 4'(drain_grant);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -214,7 +220,7 @@ module rts_staging (
       drain_stage_valid <= 1'b0;
       drain_rvalid <= 1'b0;
     end else begin
-      drain_requests <= drain_requests + 4'(drain_rd) - 4'(drain_grant);
+      drain_requests <= drain_rd ? requests_left + 4'd1 : requests_left;
       if (drain_grant) begin
         drain_ptr <= drain_ptr + 9'd1;
       end
@@ -241,6 +247,12 @@ module rts_staging (
       commit_ptr <= commit_ptr + 9'd1;
     end
   end
+
+  // The window may ask only for committed entries. An entry that is read out
+  // stays in stage_count until it is freed, so a request made on that count
+  // can find no entry and would wait for the next write. Requests never pass
+  // commit_ptr, so an entry is left to ask for while they have not reached it.
+  assign drain_ready = commit_ptr != drain_ptr + 9'(drain_requests);
 
   // RETIRE PIPELINE
   // Step 1 looks the entry up, step 2 clears its way if it still owns it,

@@ -1,5 +1,5 @@
 include = "signoff/pluvialis_rts.limits.toml"
-design = "design.json"
+design = "eco/release_1_0.json"
 patience = 3
 
 [files]
@@ -30,7 +30,7 @@ model = ["rtl/macros/fakeregfile_32x46.v"]
 # check's flat RTL: idle periods, resets in traffic and idle, and mixed traffic.
 [[extra_bench]]
 top = "pluvialis_rts_tb"
-files = ["tb/rts_tb_pkg.sv", "tb/rts_gate_checks.sv", "tb/rts_rldram_model.sv", "tb/pluvialis_rts_tb.sv"]
+files = ["build/release_1_0/tb/rts_tb_pkg.sv", "build/release_1_0/tb/rts_gate_checks.sv", "build/release_1_0/tb/rts_rldram_model.sv", "build/release_1_0/tb/pluvialis_rts_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=ecc", "+test=core_reset", "+test=reset_idle", "+test=random +seed=7"]
 

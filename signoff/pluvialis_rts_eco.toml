@@ -1,5 +1,5 @@
 include = "signoff/pluvialis_rts.limits.toml"
-design = "eco/design.json"
+design = "design.json"
 patience = 3
 
 [files]
@@ -30,7 +30,7 @@ model = ["rtl/macros/fakeregfile_32x46.v"]
 # check's flat RTL: idle periods, resets in traffic and idle, and mixed traffic.
 [[extra_bench]]
 top = "pluvialis_rts_tb"
-files = ["build/eco/src/tb/rts_tb_pkg.sv", "build/eco/src/tb/rts_gate_checks.sv", "build/eco/src/tb/rts_rldram_model.sv", "build/eco/src/tb/pluvialis_rts_tb.sv"]
+files = ["tb/rts_tb_pkg.sv", "tb/rts_gate_checks.sv", "tb/rts_rldram_model.sv", "tb/pluvialis_rts_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=ecc", "+test=core_reset", "+test=reset_idle", "+test=random +seed=7"]
 
@@ -74,7 +74,7 @@ to = ["u_phy_seq.write_odd", "u_phy_seq.write_tap"]
 reason = "RL changes only under the config fence, when no command is held and no write data is pending on the PHY side"
 
 # Release 1.1 is an ECO on release 1.0's routed layout, which the flow rebuilds from
-# the frozen RTL and scripts.
+# release 1.0's sources (rtl/ and tb/ with the patches in eco/ taken off) and scripts.
 [frozen]
 start = "build/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]

@@ -348,7 +348,7 @@ module pluvialis_rts_tb;
         image[request.address] = request.data;
         staged[request.address] = request_number;
         taken_writes[request.address].push_back(request.data);
-        write_since_reset = 1;
+        writes_not_in_device++;
       end
       OP_CONFIG_READ: begin
         expected.push_back(config_expectation(request.address[7:0]));
@@ -441,8 +441,11 @@ module pluvialis_rts_tb;
       data = device.captured[0].data;
       void'(device.captured.pop_front());
       found = 0;
+      // The count starts again at 0 when a reset pin falls, while the older
+      // writes stay listed until recovery, so it stops at 0.
       if (taken_writes.exists(address))
         while (taken_writes[address].size() > 0) begin
+          if (writes_not_in_device > 0) writes_not_in_device--;
           if (taken_writes[address].pop_front() == data) begin
             found = 1;
             break;
@@ -552,7 +555,7 @@ module pluvialis_rts_tb;
     last_assert_time = $realtime;
     core_edges_in_reset = 0;
     reset_pin_low = 1;
-    write_since_reset = 0;
+    writes_not_in_device = 0;
   end
 
   always @(posedge core_rst_n or posedge phy_rst_n)
@@ -1358,6 +1361,68 @@ module pluvialis_rts_tb;
     checkpoint();
   endtask
 
+  // The drain window holds the next four owner writes in staging order. Three
+  // of them are held by reads of their addresses, and the fourth, at the given
+  // place in staging order, issues. Only then is a late write taken. It is now
+  // among the next four owner writes and nothing holds it, so with a read
+  // queued and staging at the high watermark of 1 it must issue while the
+  // other three are still held. Each held address is read 12 times in its own
+  // bank, which holds its write for at least 11 x tRC = 165 PHY cycles at tRC
+  // 15 after the first of those READs.
+  task automatic write_past_held_window(int position);
+    int held_bank [3] = '{9, 10, 11};
+    bit [23:0] held [3];
+    int held_reads [3];
+    bit [23:0] passing;
+    bit [23:0] late;
+    int copies;
+    bit done;
+
+    copies = BANK_QUEUE_DEPTH - 2;     // beside the stall read, with a place spare
+    stall_stream();
+    foreach (held[k]) begin
+      held[k] = fresh_in_bank(held_bank[k]);
+      held_reads[k] = 0;
+      repeat (copies) read(held[k]);
+    end
+    passing = fresh_in_bank(2);
+    for (int k = 0; k < 3; k++) begin
+      if (k == position) write_new(passing);
+      write_new(held[k]);
+    end
+    if (position == 3) write_new(passing);
+    wait_offered();
+    wait_core(100);
+
+    device.ready_request = 1;
+    done = 0;
+    for (int i = 0; i < 400 && !done; i++) begin
+      phy_edge();
+      foreach (held[k]) if (phy_cmd === CMD_READ && {phy_addr, phy_bank} == held[k]) held_reads[k]++;
+      done = phy_cmd === CMD_WRITE && {phy_addr, phy_bank} == passing;
+    end
+    if (!done) bench_fail($sformatf("no WRITE of %06h within 400 PHY cycles of phy_ready", passing));
+
+    late = fresh_in_bank(13);
+    write_new(late);
+    done = 0;
+    for (int i = 0; i < 400 && !done; i++) begin
+      phy_edge();
+      foreach (held[k]) begin
+        if (phy_cmd === CMD_READ && {phy_addr, phy_bank} == held[k]) held_reads[k]++;
+        if (held_reads[k] == copies)
+          bench_fail($sformatf("every READ of %06h, which holds a window write, came before the WRITE of %06h, taken after write %0d of 4 had issued",
+                               held[k], late, position + 1));
+      end
+      done = phy_cmd === CMD_WRITE && {phy_addr, phy_bank} == late;
+    end
+    if (!done) bench_fail($sformatf("no WRITE of %06h within 400 PHY cycles of its request", late));
+    $display("write %0d of 4 issued, then a late write issued with %0d, %0d and %0d of %0d READs left on the held writes",
+             position + 1, copies - held_reads[0], copies - held_reads[1], copies - held_reads[2], copies);
+    wait_quiet();
+    checkpoint();
+  endtask
+
   // While reads stay queued and staging stays above the high watermark, every
   // batch ends on its limit, so each run of batch_limit WRITEs must be
   // followed by at least min_reads READs.
@@ -1459,6 +1524,13 @@ module pluvialis_rts_tb;
         if (order[(filler_slot + 1) % 4] < 16 || order[(filler_slot + 3) % 4] < 16)
           war_every_position(filler_slot, slot_bank);
       end
+    set_register(REG_DRAIN, RESET_VALUE[REG_DRAIN]);
+
+    step("a write taken behind three held window writes, the fourth issued from each place");
+    set_register(REG_DRAIN, 64'h0000_0110_0001_0000);
+    set_register(REG_DEV_TIMING, {shadow[REG_DEV_TIMING][63:4], 4'd15});
+    for (int position = 0; position < 4; position++) write_past_held_window(position);
+    set_register(REG_DEV_TIMING, RESET_VALUE[REG_DEV_TIMING]);
     set_register(REG_DRAIN, RESET_VALUE[REG_DRAIN]);
 
     step("write batches with a read queued in every bank and none flagged");

@@ -74,7 +74,7 @@ package rts_tb_pkg;
   bit response_seen = 0;
   int reads_in_flight = 0;                          // reads and config reads not yet answered
   int group_reads_in_flight [4] = '{0, 0, 0, 0};    // reads by bank group, cl_req_addr[3:2]
-  bit write_since_reset = 0;
+  int writes_not_in_device = 0;                     // taken writes not yet written at the PHY, nor replaced there by a later write
 
   // PSEUDO-RANDOM NUMBERS
   // The bench keeps its own generator so that a seed gives the same stimulus in every simulator.

@@ -1,26 +1,26 @@
 {
   "top": "pluvialis_rts",
   "files": [
-    "build/eco/src/rtl/rts_sync.sv",
-    "build/eco/src/rtl/rts_reset.sv",
-    "build/eco/src/rtl/rts_clock_gate.sv",
-    "build/eco/src/rtl/rts_clock_mux.sv",
-    "build/eco/src/rtl/rts_sram_128x64.sv",
-    "build/eco/src/rtl/rts_sram_32x46.sv",
-    "build/eco/src/rtl/rts_ecc_encode.sv",
-    "build/eco/src/rtl/rts_ecc_decode.sv",
-    "build/eco/src/rtl/rts_client_if.sv",
-    "build/eco/src/rtl/rts_directory.sv",
-    "build/eco/src/rtl/rts_staging.sv",
-    "build/eco/src/rtl/rts_config.sv",
-    "build/eco/src/rtl/rts_bank_queue.sv",
-    "build/eco/src/rtl/rts_bank_group.sv",
-    "build/eco/src/rtl/rts_scheduler.sv",
-    "build/eco/src/rtl/rts_drain.sv",
-    "build/eco/src/rtl/rts_cmd_xing.sv",
-    "build/eco/src/rtl/rts_phy_seq.sv",
-    "build/eco/src/rtl/rts_return.sv",
-    "build/eco/src/rtl/pluvialis_rts.sv"
+    "build/release_1_0/rtl/rts_sync.sv",
+    "build/release_1_0/rtl/rts_reset.sv",
+    "build/release_1_0/rtl/rts_clock_gate.sv",
+    "build/release_1_0/rtl/rts_clock_mux.sv",
+    "build/release_1_0/rtl/rts_sram_128x64.sv",
+    "build/release_1_0/rtl/rts_sram_32x46.sv",
+    "build/release_1_0/rtl/rts_ecc_encode.sv",
+    "build/release_1_0/rtl/rts_ecc_decode.sv",
+    "build/release_1_0/rtl/rts_client_if.sv",
+    "build/release_1_0/rtl/rts_directory.sv",
+    "build/release_1_0/rtl/rts_staging.sv",
+    "build/release_1_0/rtl/rts_config.sv",
+    "build/release_1_0/rtl/rts_bank_queue.sv",
+    "build/release_1_0/rtl/rts_bank_group.sv",
+    "build/release_1_0/rtl/rts_scheduler.sv",
+    "build/release_1_0/rtl/rts_drain.sv",
+    "build/release_1_0/rtl/rts_cmd_xing.sv",
+    "build/release_1_0/rtl/rts_phy_seq.sv",
+    "build/release_1_0/rtl/rts_return.sv",
+    "build/release_1_0/rtl/pluvialis_rts.sv"
   ],
   "inc": [],
   "clocks": [
@@ -55,9 +55,9 @@
   "bench": {
     "top": "pluvialis_rts_tb",
     "files": [
-      "build/eco/src/tb/rts_tb_pkg.sv",
-      "build/eco/src/tb/rts_rldram_model.sv",
-      "build/eco/src/tb/pluvialis_rts_tb.sv"
+      "build/release_1_0/tb/rts_tb_pkg.sv",
+      "build/release_1_0/tb/rts_rldram_model.sv",
+      "build/release_1_0/tb/pluvialis_rts_tb.sv"
     ],
     "inc": [],
     "data": [
