@@ -17,9 +17,9 @@ eco-route: $(ECO_DIR)/eco_3_route.odb
 eco-repair: $(ECO_DIR)/7_eco.odb
 eco-finish: $(ECO_DIR)/6_final.odb $(ECO_DIR)/reports/6_final.shift.corners.txt
 
-$(ECO_DIR)/1_synth.v: $(ECO_SRC)/applied tools/synth.tcl $(FUNC_SDC) flow/settings.mk
+$(ECO_DIR)/1_synth.v: $(RELEASE_1_1_RTL) tools/synth.tcl $(FUNC_SDC) flow/settings.mk
 	mkdir -p $(ECO_LOG_DIR)
-	SYNTH_OUT=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" $(SYNTHESIS) tools/synth.tcl > $(ECO_LOG_DIR)/1_synth.log 2>&1 \
+	SYNTH_OUT=$(ECO_DIR) RTL_FILES="$(RELEASE_1_1_RTL)" $(SYNTHESIS) tools/synth.tcl > $(ECO_LOG_DIR)/1_synth.log 2>&1 \
 	    || (tail -20 $(ECO_LOG_DIR)/1_synth.log; exit 1)
 	cat $(ECO_DIR)/synth_results.txt
 

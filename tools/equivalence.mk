@@ -19,11 +19,11 @@ equivalence-final: $(FINAL_DIR)/6_final.v tools/eqcheck_netlist.py $(DESIGN_RTL)
 
 # Release 1.1's synthesis against its RTL, and release 1.0's final netlist against
 # release 1.1's RTL, which must differ only at the registers that the change names.
-equivalence-eco-synth: $(ECO_DIR)/1_synth.v tools/eqcheck_netlist.py $(ECO_RTL_FILES)
-	$(call eqcheck_run,eco_synth,$<,,,$(ECO_RTL_FILES))
+equivalence-eco-synth: $(ECO_DIR)/1_synth.v tools/eqcheck_netlist.py $(RELEASE_1_1_RTL)
+	$(call eqcheck_run,eco_synth,$<,,,$(RELEASE_1_1_RTL))
 
-equivalence-release-1-0: $(FLOW_DIR)/6_final.v tools/eqcheck_netlist.py $(ECO_RTL_FILES)
-	$(call eqcheck_run,release_1_0,$<,scan_out,scan_en,$(ECO_RTL_FILES))
+equivalence-release-1-0: $(FLOW_DIR)/6_final.v tools/eqcheck_netlist.py $(RELEASE_1_1_RTL)
+	$(call eqcheck_run,release_1_0,$<,scan_out,scan_en,$(RELEASE_1_1_RTL))
 
 # Arguments: run name, netlist, output to take off, scan enable to hold at 0, RTL files.
 # The clock-root mux is a black box in both designs, so that the inferred clock gates
