@@ -24,7 +24,9 @@ release 1.0's outline, pins, pin order, placement, clock trees and power grid
 (the sign-off's frozen check). Only the drain request logic inside the block
 changed. The figures below were read from release 1.0's views (run 10), and the
 mean clock arrivals of release 1.1's views are the same to 0.1 ps.
-``make views RELEASE=1.0`` writes release 1.0's views into ``build/views_1_0``.
+``make views RELEASE=1.0`` writes release 1.0's views into ``build/views_1_0``,
+from the flow's layout of release 1.0's sources, which are rebuilt in
+``build/release_1_0`` by taking the patches in ``eco/`` off ``rtl/`` and ``tb/``.
 The views of release 1.0 (commit 707fa27) were built and checked in run 10.
 
 .. list-table::

@@ -948,10 +948,16 @@ also checked at the fast corner.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 39820a0, the last one that changed ``rtl/`` or the
-source list in ``design.json``. Since then only the testbench, constraints, flow
-and documents have changed, and CI runs the coverage check with the testbench
-runs. A change to the RTL from here on is made as an ECO on the routed database.
+The RTL of release 1.0 was frozen at commit 39820a0, the last one before that
+release that changed ``rtl/`` or the source list in ``design.json``. A change to
+the RTL from there on is made as an ECO on the routed database.
+
+``rtl/`` and ``tb/`` hold release 1.1. Its change from release 1.0 is kept as two
+patches, ``eco/rtl.patch`` and ``eco/tb.patch``. ``make release-1-0-src`` takes
+them off a copy in ``build/release_1_0``, and the flow synthesizes that copy to
+rebuild release 1.0's layout, the start of the ECO. The copy equals the sources of
+release 1.0's commit file for file, and the flow's final DEF built from it has the
+sha256 recorded in ``eco/release_1_0.sha256``.
 
 Decisions made during modelling
 -------------------------------
