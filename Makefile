@@ -13,6 +13,7 @@ all: place
 -include tools/sim.mk
 -include mk/model.mk
 -include mk/checks.mk
+-include mk/formal.mk
 -include tools/eco.mk
 
 # SIGN-OFF GROUPS

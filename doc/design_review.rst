@@ -12,13 +12,15 @@ faults of the ordering rules that the Murphi models found, and P3 to P5 are
 faults of the RTL that the testbench found. Each is fixed in the
 specification and the RTL.
 
-Rows Q1 to Q4 were found after the RTL freeze, by the gate checks and by the
-analysis of the surviving mutants. Q1 costs clock power only. It was left in
-release 1.0 and fixed in release 1.1 by an ECO (``eco/rtl.patch``), the one
-change made to the frozen RTL. Q2 and Q3 are mutants that no test supported by
-the interface note can tell from the design. The arguments are by reasoning. No
-proof was run, and the sign-off's own analysis left both as survivors. Q4 is a
-mutant of release 1.1's draw that a new step of the testbench now catches.
+Rows Q1 to Q5 were found after the RTL freeze, by the gate checks and by the
+analysis of the surviving mutants and of the coverage. Q1 costs clock power
+only. It was left in release 1.0 and fixed in release 1.1 by an ECO
+(``eco/rtl.patch``), the one change made to the frozen RTL. Q2 and Q3 are
+mutants that no test supported by the interface note can tell from the design.
+The arguments are by reasoning. No proof was run, and the sign-off's own
+analysis left both as survivors. Q4 is a mutant of release 1.1's draw that a
+new step of the testbench now catches. Q5 is a branch that no legal stimulus
+reaches, which a proof shows.
 
 Bench runs are named by their ``test=`` plusarg, and a directed case by its
 file in ``tests/cases``, which the ordering run replays. The ordering model
@@ -280,3 +282,23 @@ and the pipeline model are the Murphi models run by ``make model``.
      - test=starvation, step "a write taken behind three held window writes"
        (the late write must issue while 11 of the 12 reads of each held write
        are still queued)
+   * - Q5
+     - Branch coverage of release 1.1 is 360 of 361. No legal stimulus
+       reaches the branch of the drain window that holds ``refill_wait`` at
+       its limit of 8 cycles (``REFILL_PATIENCE``). Staging and the window see
+       the same clock edges, and a request adds one to both ``outstanding``
+       and ``drain_requests``, so each outstanding request is either waiting
+       in staging or in one of its two read stages. Release 1.1 asks only
+       for committed entries, so a waiting request always has an entry, and a
+       clash with a forward copy costs it one cycle at most because
+       ``copy_first`` flips on every clash. A granted read reaches the window
+       two edges later, so a refill never waits more than 3 cycles.
+     - none
+     - None: the RTL is frozen. The branch is listed as unreached, with no
+       exclusion, and coverage stays at 360 of 361 branches. The comment
+       above ``REFILL_PATIENCE`` overstates the wait, since forward copies
+       hold a refill back by one cycle at most.
+     - ``make refill-wait-proof`` (a k-induction that ``refill_wait`` never
+       exceeds 3, and a cover that it reaches 3) and its bad input on release
+       1.0's RTL, ``make refill-wait-proof-case``, where the window may ask
+       for uncommitted entries and the bound fails at step 7

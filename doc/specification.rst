@@ -1099,8 +1099,10 @@ Decisions the plan left open
   queue stage. A forward copy never reads an entry whose word is not yet
   written.
 * The directory read port reads the set of stage 3 while it holds and the set
-  of stage 2 otherwise. The staging read port serves a pending forward copy
-  before the window fill.
+  of stage 2 otherwise. The staging read port serves a forward copy and the
+  window fill in the same cycle when they read different banks. When both
+  need one bank, the winner alternates from clash to clash (``copy_first``),
+  and the window fill wins the first clash after reset.
 * When a drain and a takeover hit one way in the same cycle, the drain's
   invalidation is dropped and the takeover's directory write lands. The
   drained write still issues its WRITE, because its ownership is sampled at

@@ -194,6 +194,7 @@ release that `RELEASE` names, 1.1 by default. Other targets:
 | `make checks` | the project's own checks: SLVT share, gated share, clock report, read-issue and read-return bounds, regional gate checks, four-state reset check, scan shift, shift-mode hold cuts |
 | `make check-floorplan`, `make route-gate` | the floorplan, outline and scan targets on the placed design; slack and router DRC of the final layout |
 | `make check-cases` | each of the project's checks on its own bad input, where it must fail |
+| `make refill-wait-proof`, `make refill-wait-proof-case` | a proof that the drain window's refill wait never exceeds 3 cycles, with a cover that it reaches 3 (`REFILL_RTL=1.0` for release 1.0's RTL); the same proof on release 1.0's RTL, where it must fail on the bound (outside CI, needs SymbiYosys with yices) |
 | `make issue-rates` | the issue rate at other queue depths and stream leads (the specification's tables) |
 | `make views`, `make check-views` | the hand-off views in `build/views` (GDS, LEF, functional Liberty at the slow, typical and fast corners, scan shift Liberty at the slow and fast ones, netlist, SPEF, routed database and DEF, plain SDC of both modes, per-region clock report), and a check that they agree and that each SDC reads alone and gives the block's own port slacks |
 | `make signoff` | the layout from a clean checkout, the whole sign-off and the project's own checks; a release gives `SIGNOFF_ARGS=--release`, which compares its figures with runs/signoff.csv |
