@@ -15,10 +15,10 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 }
 
 # INCREMENTAL GLOBAL ROUTE
-# The nets that the patch touched lose their wires. Their pins are taken off and put
+# The nets that the patch and the place stage touched lose their wires. Their pins are taken off and put
 # back inside the incremental session, which marks them for the global router.
 global_route -start_incremental
-set file [open $report_dir/eco_1_patch.nets]
+set file [open $report_dir/eco_2_place.nets]
 set names [split [string trim [read $file]] \n]
 close $file
 set rerouted 0

@@ -119,6 +119,9 @@ ROUTE_LAYER_ADJUSTMENTS = M2 0.5 M3 0.35
 FILL_CELLS = $(foreach vt,$(VT_LIST),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 
 # ECO
+# The new cells are repaired to about release 1.0's worst setup slack (+23.3 ps at SS,
+# on a client response path that the ECO does not touch).
+ECO_SETUP_MARGIN = 25
 # Just below zero, so that ends which meet hold narrowly get no padding.
 ECO_HOLD_MARGIN = -0.01
 
