@@ -37,7 +37,7 @@ $(ECO_DIR)/eco_1_patch.odb: $(ECO_EDIT) $(FLOW_DIR)/6_final.odb $(ECO_DIR)/start
 	    || (tail -30 $(ECO_LOG_DIR)/eco_1_patch.log; exit 1)
 	grep "^ECO:" $(ECO_LOG_DIR)/eco_1_patch.log
 
-$(ECO_DIR)/eco_2_place.odb: $(ECO_DIR)/eco_1_patch.odb flow/eco_2_place.tcl flow/load.tcl
+$(ECO_DIR)/eco_2_place.odb: $(ECO_DIR)/eco_1_patch.odb flow/eco_2_place.tcl flow/load.tcl flow/settings.mk $(FUNC_SDC)
 	$(ECO_LAYOUT) -log $(ECO_LOG_DIR)/eco_2_place.log flow/eco_2_place.tcl > /dev/null 2>&1 \
 	    || (tail -30 $(ECO_LOG_DIR)/eco_2_place.log; exit 1)
 	grep "^ECO:" $(ECO_LOG_DIR)/eco_2_place.log
