@@ -130,3 +130,14 @@ standard-cell area with macros and the utilization of the core.
      - 0
      - 0
      - 61 cells added, 21 removed, 2 resized, 0 moved; IR 1.80% / 1.95%
+   * - `13 <r13_release_1_1_record.rst>`_
+     - release 1.1, commit a896d6f: sources in rtl/ and tb/, ECO with the
+       new cells repaired to a 25 ps margin
+     - ECO stages, GDS, views, whole sign-off with ``--record`` and own
+       checks: SIGNOFF PASS, 29 checks, record written
+     - +23.3 (sign-off +33.3)
+     - 0
+     - +7.6 (sign-off +7.1)
+     - 0
+     - 0
+     - 62 cells added, 21 removed, 0 resized, 0 moved; IR 1.80% / 1.95%

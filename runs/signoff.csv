@@ -24,7 +24,7 @@ pluvialis_rts_eco,bench_read_wait_max_ns,36.6
 pluvialis_rts_eco,bench_return_latency_max_ns,6.13
 pluvialis_rts_eco,bench_workload_end_ns,8591.2
 pluvialis_rts_eco,bench_workload_start_ns,1087.2
-pluvialis_rts_eco,cell_area_um2,13992.6
+pluvialis_rts_eco,cell_area_um2,13992.7
 pluvialis_rts_eco,core_area_um2,28962.9
 pluvialis_rts_eco,die_area_um2,29747.2
 pluvialis_rts_eco,excepted_endpoints,154
@@ -32,8 +32,8 @@ pluvialis_rts_eco,exceptions,20
 pluvialis_rts_eco,hold_slack_ns,0.007081
 pluvialis_rts_eco,max_delays_ns,1.501
 pluvialis_rts_eco,period_ns,0.851
-pluvialis_rts_eco,power_mw,207.982
-pluvialis_rts_eco,setup_slack_ns,0.021148
+pluvialis_rts_eco,power_mw,207.981
+pluvialis_rts_eco,setup_slack_ns,0.033324
 pluvialis_rts_eco,synth_cells,77967
 pluvialis_rts_eco,timed_endpoints,80992
-pluvialis_rts_eco,wire_length_um,726062
+pluvialis_rts_eco,wire_length_um,726020

@@ -12,11 +12,10 @@ register files.
 
 ![Routed layout, 240 x 120 um core](runs/layout.png)
 
-The routed layout of release 1.1 (the ECO of commit `f2ac350` on release 1.0's layout,
-which adds 61 cells, removes 21 and keeps every other cell in place): staging and
-directory columns at the west,
-the bank queues and scheduler in the middle, the return buffer and command crossing at
-the east.
+The routed layout of release 1.1 (the ECO on release 1.0's layout, which adds 62 cells,
+removes 21 and keeps every other cell in place): staging and directory columns at the
+west, the bank queues and scheduler in the middle, the return buffer and command
+crossing at the east.
 
 ## Release 1.1
 
@@ -28,38 +27,43 @@ not exist and both staging clock gates stayed open until the next write. Release
 window asks only for a committed entry that is neither read out nor requested
 (`drain_ready`), so every request is served and the gates close once staging has
 drained. The staging gate check now judges the whole run; on release 1.0's RTL it fails
-in `test=core_reset` on `u_cg_stage_west` at 804.195 ns (core cycle 945).
+in `test=core_reset` on `u_cg_stage_west` at 804.195 ns (core cycle 945), which
+`make check-cases` holds as a bad input.
 
-`rtl/` and `tb/` stay as release 1.0 froze them. The change is `eco/rtl.patch` and
-`eco/tb.patch`, which `make eco-src` applies to a copy in `build/eco/src`. The flow
-rebuilds release 1.0's layout in `build/flow`, and `make eco-start` holds its final DEF
-to the sha256 of a clean rebuild of commit `707fa27` (`eco/release_1_0.sha256`). The ECO
-stages (`make eco-synth eco-cones eco-patch eco-place eco-route eco-repair eco-finish`,
-[tools/README.rst](tools/README.rst)) synthesize the patched RTL with the flow's script,
-find the 7 register inputs whose logic changed (`outstanding` in the window,
+`rtl/` and `tb/` hold release 1.1. The change from release 1.0 is kept as
+`eco/rtl.patch` and `eco/tb.patch`, and `make release-1-0-src` takes them off a copy
+in `build/release_1_0`, which equals release 1.0's sources file for file. The flow
+synthesizes that copy and rebuilds release 1.0's layout in `build/flow`, and
+`make eco-start` holds its final DEF to the sha256 of a clean rebuild of commit
+`707fa27` (`eco/release_1_0.sha256`). Moving the sources changed neither that hash nor
+the ECO's edit or final layout (run 13).
+
+The ECO stages (`make eco-synth eco-cones eco-patch eco-place eco-route eco-repair
+eco-finish`, [tools/README.rst](tools/README.rst)) synthesize `rtl/` with the flow's
+script, find the 7 register inputs whose logic changed (`outstanding` in the window,
 `drain_requests` in staging), copy their new cones into release 1.0's final database
-(61 cells, with 27 of 49 cone inputs taken from nets that the layout already has),
-sweep the 21 gates left without loads, place the new cells with every other cell locked,
-route the 119 touched nets again and run the flow's repair rounds and finishing stage
-(figures of the ECO of commit `f2ac350`, the same in run 12). Outline, pins, pin order,
-clock trees, placement and the M8 and M9 power grid are those of release 1.0 (the
-sign-off's frozen check, 10 of 10 in run 12, with the 21 swept gates listed; it counts
-61 cells added, 21 removed, 2 resized, none moved and 151 nets rerouted, the repair
-round's included). Release 1.0 is rebuilt with the
-same make targets and `RELEASE=1.0` (views in `build/views_1_0`), or from a checkout of
-tag `v1.0`.
+(61 cells, with 27 of 49 cone inputs taken from nets that the layout already has), sweep
+the 21 gates left without loads, place the new cells and repair them to a setup margin
+of 25 ps with every other cell and net held (26 resized, 1 buffer added), route the 120 touched nets again and run
+the flow's repair rounds and finishing stage. Outline, pins, pin order, clock trees,
+placement and the M8 and M9 power grid are those of release 1.0 (the sign-off's frozen
+check: 62 cells added, 21 removed, none of release 1.0's resized or moved, 150 nets
+rerouted). Release 1.0 is rebuilt with the same make targets and `RELEASE=1.0` (views
+in `build/views_1_0`).
 
-| figure | release 1.0 (run 10) | release 1.1 |
+| figure | release 1.0 (run 10) | release 1.1 (run 13, commit `a896d6f`) |
 |---|---|---|
-| staging gates open, `test=reset_idle` | 17.7% of core_clk edges | 11.2% (`make gate-share` at commit `955d23c`, both RTLs) |
+| core_clk setup at SS, sign-off and flow | +33.3 ps, +23.3 ps | +33.3 ps, +23.3 ps (the ECO's worst path +26.2 ps in the flow) |
+| hold at FF, sign-off and flow (func, shift) | +7.1 ps; +7.6 ps, +4.2 ps | +7.1 ps; +7.6 ps, +4.2 ps |
+| frozen check | not applicable | 10 of 10: 62 cells added, 21 removed, 0 resized, 0 moved, 150 nets rerouted |
+| power, workload at TT (sign-off) | 208.07 mW | 207.98 mW (of it 12.41 mW clock); the idle case after writes was not given a power run |
+| static IR drop, VDD and VSS | 1.80%, 1.95% | 1.80% (12.6 mV), 1.95% (13.7 mV) |
+| staging gates open, `test=reset_idle` | 17.7% of core_clk edges | 11.2% (`make gate-share` at commit `a896d6f`, both RTLs) |
 | staging gates open, `test=core_reset` | 92.9% | 72.0% (the two runs take different traffic) |
 | staging gates open, `test=workload` | 98.6% | 98.4% |
 | all eight regional gates open, `test=reset_idle` | 18.0% | 16.4% |
-| core_clk setup at SS, sign-off and flow | +33.3 ps, +23.3 ps | +21.1 ps, +2.3 ps (record run on the ECO of commit `f2ac350`) |
-| hold at FF, sign-off | +7.1 ps | +7.1 ps (the same record run) |
-| power, workload at TT (sign-off) | 208.1 mW | 208.0 mW (the same record run; of it 12.4 mW clock); the idle case after writes was not given a power run |
-| hold at FF, flow, func and shift | +7.6 ps, +4.2 ps | +7.6 ps, +4.2 ps |
-| mutants, own testbench (what a release counts) | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 (run 12; 29 of 30 with the gate checks, in the mutant check of the testbench change at commit `adb0f40`) |
+| coverage, lines and branches | 100%, 100% | 100% (972 of 972), 99.7% (360 of 361; the one branch is unreachable, design review row Q5) |
+| mutants, own testbench (what a release counts) | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 (29 of 30 with both testbench builds) |
 
 The sustained workload keeps the staging gates open in nearly every cycle in both
 releases, so the fix saves clock power only in idle periods after writes. The gated
@@ -69,11 +73,11 @@ share of flops (92.10%) is unchanged, since no register moved between regions.
 
 Release 1.0's figures come from run 10, the release run of the whole sign-off and the
 project's own checks on a clean clone of commit `707fa27`
-([runs/r10_release_1_0.rst](runs/r10_release_1_0.rst)). Release 1.1's run 12 on a
-clean clone of commit `955d23c` gave the same figures within 0.1 ps and 0.1% except
-those in the table of section Release 1.1 (setup +21.1 ps in the sign-off, branch coverage
-99.7%, 87,994 cells
-placed, 77,967 synthesized, power 207.98 mW); it is not signed off (section Status).
+([runs/r10_release_1_0.rst](runs/r10_release_1_0.rst)). Release 1.1's whole record run
+(run 13, [runs/r13_release_1_1_record.rst](runs/r13_release_1_1_record.rst)) on a clean
+clone of commit `a896d6f` gave the same figures within 0.1 ps and 0.1% except those in
+the table of section Release 1.1 and these: 87,995 cells placed, 77,967 synthesized,
+cell area 13,992.7 um2.
 
 | target | limit | release 1.0 (run 10) | source |
 |---|---|---|---|
@@ -106,40 +110,32 @@ estimates.
 SIGNOFF PASS with `--release` on a clean clone, 29 checks, and every own check with its
 bad input).
 
-**Release 1.1** is commit `955d23c` (tag `v1.1`), and it is **not signed off**. Run 12
-([runs/r12_release_1_1.rst](runs/r12_release_1_1.rst)), `make signoff
-SIGNOFF_ARGS=--release` on a clean clone of it with an empty build folder, rebuilt
-release 1.0's layout and the ECO and passed 29 checks of the sign-off, frozen (61 cells
-added, 21 removed, 2 resized, none moved, 151 nets rerouted), equiv, rtl, slack (+21.1 ps
-setup, +7.1 ps hold), drc, lvs, power (207.98 mW) and ir (1.80%, 1.95%) among them, and
-every one of the project's own checks with its 21 bad inputs. It failed only the record
-check: `timed_endpoints` is missing from runs/signoff.csv, because the record was
-written by a run of selected checks (run 11) that left out `constrained`. The other 19
-figures lay within 2%.
+**Release 1.1** is not signed off yet. Its whole record run (run 13), `make signoff
+SIGNOFF_ARGS=--record` on a clean clone of commit `a896d6f` with an empty build folder,
+printed SIGNOFF PASS (29 checks, frozen 10 of 10) and wrote runs/signoff.csv, and every
+one of the project's own checks passed with its 22 bad inputs. The release run,
+`make signoff SIGNOFF_ARGS=--release` on a clean checkout of the commit that holds that
+record, is still to be made. Tag `v1.1` points at commit `955d23c`, whose release run
+(run 12, [runs/r12_release_1_1.rst](runs/r12_release_1_1.rst)) failed the record check
+on a figure missing from its record.
 
-Run 11 ([runs/r11_eco_record.rst](runs/r11_eco_record.rst)), the whole sign-off with
-`--record` on the ECO of commit `caa6466`, passed 26 checks and failed equiv: the cone
-copy had taken a net of release 1.0 whose values matched the new one on every sampled
-pattern but not where several bits of `drain_requests` were set together. Commit
-`f2ac350` checks each such net on a second, independent pattern draw. The rtl check of
-run 11 had not finished after 105 minutes, and the run was stopped without a record.
-
-CI: a dry run of `.ci/run` on a clean clone of commit `d56939f` with an empty HOME,
-pinned to 3 processors: 20 passed, 0 failed, 57.7 minutes. Later commits change
-documents, run records and runs/signoff.csv, and commit `fe2eb6e` lets the ECO's search
-for changed register inputs also use the second pattern draw; on release 1.1 it writes
-the same edit byte for byte (about 6 minutes for that step on 8 processors), so the
-layout of run 12 stands. CI was not run again after it.
+CI: a dry run of `.ci/run` on a clean clone of commit `a896d6f` with an empty HOME,
+pinned to 3 processors: 20 passed, 0 failed, 53.7 minutes.
 
 Open:
 
-- Release 1.1's sign-off: after run 12, `signoff run signoff/pluvialis_rts_eco.toml
-  --only constrained --record` on the same layout (a clean clone of `f2ac350`) recorded
-  `timed_endpoints` (80,992, as in release 1.0), so the record is now complete; the
-  release run of run 12 has to be repeated on a clean checkout.
-- The flow's setup slack of release 1.1 is +2.3 ps on the path from staging's
-  `drain_ptr` through the window's `drain_rd` into `drain_requests[3]`, against +23.3 ps
-  in release 1.0; the ECO's repair round resized 4 cells and stopped at met.
+- Release 1.1's release run (above).
+- Release 1.0's final netlist against release 1.1's RTL (`make equivalence-release-1-0`)
+  is undecided: with a budget of 4,500 s on four processors of its own it compared no
+  point and named none as differing before the budget ran out (run 13). The cone
+  comparison of the two synthesized netlists names exactly the registers that the
+  change names, `outstanding[0..2]` and `drain_requests[0..3]`.
+- CI takes about 54 minutes on 3 processors, against the aim of 30; the mutant check is
+  26 minutes of it.
+- The cone of `drain_requests[3]` still runs about 10 um west of its register and back,
+  because its last gate is pulled towards a control net of release 1.0 whose pins lie
+  20 to 45 um away. The ECO's repair sizes and buffers but moves no cell; the path meets
+  with +26.2 ps, 3 ps more than the design's worst (run 13).
 - Two mutants survive although the bars are met: `copy_first` held in reset in the
   staging unit, and `read_forward` without its reset in the return path. No test that
   the interface note supports tells them apart from the design, and no proof was run
@@ -147,17 +143,18 @@ Open:
   clock enable held on changes power only. The regional gate checks catch it, but they
   are bound into the gate cells and so run in a second testbench build, which a release
   does not count.
-- With requests only for committed entries, no run reaches the branch that stops the
-  drain window's refill wait at its limit (branch coverage 99.7%, 356 of 357), since a
-  refill now waits longer only while forward copies win staging's read port.
+- Branch coverage is 99.7% (360 of 361). The unreached branch, the drain window's
+  refill wait at its limit, cannot be reached in release 1.1: `make refill-wait-proof`
+  proves that the wait never passes 3 cycles (design review row Q5). It is listed, not
+  excluded.
 - The ECO finds changed register inputs and reusable nets by simulation on two
   independent pattern draws, not by proof. Only the equivalence checks afterwards prove
   the result; the first draw alone missed two staging enable registers and took one
   wrong net (runs 11 and `f2ac350`).
-- The sign-off's notes in run 10 (commit `707fa27`): drc judged 65 of 325 windows; LVS
-  traces metal to pins only, since ASAP7 has no LVS deck; 15 of 58,776 equivalence
-  compare points rest on random simulation; the register files have typical-only views,
-  so their paths, power and IR drop are estimates.
+- The sign-off's notes (run 13): drc judged 65 of 325 windows; LVS traces metal to pins
+  only, since ASAP7 has no LVS deck; 20 of 58,776 compare points of the rtl check rest on
+  random simulation; the register files have typical-only views, so their paths, power
+  and IR drop are estimates.
 - The hand-off SDC names internal reference pins, so it reads with the netlist and not
   with the Liberty models, and the timer drops the exceptions' reasons, which the
   integration notes list. The router's timer and OpenSTA read a reference pin on an
@@ -189,7 +186,7 @@ release that `RELEASE` names, 1.1 by default. Other targets:
 | `make sim-verilator` | the twelve testbench runs in Verilator |
 | `make model`, `make model-faults` | the Murphi models, and each pre-fix rule failing (outside CI, needs the Debian package rumur) |
 | `make synth place cts route eco finish gds` | the flow stages; each restarts from the first stage whose inputs changed |
-| `make eco-src`, `make eco-finish` | release 1.1's patched sources in `build/eco/src`; the ECO stages on release 1.0's final layout, after `make eco-start` has checked its hash |
+| `make release-1-0-src`, `make eco-finish` | release 1.0's sources in `build/release_1_0`, rebuilt by taking the patches in `eco/` off `rtl/` and `tb/`; the ECO stages on release 1.0's final layout, after `make eco-start` has checked its hash |
 | `make gate-check`, `make gate-share` | the regional gate checks in the second testbench build; the share of edges at which each gate was open (`GATE_SHARE_RTL=1.0` for release 1.0's RTL) |
 | `make checks` | the project's own checks: SLVT share, gated share, clock report, read-issue and read-return bounds, regional gate checks, four-state reset check, scan shift, shift-mode hold cuts |
 | `make check-floorplan`, `make route-gate` | the floorplan, outline and scan targets on the placed design; slack and router DRC of the final layout |
