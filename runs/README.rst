@@ -141,3 +141,24 @@ standard-cell area with macros and the utilization of the core.
      - 0
      - 0
      - 62 cells added, 21 removed, 0 resized, 0 moved; IR 1.80% / 1.95%
+   * - `14 <r14_release_1_1.rst>`_
+     - release 1.1, commit 4226d4d, clean clone
+     - ECO stages, GDS, views, whole sign-off with ``--release`` and own
+       checks: SIGNOFF FAIL on rtl only (its reader crashed; not repeatable)
+     - +23.3 (sign-off +33.3)
+     - 0
+     - +7.6 (sign-off +7.1)
+     - 0
+     - 0
+     - 62 cells added, 21 removed, 0 resized, 0 moved; IR 1.80% / 1.95%
+   * - `15 <r15_release_1_1.rst>`_
+     - release 1.1, commit 4226d4d, new clean clone; final DEF sha256
+       6302da238f055aa15969ed57fb6b37b0553d341c6819d168becea9f697bf279c
+     - ECO stages, GDS, views, whole sign-off with ``--release`` and own
+       checks: SIGNOFF PASS, 30 checks
+     - +23.3 (sign-off +33.3)
+     - 0
+     - +7.6 (sign-off +7.1)
+     - 0
+     - 0
+     - 62 cells added, 21 removed, 0 resized, 0 moved; IR 1.80% / 1.95%

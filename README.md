@@ -36,7 +36,7 @@ in `build/release_1_0`, which equals release 1.0's sources file for file. The fl
 synthesizes that copy and rebuilds release 1.0's layout in `build/flow`, and
 `make eco-start` holds its final DEF to the sha256 of a clean rebuild of commit
 `707fa27` (`eco/release_1_0.sha256`). Moving the sources changed neither that hash nor
-the ECO's edit or final layout (run 13).
+the ECO's edit or final layout (runs 13 and 15).
 
 The ECO stages (`make eco-synth eco-cones eco-patch eco-place eco-route eco-repair
 eco-finish`, [tools/README.rst](tools/README.rst)) synthesize `rtl/` with the flow's
@@ -51,19 +51,19 @@ check: 62 cells added, 21 removed, none of release 1.0's resized or moved, 150 n
 rerouted). Release 1.0 is rebuilt with the same make targets and `RELEASE=1.0` (views
 in `build/views_1_0`).
 
-| figure | release 1.0 (run 10) | release 1.1 (run 13, commit `a896d6f`) |
+| figure | release 1.0 (run 10) | release 1.1 (run 15, the release run of commit `4226d4d`) |
 |---|---|---|
-| core_clk setup at SS, sign-off and flow | +33.3 ps, +23.3 ps | +33.3 ps, +23.3 ps (the ECO's worst path +26.2 ps in the flow) |
+| core_clk setup at SS, sign-off and flow | +33.3 ps, +23.3 ps | +33.3 ps, +23.3 ps (the ECO's worst path +26.2 ps in the flow, run 13) |
 | hold at FF, sign-off and flow (func, shift) | +7.1 ps; +7.6 ps, +4.2 ps | +7.1 ps; +7.6 ps, +4.2 ps |
 | frozen check | not applicable | 10 of 10: 62 cells added, 21 removed, 0 resized, 0 moved, 150 nets rerouted |
 | power, workload at TT (sign-off) | 208.07 mW | 207.98 mW (of it 12.41 mW clock); the idle case after writes was not given a power run |
-| static IR drop, VDD and VSS | 1.80%, 1.95% | 1.80% (12.6 mV), 1.95% (13.7 mV) |
+| static IR drop, VDD and VSS | 1.80%, 1.95% | 1.80%, 1.95% (13.7 mV) |
 | staging gates open, `test=reset_idle` | 17.7% of core_clk edges | 11.2% (`make gate-share` at commit `a896d6f`, both RTLs) |
 | staging gates open, `test=core_reset` | 92.9% | 72.0% (the two runs take different traffic) |
 | staging gates open, `test=workload` | 98.6% | 98.4% |
 | all eight regional gates open, `test=reset_idle` | 18.0% | 16.4% |
-| coverage, lines and branches | 100%, 100% | 100% (972 of 972), 99.7% (360 of 361; the one branch is unreachable, design review row Q5) |
-| mutants, own testbench (what a release counts) | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 (29 of 30 with both testbench builds) |
+| coverage, lines and branches | 100%, 100% | 100%, 99.7% (360 of 361 in run 13; the one branch is unreachable, design review row Q5) |
+| mutants, own testbench (what a release counts) | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 (29 of 30 with both testbench builds, run 13) |
 
 The sustained workload keeps the staging gates open in nearly every cycle in both
 releases, so the fix saves clock power only in idle periods after writes. The gated
@@ -75,9 +75,11 @@ Release 1.0's figures come from run 10, the release run of the whole sign-off an
 project's own checks on a clean clone of commit `707fa27`
 ([runs/r10_release_1_0.rst](runs/r10_release_1_0.rst)). Release 1.1's whole record run
 (run 13, [runs/r13_release_1_1_record.rst](runs/r13_release_1_1_record.rst)) on a clean
-clone of commit `a896d6f` gave the same figures within 0.1 ps and 0.1% except those in
-the table of section Release 1.1 and these: 87,995 cells placed, 77,967 synthesized,
-cell area 13,992.7 um2.
+clone of commit `a896d6f` and its release run (run 15,
+[runs/r15_release_1_1.rst](runs/r15_release_1_1.rst)) on a clean clone of commit
+`4226d4d` gave the same figures within 0.1 ps and 0.1% except those in the table of
+section Release 1.1 and these: 87,995 cells placed, 77,967 synthesized, cell area
+13,992.7 um2.
 
 | target | limit | release 1.0 (run 10) | source |
 |---|---|---|---|
@@ -110,21 +112,29 @@ estimates.
 SIGNOFF PASS with `--release` on a clean clone, 29 checks, and every own check with its
 bad input).
 
-**Release 1.1** is not signed off yet. Its whole record run (run 13), `make signoff
-SIGNOFF_ARGS=--record` on a clean clone of commit `a896d6f` with an empty build folder,
-printed SIGNOFF PASS (29 checks, frozen 10 of 10) and wrote runs/signoff.csv, and every
-one of the project's own checks passed with its 22 bad inputs. The release run,
-`make signoff SIGNOFF_ARGS=--release` on a clean checkout of the commit that holds that
-record, is still to be made. Tag `v1.1` points at commit `955d23c`, whose release run
-(run 12, [runs/r12_release_1_1.rst](runs/r12_release_1_1.rst)) failed the record check
-on a figure missing from its record.
+**Release 1.1** is commit `4226d4d` (tag `v1.1`), and it is **signed off** (run 15,
+[runs/r15_release_1_1.rst](runs/r15_release_1_1.rst): `make signoff
+SIGNOFF_ARGS=--release` on a clean clone with an empty build folder printed SIGNOFF
+PASS, 30 checks with the record check 21 of 21 and frozen 10 of 10, and every own check
+passed with its 22 bad inputs). Its record is runs/signoff.csv from the whole record run
+(run 13, `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit `a896d6f`,
+whose later commits change documents only). Tag `v1.1` was moved to `4226d4d` from
+commit `955d23c`, whose release run (run 12,
+[runs/r12_release_1_1.rst](runs/r12_release_1_1.rst)) failed the record check on a
+figure missing from its record. The first release run of `4226d4d` (run 14,
+[runs/r14_release_1_1.rst](runs/r14_release_1_1.rst)) failed the rtl check because its
+reader crashed (below); run 15 repeated it unchanged.
 
 CI: a dry run of `.ci/run` on a clean clone of commit `a896d6f` with an empty HOME,
 pinned to 3 processors: 20 passed, 0 failed, 53.7 minutes.
 
 Open:
 
-- Release 1.1's release run (above).
+- The sign-off's rtl check failed once in run 14 because its SystemVerilog reader
+  (Yosys with read_slang) died on a segmentation fault with no output, while eight
+  checks ran side by side; the same read replayed alone, and the check in runs 12, 13
+  and 15, ran to the end. No cause was found, so a release run can fail on it without
+  a fault of the design.
 - Release 1.0's final netlist against release 1.1's RTL (`make equivalence-release-1-0`)
   is undecided: with a budget of 4,500 s on four processors of its own it compared no
   point and named none as differing before the budget ran out (run 13). The cone
@@ -151,8 +161,8 @@ Open:
   independent pattern draws, not by proof. Only the equivalence checks afterwards prove
   the result; the first draw alone missed two staging enable registers and took one
   wrong net (runs 11 and `f2ac350`).
-- The sign-off's notes (run 13): drc judged 65 of 325 windows; LVS traces metal to pins
-  only, since ASAP7 has no LVS deck; 20 of 58,776 compare points of the rtl check rest on
+- The sign-off's notes (run 15): drc judged 65 of 325 windows; LVS traces metal to pins
+  only, since ASAP7 has no LVS deck; 21 of 58,764 compare points of the rtl check rest on
   random simulation; the register files have typical-only views, so their paths, power
   and IR drop are estimates.
 - The hand-off SDC names internal reference pins, so it reads with the netlist and not
