@@ -126,7 +126,10 @@ figure missing from its record. The first release run of `4226d4d` (run 14,
 reader crashed (below); run 15 repeated it unchanged.
 
 CI: a dry run of `.ci/run` on a clean clone of commit `a896d6f` with an empty HOME,
-pinned to 3 processors: 20 passed, 0 failed, 53.7 minutes.
+pinned to 3 processors: 20 passed, 0 failed, 53.7 minutes; on a clean clone of commit
+`612b0f3` (later commits change documents only) with an empty HOME and all 15
+processors: 20 passed, 0 failed, 34.6 minutes (function 892 s, the cone search 308 s,
+early 450 s).
 
 Open:
 
@@ -140,8 +143,8 @@ Open:
   point and named none as differing before the budget ran out (run 13). The cone
   comparison of the two synthesized netlists names exactly the registers that the
   change names, `outstanding[0..2]` and `drain_requests[0..3]`.
-- CI takes about 54 minutes on 3 processors, against the aim of 30; the mutant check is
-  26 minutes of it.
+- CI takes about 54 minutes on 3 processors and 35 on 15, against the aim of 30; the
+  mutant check is 26 minutes of it on 3 processors.
 - The cone of `drain_requests[3]` still runs about 10 um west of its register and back,
   because its last gate is pulled towards a control net of release 1.0 whose pins lie
   20 to 45 um away. The ECO's repair sizes and buffers but moves no cell; the path meets
