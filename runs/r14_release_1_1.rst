@@ -39,7 +39,8 @@ Verilog reader, does not read SystemVerilog and stopped on the first packed
 array port. The same read script, replayed on a copy of its three generated
 files with the same command on 3 free processors of the same machine, ran to
 the end (exit 0, 10 minutes, 8.8 GB), and the rtl check passed 7 of 7 in runs
-12 and 13 on the same sources. The crash is therefore not repeatable on this
+12 and 13 on sources of the same content (rtl/ at a896d6f, and release 1.0's
+sources with eco/rtl.patch, unchanged since 955d23c, at 955d23c). The crash is therefore not repeatable on this
 input, and no cause was found. Every other check of the design passed, and the
 record check found all 21 figures within their tolerance of runs/signoff.csv.
 Release 1.1 is not signed off by this run.
@@ -52,8 +53,6 @@ shift-mode hold cuts, the floorplan check and the views check with both
 hand-off SDC files read alone. All 22 bad inputs failed as intended.
 
 The release run was made again on a new clean clone of the same commit, with
-nothing else changed (run 15, `r15_release_1_1.rst`_), and passed. The crash
+nothing else changed (`run 15 <r15_release_1_1.rst>`_), and passed. The crash
 stays listed as a weakness of the reader: a release run can fail on it without
 a fault of the design.
-
-.. _r15_release_1_1.rst: r15_release_1_1.rst
