@@ -1,8 +1,8 @@
 # TESTBENCH RUNS
 # Sources and runs are read from the release's design file, so that these targets run
 # what sign-off runs.
-BENCH_DIR ?= build/bench$(if $(filter 1.0,$(RELEASE)),_1_0)
-BENCH_PERIOD_NS ?= 0.851
+BENCH_DIR ?= $(if $(filter 2.0,$(RELEASE)),$(GRADE_BUILD)/bench,build/bench$(if $(filter 1.0,$(RELEASE)),_1_0))
+BENCH_PERIOD_NS ?= $(CORE_PERIOD_NS)
 BENCH_THREADS ?= 4
 BENCH_SEED ?= 1
 BENCH_KIT_MODELS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
