@@ -18,7 +18,7 @@ all: place
 
 # SIGN-OFF GROUPS
 # Each runs on the release that RELEASE names (mk/eco.mk), release 1.1 by default.
-EARLY_DEF = $(if $(filter 1.0,$(RELEASE)),$(FLOW_DIR)/4_place.def,$(ECO_DIR)/eco_2_place.def)
+EARLY_DEF = $(if $(filter 1.1,$(RELEASE)),$(ECO_DIR)/eco_2_place.def,$(FLOW_DIR)/4_place.def)
 
 bench: $(DESIGN_READY)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
@@ -39,7 +39,13 @@ check-floorplan: $(FLOW_DIR)/4_place.def
 # the record of an earlier run instead of writing one.
 SIGNOFF_ARGS ?=
 
-signoff: gds views $(FINAL_DIR)/reports/6_final.shift.corners.txt
+# Release 2.0's frozen check compares its ports, pins and outline with release 1.1's
+# final layout, which is built first with release 1.1's own sources and settings.
+.PHONY: release-1-1-layout
+release-1-1-layout:
+	$(MAKE) --no-print-directory RELEASE=1.1 FLOW_DIR=$(BUILD)/flow $(ECO_DIR)/6_final.def
+
+signoff: $(if $(filter 2.0,$(RELEASE)),release-1-1-layout) gds views $(FINAL_DIR)/reports/6_final.shift.corners.txt
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS); \
 	status=$$?; \
 	$(MAKE) --no-print-directory route-gate checks check-floorplan check-views check-cases || status=1; \

@@ -1,7 +1,19 @@
 set_units -time ps -capacitance fF
 
 # CLOCKS
-set core_period 851
+# The core period in ps is the release's: 851 for releases 1.0 and 1.1, 800 for release
+# 2.0 (the 1.25 GHz grade). The flow gets it from the release's design file through the
+# environment, and the sign-off from its configuration's mode variables. Every bound of
+# one core period below is written from it.
+if {[info exists ::CORE_PERIOD_PS]} {
+    set core_period $::CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+} else {
+    error "CORE_PERIOD_PS is not set: the release's core_clk period in ps"
+}
+# The reset pins' bound (section RESETS) is half the core period, rounded up to 50 ps.
+set reset_bound [expr {50 * int(ceil($core_period / 100.0))}]
 set phy_period 1876
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -64,23 +76,24 @@ set_output_delay {*}$core_reference -min 0 [get_ports scan_out*]
 # flop loads its scan input, so these crossings only need a bound of one core period.
 set lockup_latches [get_cells -quiet scan_lockup_*]
 if {[llength $lockup_latches]} {
-    set_max_delay 851 -ignore_clock_latency -from $lockup_latches
+    set_max_delay $core_period -ignore_clock_latency -from $lockup_latches
     set_false_path -hold -from $lockup_latches
 }
 
 # RESETS
 # Both reset pins are asserted asynchronously and reach the synchronizers of both domains.
-# The bound keeps assertion within about half a core cycle of the pins. Release is timed
+# The bound keeps assertion within about half a core cycle of the pins: half the core
+# period, rounded up to 50 ps (450 ps at 851 ps, 400 ps at 800 ps). Release is timed
 # inside each domain by its synchronizer, so no hold check is needed on the pins.
 set reset_pins [get_ports {core_rst_n phy_rst_n}]
-set_max_delay 450 -ignore_clock_latency -from $reset_pins
+set_max_delay $reset_bound -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
 
 # CLOCK DOMAIN CROSSINGS
 # Gray-coded pointers of the command crossing change one bit at a time, so their skew
 # only has to stay within one core period. The hold check against the other clock means nothing.
 set pointer_sync [get_pins {u_cmd_xing.u_read_sync.meta*/D u_cmd_xing.u_write_sync.meta*/D}]
-set_max_delay 851 -ignore_clock_latency -to $pointer_sync
+set_max_delay $core_period -ignore_clock_latency -to $pointer_sync
 set_false_path -hold -to $pointer_sync
 
 # The arrival count is synchronized beside its source register and must reach the first
@@ -93,12 +106,12 @@ set_false_path -hold -to $arrival_sync
 # holds the channel drained. The PHY side samples it without a synchronizer.
 set latency_setting [get_cells u_config.cfg_rl*]
 set latency_taps [get_pins {u_phy_seq.write_tap*/D u_phy_seq.write_odd*/D}]
-set_max_delay 851 -ignore_clock_latency -from $latency_setting -to $latency_taps
+set_max_delay $core_period -ignore_clock_latency -from $latency_setting -to $latency_taps
 set_false_path -hold -from $latency_setting -to $latency_taps
 
 # The PHY side's status reaches the core through two-flop synchronizers: a ready level, a
 # busy level and a Gray-coded count of dropped bursts. Each is bounded to one core period
 # and has no hold check against the other clock.
 set status_sync [get_pins {u_phy_ready_sync.meta*/D u_phy_busy_sync.meta*/D u_dropped_sync.meta*/D}]
-set_max_delay 851 -ignore_clock_latency -to $status_sync
+set_max_delay $core_period -ignore_clock_latency -to $status_sync
 set_false_path -hold -to $status_sync

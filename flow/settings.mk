@@ -42,8 +42,9 @@ DESIGN_TOP = pluvialis_rts
 FUNC_SDC = constraints/pluvialis_rts.func.sdc
 SHIFT_SDC = constraints/pluvialis_rts.shift.sdc
 # The flow rebuilds release 1.0's layout, the start of the ECO, from the copy that
-# mk/eco.mk rebuilds from rtl/ and the patches in eco/.
-RTL_FILES = $(RELEASE_1_0_RTL)
+# mk/eco.mk rebuilds from rtl/ and the patches in eco/. Release 2.0 lays out rtl/
+# (release 1.1's sources) anew.
+RTL_FILES = $(if $(filter 2.0,$(RELEASE)),$(RELEASE_1_1_RTL),$(RELEASE_1_0_RTL))
 
 # DFFHQx4 and the negative-edge flops have no scan twin that the swap uses.
 DONT_USE_CELLS = *_ASAP7_75t_SL *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* DHLx* DLLx* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*

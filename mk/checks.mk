@@ -1,7 +1,7 @@
 include flow/settings.mk
 
 BUILD ?= build
-CHECKS_DIR = $(BUILD)/checks
+CHECKS_DIR = $(RELEASE_BUILD)/checks
 FLOW_DIR ?= $(BUILD)/flow
 include mk/eco.mk
 KIT_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -99,7 +99,7 @@ gate-check: $(GATE_READY)
 	@status=0; \
 	while read -r arguments; do \
 	    log=$(GATE_DIR)/sim_$$(echo $$arguments | tr -d '+' | tr ' =' '_-').log; \
-	    taskset -c $(FLOW_CPUS) $(GATE_DIR)/obj/Vpluvialis_rts_tb $$arguments +period_ns=0.851 > $$log 2>&1 < /dev/null; \
+	    taskset -c $(FLOW_CPUS) $(GATE_DIR)/obj/Vpluvialis_rts_tb $$arguments +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1 < /dev/null; \
 	    code=$$?; \
 	    verdict=$$(grep -E '^BENCH' $$log | tail -1); \
 	    echo "$$arguments: $${verdict:-no verdict}"; \
@@ -116,7 +116,7 @@ gate-check: $(GATE_READY)
 # The error limit is raised because the simulator ends a run at its first error,
 # before the shares are printed, and release 1.0's RTL fails the staging check.
 # The errors are counted instead, and they still fail the target.
-GATE_SHARE_RTL ?= $(RELEASE)
+GATE_SHARE_RTL ?= $(if $(filter 2.0,$(RELEASE)),1.1,$(RELEASE))
 GATE_SHARE_RUNS ?= +test=workload,+test=core_reset,+test=reset_idle
 GATE_SHARE_DIR = $(CHECKS_DIR)/gate_share_$(subst .,_,$(GATE_SHARE_RTL))
 GATE_SHARE_SOURCES = $(if $(filter 1.0,$(GATE_SHARE_RTL)),$(RELEASE_1_0_RTL),$(RELEASE_1_1_RTL))
@@ -138,7 +138,7 @@ gate-share: $(GATE_SHARE_DIR)/obj/Vpluvialis_rts_tb
 	@echo "gate-share: release $(GATE_SHARE_RTL) RTL under release 1.1's testbench"
 	@while read -r arguments; do \
 	    log=$(GATE_SHARE_DIR)/sim_$$(echo $$arguments | tr -d '+' | tr ' =' '_-').log; \
-	    { taskset -c $(FLOW_CPUS) $< $$arguments +gate_share +verilator+error+limit+1000000000 +period_ns=0.851 \
+	    { taskset -c $(FLOW_CPUS) $< $$arguments +gate_share +verilator+error+limit+1000000000 +period_ns=$(CORE_PERIOD_NS) \
 	        > $$log 2>&1 < /dev/null; echo $$? > $$log.code; } & \
 	done < $(GATE_SHARE_DIR)/runs.txt; \
 	wait

@@ -4,6 +4,12 @@
 # The Makefile and mk/checks.mk both read this file, so it is read only once.
 ifndef RELEASE_1_0_DIR
 BUILD ?= build
+RELEASE ?= 1.1
+# Release 2.0 (the 1.25 GHz grade) is a new layout, built in a folder of its own.
+GRADE_BUILD = $(BUILD)/g1250
+ifeq ($(RELEASE),2.0)
+FLOW_DIR = $(GRADE_BUILD)/flow
+endif
 FLOW_DIR ?= $(BUILD)/flow
 ECO_DIR = $(BUILD)/eco
 RELEASE_1_0_DIR = $(BUILD)/release_1_0
@@ -15,8 +21,8 @@ RELEASE_1_0_RTL = $(patsubst rtl/%,$(RELEASE_1_0_DIR)/rtl/%,$(RELEASE_1_1_RTL))
 # RELEASE
 # Release 1.1 is the design: the sources in rtl/ and tb/ and the layout of the ECO.
 # RELEASE=1.0 points the simulations, checks, views and sign-off at release 1.0's
-# rebuilt sources and the flow's layout.
-RELEASE ?= 1.1
+# rebuilt sources and the flow's layout. RELEASE=2.0 points them at the 1.25 GHz grade:
+# release 1.1's sources at core_clk 0.800 ns, laid out anew in $(GRADE_BUILD).
 ifeq ($(RELEASE),1.0)
 SIGNOFF_CONFIG = signoff/pluvialis_rts.toml
 DESIGN_JSON = eco/release_1_0.json
@@ -26,7 +32,18 @@ DESIGN_READY = $(RELEASE_1_0_READY)
 FINAL_DIR = $(FLOW_DIR)
 FINAL_DRC_REPORTS = 6_route.drc.rpt 7_eco_shift.drc.rpt 7_eco.drc.rpt
 VIEWS_DIR = $(BUILD)/views_1_0
-else
+RELEASE_BUILD = $(BUILD)
+else ifeq ($(RELEASE),2.0)
+SIGNOFF_CONFIG = signoff/pluvialis_rts_g1250.toml
+DESIGN_JSON = design_g1250.json
+DESIGN_RTL_DIR = rtl
+DESIGN_RTL = $(RELEASE_1_1_RTL)
+DESIGN_READY =
+FINAL_DIR = $(FLOW_DIR)
+FINAL_DRC_REPORTS = 6_route.drc.rpt 7_eco_shift.drc.rpt 7_eco.drc.rpt
+VIEWS_DIR = $(GRADE_BUILD)/views
+RELEASE_BUILD = $(GRADE_BUILD)
+else ifeq ($(RELEASE),1.1)
 SIGNOFF_CONFIG = signoff/pluvialis_rts_eco.toml
 DESIGN_JSON = design.json
 DESIGN_RTL_DIR = rtl
@@ -35,8 +52,18 @@ DESIGN_READY =
 FINAL_DIR = $(ECO_DIR)
 FINAL_DRC_REPORTS = eco_3_route.drc.rpt 7_eco_shift.drc.rpt 7_eco.drc.rpt
 VIEWS_DIR = $(BUILD)/views
+RELEASE_BUILD = $(BUILD)
+else
+$(error RELEASE is $(RELEASE), not 1.0, 1.1 or 2.0)
 endif
 export RELEASE
+
+# CORE PERIOD
+# Every own check and the constraints take the core period from the release's design
+# file: 0.851 ns for releases 1.0 and 1.1, 0.800 ns for release 2.0.
+CORE_PERIOD_NS := $(shell python3 -c 'import json; print(format(next(c["period_ns"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"] if c["port"] == "core_clk"), ".3f"))')
+CORE_PERIOD_PS := $(shell python3 -c 'print(round(1000 * $(CORE_PERIOD_NS)))')
+export CORE_PERIOD_NS CORE_PERIOD_PS
 
 .PHONY: release-1-0-src
 

@@ -10,6 +10,7 @@ gds = "build/eco/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/pluvialis_rts.func.sdc"]
+vars = { CORE_PERIOD_PS = "851" }
 
 [[mode]]
 name = "shift"
