@@ -140,6 +140,26 @@ proc stitch_scan_chains {chains} {
         incr left -$count
     }
 
+    # An eastern chain keeps few core_clk flops, and these may all be first stages of
+    # synchronizers. Such a chain takes the nearest other core_clk flop to the west in
+    # exchange for one of them, so that it can still end on core_clk.
+    set core_end [llength $core]
+    for {set chain [expr {$chains - 1}]} {$chain >= 0} {incr chain -1} {
+        set core_count [expr {[lindex $sizes $chain] - [lindex $phy_counts $chain]}]
+        set core_start [expr {$core_end - $core_count}]
+        if {[lsearch -index 3 -exact [lrange $core $core_start $core_end-1] 0] < 0} {
+            set donor [lsearch -index 3 -exact [lreverse [lrange $core 0 $core_start-1]] 0]
+            if {$donor < 0} {
+                error "Scan: chain $chain has only synchronizer first stages on core_clk"
+            }
+            set donor [expr {$core_start - 1 - $donor}]
+            set moved [lindex $core $donor]
+            set core [lreplace $core $donor $donor [lindex $core $core_start]]
+            set core [lreplace $core $core_start $core_start $moved]
+        }
+        set core_end $core_start
+    }
+
     set core_start 0
     set phy_start 0
     set report {}
@@ -154,10 +174,11 @@ proc stitch_scan_chains {chains} {
         set half [expr {$core_count / 2}]
         set order [concat [lrange $core_part 0 $half-1] $phy_part [lrange $core_part $half end]]
 
-        # A chain must not end on the first stage of a synchronizer.
+        # A chain must not end on the first stage of a synchronizer, and the flop that
+        # takes its place keeps the clock of the chain's end.
         set last [expr {$size - 1}]
         if {[lindex $order $last 3]} {
-            set other [lsearch -index 3 -exact [lreverse $order] 0]
+            set other [lsearch -exact [lmap flop [lreverse $order] {expr {[lindex $flop 2] eq "core_clk" && ![lindex $flop 3]}}] 1]
             set other [expr {$last - $other}]
             set moved [lindex $order $other]
             set order [lreplace $order $other $other [lindex $order $last]]
