@@ -138,3 +138,17 @@ $(VIEW_MODES): $(VIEWS_DIR)/$(DESIGN_TOP).%.sdc: constraints/$(DESIGN_TOP).%.sdc
 	    $(VIEW_LAYOUT) -log $(VIEW_WORK)/$*.sdc.log flow/9_views_sdc.tcl > /dev/null 2>&1 || (tail -30 $(VIEW_WORK)/$*.sdc.log; exit 1)
 	python3 scripts/handoff_sdc.py write --written $(VIEW_WORK)/$*.written.sdc --constraints $< \
 	    --own $(VIEW_WORK)/$*.own.txt --out $@
+
+# PATH GROUPS
+# The ten worst setup paths of each group on one stage's database, with the split
+# between cell and wire delay. The final stage is timed on its extracted parasitics.
+PATH_STAGE ?= 4_place
+PATH_DIR = $(FINAL_DIR)/reports/paths_$(PATH_STAGE)
+
+.PHONY: path-groups
+path-groups: $(FINAL_DIR)/$(PATH_STAGE).odb scripts/path_groups.tcl scripts/path_groups.py
+	mkdir -p $(PATH_DIR)
+	PATH_STAGE=$(PATH_STAGE) PATH_OUT=$(PATH_DIR) PATH_SPEF=$(if $(filter 6_final,$(PATH_STAGE)),$(FINAL_DIR)/6_final.spef) \
+	    FLOW_DIR=$(FINAL_DIR) taskset -c $(FLOW_CPUS) laypnr -exit -no_splash -threads 2 -log $(PATH_DIR)/paths.log \
+	    scripts/path_groups.tcl > /dev/null 2>&1 || (tail -30 $(PATH_DIR)/paths.log; exit 1)
+	python3 scripts/path_groups.py $(PATH_DIR) | tee $(PATH_DIR).txt
