@@ -50,9 +50,10 @@ gated-share:
 	python3 scripts/gated_share.py $(GATED_DESIGN) --lef $(CELL_LEFS) $(MACRO_LEFS)
 
 # READ-ISSUE LATENCY
+# The testbench is built for the release's core period, in a folder of its own.
 read-issue-latency: $(DESIGN_READY)
-	python3 scripts/read_issue_latency.py --build-dir $(CHECKS_DIR)/latency --rtl-dir $(DESIGN_RTL_DIR) \
-	    $(if $(LATENCY_CASE),--case $(LATENCY_CASE))
+	python3 scripts/read_issue_latency.py --period-ns $(CORE_PERIOD_NS) --build-dir $(CHECKS_DIR)/latency_$(CORE_PERIOD_PS)ps \
+	    --rtl-dir $(DESIGN_RTL_DIR) $(if $(LATENCY_CASE),--case $(LATENCY_CASE))
 
 # READ RETURN BOUND
 # The testbench's return-latency run, which fails above 2 phy_clk plus 6 core_clk cycles.

@@ -1,8 +1,9 @@
 `timescale 1ns/1ps
 
-module issue_latency_tb;
+module issue_latency_tb #(
+  parameter real CORE_PERIOD_NS = 0.0        // the release's core_clk period, set at build time
+);
 
-  localparam real CORE_HALF_NS = 0.4255;
   localparam real PHY_HALF_NS = 0.938;
   localparam int PUSH_TIMEOUT = 200;         // core cycles
   localparam int RETURN_PHY_CYCLES = 4;      // PHY latency of the device stand-in
@@ -66,7 +67,13 @@ module issue_latency_tb;
     .scan_out        (scan_out)
   );
 
-  always #(CORE_HALF_NS) core_clk = ~core_clk;
+  // A build without the period stops here, because a zero delay would hold time at 0
+  initial begin
+    if (CORE_PERIOD_NS <= 0.0) $fatal(1, "LATENCY no core_clk period was given at build time");
+    $display("LATENCY core_clk period %0.3f ns", CORE_PERIOD_NS);
+    forever #(CORE_PERIOD_NS / 2.0) core_clk = ~core_clk;
+  end
+
   always #(PHY_HALF_NS) phy_clk = ~phy_clk;
 
   // DEVICE STAND-IN
