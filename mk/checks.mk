@@ -57,12 +57,19 @@ read-issue-latency: $(DESIGN_READY)
 
 # READ RETURN BOUND
 # The testbench's return-latency run, which fails above 2 phy_clk plus 6 core_clk cycles.
+# The bound that it prints must also be the one of the release's clock periods.
 RETURN_CASE ?=
+RETURN_BOUND_NS = $(shell python3 -c 'import json; \
+    period = {clock["port"]: clock["period_ns"] for clock in json.load(open("$(DESIGN_JSON)"))["clocks"]}; \
+    print(format(2 * period["phy_clk"] + 6 * period["core_clk"], ".3f"))')
+
 return-latency:
 	@mkdir -p $(CHECKS_DIR)
 	@$(MAKE) --no-print-directory -f Makefile sim-run RUN="+test=return_latency $(RETURN_CASE)" \
 	    > $(CHECKS_DIR)/return_latency.log 2>&1; \
 	grep -E "read return|BENCH" $(CHECKS_DIR)/return_latency.log; \
+	grep -q "bound $(RETURN_BOUND_NS) ns" $(CHECKS_DIR)/return_latency.log \
+	    || { echo "return-latency: FAIL, the run's bound is not $(if $(RETURN_BOUND_NS),$(RETURN_BOUND_NS) ns,known)"; exit 1; }; \
 	grep -q "BENCH PASS" $(CHECKS_DIR)/return_latency.log
 
 # REGIONAL GATES
