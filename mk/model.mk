@@ -60,3 +60,20 @@ model-faults: model-tool
 	  if grep -q "No error found" $$base.log; then echo "$$name fault $$fault: not caught"; exit 1; fi; \
 	  echo "$$name fault $$fault: caught, $$(grep -A2 'error trace for' $$base.log | sed -n 3p | sed 's/^[[:space:]]*//')"; \
 	done
+
+# PYTHON CYCLE MODEL
+# Each run takes the release's core period (CORE_PERIOD_NS, mk/eco.mk), since the model
+# has none of its own. MODEL_RATE_CASE names a file of further options for the bad input.
+MODEL_RATE_CASE ?=
+
+.PHONY: model-rates model-starvation model-test
+
+model-rates:
+	python3 model/issue_rate.py --period-ns $(CORE_PERIOD_NS) --depth 4 8 16 24 --seeds 5 \
+	    $(if $(MODEL_RATE_CASE),--case $(MODEL_RATE_CASE))
+
+model-starvation:
+	python3 model/starvation.py --period-ns $(CORE_PERIOD_NS)
+
+model-test:
+	python3 -m pytest -q model/tests

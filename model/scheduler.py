@@ -4,7 +4,6 @@ import random
 
 import registers
 
-CORE_PERIOD_FS = 851_064
 PHY_PERIOD_FS = 1_876_173
 
 NOP, READ, WRITE, AREF = 0, 1, 2, 3
@@ -13,8 +12,14 @@ BANKS = 16
 MAX_GAP = 15
 
 
+def period_fs(period_ns):
+    return round(period_ns * 1_000_000)
+
+
+# The core period has no default because it is the release's, given on every command line.
 @dataclasses.dataclass
 class Settings:
+    core_period_fs: int
     depth: int = 16
     trc: int = 4
     read_latency: int = 10
@@ -77,6 +82,7 @@ class Channel:
         self.settings = settings
         self.client = client
         self.phase_fs = phase_fs % PHY_PERIOD_FS
+        self.core_period = settings.core_period_fs
         self.write_to_read = settings.write_to_read_slots()
         self.read_to_write = settings.read_to_write_slots()
 
@@ -191,7 +197,7 @@ class Channel:
                     return False
                 self.forward_held += 1
                 self.forward_tags.add(request.tag)
-                self.response_ready[request.tag] = time + 3 * CORE_PERIOD_FS
+                self.response_ready[request.tag] = time + 3 * self.core_period
                 return True
             queue = self.queues[request.bank]
             if len(queue) >= settings.depth:
@@ -255,7 +261,7 @@ class Channel:
 
     # SCHEDULER
     def _crossing_level(self, time):
-        while self.pop_times and self.pop_times[0] < time - CORE_PERIOD_FS:
+        while self.pop_times and self.pop_times[0] < time - self.core_period:
             self.pop_times.popleft()
             self.pops_seen += 1
         return self.picks - self.pops_seen
@@ -385,7 +391,7 @@ class Channel:
         self.picks += 1
         self.last_decision = cycle
         self.scheduler_state = "picked"
-        self.crossing.append((time + 2 * CORE_PERIOD_FS, command, bank, gap, item, self.gap_reasons))
+        self.crossing.append((time + 2 * self.core_period, command, bank, gap, item, self.gap_reasons))
         self.gap_reasons = []
 
     def _refresh_step(self):
@@ -456,11 +462,11 @@ class Channel:
         self.phy_cycle += 1
 
     def _core_edge_after(self, time, count):
-        return (time // CORE_PERIOD_FS + count) * CORE_PERIOD_FS
+        return (time // self.core_period + count) * self.core_period
 
     def run(self, phy_cycles):
         while self.phy_cycle < phy_cycles:
-            core_time = self.core_cycle * CORE_PERIOD_FS
+            core_time = self.core_cycle * self.core_period
             phy_time = self.phase_fs + self.phy_cycle * PHY_PERIOD_FS
             if core_time <= phy_time:
                 self.core_edge(core_time)

@@ -1,4 +1,5 @@
 import argparse
+import sys
 
 import scheduler
 
@@ -16,8 +17,8 @@ def write_stream(prefix_writes, stream_writes, read_every=None):
         yield "write", STREAM_BASE + index
 
 
-def read_waits(batch_limit, prefix_writes, stream_writes, read_every=None, phase_fs=0):
-    settings = scheduler.Settings(batch_limit=batch_limit)
+def read_waits(core_period_fs, batch_limit, prefix_writes, stream_writes, read_every=None, phase_fs=0):
+    settings = scheduler.Settings(core_period_fs, batch_limit=batch_limit)
     channel = scheduler.Channel(settings, write_stream(prefix_writes, stream_writes, read_every), phase_fs)
     channel.run(4 * (prefix_writes + stream_writes) + 1000)
     reads = [request for request in channel.accepted if request.op == "read"]
@@ -39,15 +40,19 @@ def bound(settings):
 
 def main():
     parser = argparse.ArgumentParser(description="Wait of a queued read behind a steady write stream.")
+    parser.add_argument("--period-ns", type=float, required=True, help="the release's core_clk period")
     parser.add_argument("--stream", type=int, nargs="+", default=[1000, 2000, 4000],
                         help="writes that follow the first read")
     parser.add_argument("--prefix", type=int, default=300, help="writes ahead of the first read")
     arguments = parser.parse_args()
-    settings = scheduler.Settings()
+    if arguments.period_ns <= 0.0:
+        parser.error("--period-ns must be above 0")
+    core_period_fs = scheduler.period_fs(arguments.period_ns)
+    settings = scheduler.Settings(core_period_fs)
 
     print("batch limit  writes after read  reads  wait from accept  wait in queue  WRITEs while queued")
     for stream in arguments.stream:
-        accept, queued, writes, count = read_waits(None, arguments.prefix, stream)
+        accept, queued, writes, count = read_waits(core_period_fs, None, arguments.prefix, stream)
         print(f"{'none':>11s}  {stream:17d}  {count:5d}  {accept:16.1f}  {queued:13.1f}  {writes:19d}")
 
     # One read at a time, spaced so that some arrive just after a batch has begun
@@ -55,7 +60,7 @@ def main():
         worst_accept = worst_queued = 0.0
         worst_writes = total = 0
         for read_every in range(20, 84, 3):
-            accept, queued, writes, count = read_waits(settings.batch_limit, arguments.prefix, stream,
+            accept, queued, writes, count = read_waits(core_period_fs, settings.batch_limit, arguments.prefix, stream,
                                                        read_every, read_every * 7919)
             worst_writes = max(worst_writes, writes)
             worst_accept = max(worst_accept, accept)
