@@ -21,6 +21,11 @@ def is_port(name):
 def split(check):
     points = check["source_path"]
     cell = wire = 0.0
+    # The clock-to-output delay counts from the launching clock pin, the last point of the
+    # clock's own path (at 0 where a bound ignores clock latency).
+    launch = check.get("source_clock_path") or []
+    if launch and not is_port(points[0]["pin"]):
+        cell += points[0]["arrival"] - launch[-1]["arrival"]
     for before, after in zip(points, points[1:]):
         step = after["arrival"] - before["arrival"]
         if after["instance"] and after["instance"] == before["instance"]:

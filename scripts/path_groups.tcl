@@ -1,19 +1,20 @@
 source flow/load.tcl
 
 # DESIGN
-# PATH_STAGE names the stage database. Placed stages are timed on placement estimates,
-# routed ones on the parasitics that the router's extraction gives.
+# PATH_STAGE names the stage database. Placed stages are timed on placement estimates
+# with ideal clocks, later ones with the built trees, and the final one on its extracted
+# parasitics. The constraints are read last, so that port budgets follow the trees.
 set stage $::env(PATH_STAGE)
-load_stage $stage slow
+if {![string match 4_* $stage]} {
+    set ::clock_tree_built 1
+}
+load_stage $stage slow 0
 if {[info exists ::env(PATH_SPEF)] && $::env(PATH_SPEF) ne ""} {
-    set_propagated_clock [all_clocks]
     read_spef $::env(PATH_SPEF)
 } else {
-    if {![string match 4_* $stage]} {
-        set_propagated_clock [all_clocks]
-    }
     estimate_parasitics -placement
 }
+read_sdc $::env(FUNC_SDC)
 
 # GROUPS
 set client_inputs [get_ports -filter "direction == input" cl_*]
