@@ -1,7 +1,7 @@
 # EQUIVALENCE
 # The checker refuses a path through the build link and inputs in its own folder, so each
 # check runs in the real folder under build/eq with its inputs one level below.
-EQ_DIR = $(BUILD)/eq
+EQ_DIR = $(RELEASE_BUILD)/eq
 EQ_LIBS = $(foreach lib,$(SLOW_LIBS),--lib $(lib))
 EQ_PARAMETERS = $(if $(BANK_QUEUE_DEPTH),-G BANK_QUEUE_DEPTH=$(BANK_QUEUE_DEPTH))
 EQ_THREADS = $(FLOW_THREADS)
