@@ -173,10 +173,15 @@ shift-exceptions:
 	python3 scripts/check_shift_exceptions.py $(SHIFT_NETLIST) --sdc $(SHIFT_SDC) --lib $(SLOW_LIBS)
 
 # ISSUE RATE BY DEPTH AND LEAD
-# The rates that the specification gives at other queue depths and stream leads.
-# Outside CI, about five minutes on four processors.
+# The rates that the specification gives at other queue depths and stream leads, at the
+# release's core period, and the design's own setting held to the 85% bar. For the bad
+# input, ISSUE_RATE_CASE names a file of plusargs for the design's run, which then runs
+# alone. Outside CI, about five minutes on four processors.
+ISSUE_RATE_CASE ?=
+ISSUE_RATE_JOBS ?= 4
 issue-rates: $(BENCH_DIR)/bench.f
-	python3 scripts/issue_rates.py --file-list $< --build-dir $(BUILD)/rates
+	python3 scripts/issue_rates.py --period-ns $(CORE_PERIOD_NS) --file-list $< --build-dir $(BENCH_DIR)/rates \
+	    --jobs $(ISSUE_RATE_JOBS) $(if $(ISSUE_RATE_CASE),--case $(ISSUE_RATE_CASE) --depths --leads)
 
 # HAND-OFF VIEWS
 # Written by make views. The die area comes from the hand-off DEF. A bad case
@@ -263,6 +268,10 @@ check-cases:
 	    CLOCK_SDC=tests/cases/clock_report_small.sdc CLOCK_REPORT_FILE=$(CHECKS_DIR)/cases/clock_report_table.txt,clock_report,exceeds)
 	$(call expect_failure,read-issue-latency LATENCY_CASE=tests/cases/latency_busy_bank.args,read_issue_latency,exceeds)
 	$(call expect_failure,return-latency RETURN_CASE=+earlier_read,return_latency,read return took)
+	$(call expect_failure,-f tools/sim.mk issue-rates ISSUE_RATE_CASE=tests/cases/issue_rate_lead_3.args,issue_rates,\
+	    +lead=3. gives [0-9.]*%. below 85%)
+	$(call expect_failure,-f mk/model.mk model-rates MODEL_RATE_CASE=tests/cases/model_rate_lead_2.args,model_rates,\
+	    depth 16 gives [0-9.]*%. below the required 85%)
 	$(call expect_failure,xcheck XCHECK_CASE=tests/cases/xcheck_reset_dropped,xcheck,unknown)
 	$(call expect_failure,gate-check GATE_CASE=tests/cases/gate_group3_held_open.sed GATE_CASE_RTL=rts_bank_group.sv,gate_group3,u_cg_bank_group3.*gate open)
 	$(call expect_failure,gate-check GATE_RTL_RELEASE=1.0,gate_staging_release_1_0,u_cg_stage_.*gate open)
