@@ -152,3 +152,12 @@ path-groups: $(FINAL_DIR)/$(PATH_STAGE).odb scripts/path_groups.tcl scripts/path
 	    FLOW_DIR=$(FINAL_DIR) taskset -c $(FLOW_CPUS) laypnr -exit -no_splash -threads 2 -log $(PATH_DIR)/paths.log \
 	    scripts/path_groups.tcl > /dev/null 2>&1 || (tail -30 $(PATH_DIR)/paths.log; exit 1)
 	python3 scripts/path_groups.py $(PATH_DIR) | tee $(PATH_DIR).txt
+
+# LEAKAGE
+# Leakage of the final layout at the typical and slow corners.
+.PHONY: leakage
+leakage: $(FINAL_DIR)/6_final.odb scripts/leakage.tcl
+	mkdir -p $(FINAL_DIR)/reports
+	LEAKAGE_OUT=$(FINAL_DIR)/reports/leakage FLOW_DIR=$(FINAL_DIR) taskset -c $(FLOW_CPUS) laypnr -exit -no_splash -threads 2 \
+	    -log $(FINAL_DIR)/reports/leakage.log scripts/leakage.tcl > /dev/null 2>&1 || (tail -20 $(FINAL_DIR)/reports/leakage.log; exit 1)
+	grep "^FIGURE" $(FINAL_DIR)/reports/leakage.log
