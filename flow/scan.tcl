@@ -140,22 +140,27 @@ proc stitch_scan_chains {chains} {
         incr left -$count
     }
 
-    # An eastern chain keeps few core_clk flops, and these may all be first stages of
-    # synchronizers. Such a chain takes the nearest other core_clk flop to the west in
-    # exchange for one of them, so that it can still end on core_clk.
+    # An eastern chain keeps few core_clk flops, and these may be first stages of
+    # synchronizers, which must end neither the chain nor the run before its lockup latch.
+    # Such a chain takes the nearest other core_clk flops to the west in exchange.
     set core_end [llength $core]
     for {set chain [expr {$chains - 1}]} {$chain >= 0} {incr chain -1} {
         set core_count [expr {[lindex $sizes $chain] - [lindex $phy_counts $chain]}]
         set core_start [expr {$core_end - $core_count}]
-        if {[lsearch -index 3 -exact [lrange $core $core_start $core_end-1] 0] < 0} {
-            set donor [lsearch -index 3 -exact [lreverse [lrange $core 0 $core_start-1]] 0]
-            if {$donor < 0} {
-                error "Scan: chain $chain has only synchronizer first stages on core_clk"
+        set needed [expr {min($core_count, [lindex $phy_counts $chain] > 0 ? 2 : 1)}]
+        set taken [lsearch -all -index 3 -exact [lrange $core $core_start $core_end-1] 0]
+        set donor $core_start
+        while {[llength $taken] < $needed} {
+            while {[incr donor -1] >= 0 && [lindex $core $donor 3]} {}
+            set slot [lsearch -index 3 -exact [lrange $core $core_start $core_end-1] 1]
+            if {$donor < 0 || $slot < 0} {
+                error "Scan: chain $chain has too few core_clk flops outside synchronizer first stages"
             }
-            set donor [expr {$core_start - 1 - $donor}]
+            set slot [expr {$core_start + $slot}]
             set moved [lindex $core $donor]
-            set core [lreplace $core $donor $donor [lindex $core $core_start]]
-            set core [lreplace $core $core_start $core_start $moved]
+            set core [lreplace $core $donor $donor [lindex $core $slot]]
+            set core [lreplace $core $slot $slot $moved]
+            set taken [lsearch -all -index 3 -exact [lrange $core $core_start $core_end-1] 0]
         }
         set core_end $core_start
     }
@@ -174,15 +179,35 @@ proc stitch_scan_chains {chains} {
         set half [expr {$core_count / 2}]
         set order [concat [lrange $core_part 0 $half-1] $phy_part [lrange $core_part $half end]]
 
-        # A chain must not end on the first stage of a synchronizer, and the flop that
-        # takes its place keeps the clock of the chain's end.
+        # A synchronizer's first stage may feed only the next flop of its own clock, so it
+        # ends neither the chain nor a run before a lockup latch. It trades places with the
+        # nearest flop of its clock that does neither.
         set last [expr {$size - 1}]
-        if {[lindex $order $last 3]} {
-            set other [lsearch -exact [lmap flop [lreverse $order] {expr {[lindex $flop 2] eq "core_clk" && ![lindex $flop 3]}}] 1]
-            set other [expr {$last - $other}]
+        set ends {}
+        for {set index 0} {$index < $size} {incr index} {
+            lappend ends [expr {$index == $last || [lindex $order $index 2] ne [lindex $order $index+1 2]}]
+        }
+        for {set index [expr {$size - 1}]} {$index >= 0} {incr index -1} {
+            if {![lindex $order $index 3] || ![lindex $ends $index]} {
+                continue
+            }
+            set clock [lindex $order $index 2]
+            set other -1
+            for {set distance 1} {$distance < $size && $other < 0} {incr distance} {
+                foreach candidate [list [expr {$index - $distance}] [expr {$index + $distance}]] {
+                    if {$candidate >= 0 && $candidate < $size && [lindex $order $candidate 2] eq $clock
+                            && ![lindex $order $candidate 3] && ![lindex $ends $candidate]} {
+                        set other $candidate
+                        break
+                    }
+                }
+            }
+            if {$other < 0} {
+                error "Scan: chain $chain has no place for synchronizer stage [[lindex $order $index 0] getName]"
+            }
             set moved [lindex $order $other]
-            set order [lreplace $order $other $other [lindex $order $last]]
-            set order [lreplace $order $last $last $moved]
+            set order [lreplace $order $other $other [lindex $order $index]]
+            set order [lreplace $order $index $index $moved]
         }
 
         set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
