@@ -176,12 +176,15 @@ shift-exceptions:
 # The rates that the specification gives at other queue depths and stream leads, at the
 # release's core period, and the design's own setting held to the 85% bar. For the bad
 # input, ISSUE_RATE_CASE names a file of plusargs for the design's run, which then runs
-# alone. Outside CI, about five minutes on four processors.
+# alone. Outside CI, about five minutes on four processors. The testbench's file list is
+# made by the Makefile, because this file is also read alone, before the one that names it.
 ISSUE_RATE_CASE ?=
 ISSUE_RATE_JOBS ?= 4
-issue-rates: $(BENCH_DIR)/bench.f
-	python3 scripts/issue_rates.py --period-ns $(CORE_PERIOD_NS) --file-list $< --build-dir $(BENCH_DIR)/rates \
-	    --jobs $(ISSUE_RATE_JOBS) $(if $(ISSUE_RATE_CASE),--case $(ISSUE_RATE_CASE) --depths --leads)
+issue-rates:
+	@$(MAKE) --no-print-directory -f Makefile sim-files > /dev/null
+	python3 scripts/issue_rates.py --period-ns $(CORE_PERIOD_NS) --file-list $(BENCH_DIR)/bench.f \
+	    --build-dir $(BENCH_DIR)/rates --jobs $(ISSUE_RATE_JOBS) \
+	    $(if $(ISSUE_RATE_CASE),--case $(ISSUE_RATE_CASE) --depths --leads)
 
 # HAND-OFF VIEWS
 # Written by make views. The die area comes from the hand-off DEF. A bad case
@@ -269,7 +272,7 @@ check-cases:
 	$(call expect_failure,read-issue-latency LATENCY_CASE=tests/cases/latency_busy_bank.args,read_issue_latency,exceeds)
 	$(call expect_failure,return-latency RETURN_CASE=+earlier_read,return_latency,read return took)
 	$(call expect_failure,-f tools/sim.mk issue-rates ISSUE_RATE_CASE=tests/cases/issue_rate_lead_3.args,issue_rates,\
-	    +lead=3. gives [0-9.]*%. below 85%)
+	    setting .design .lead=3. gives [0-9.]*%. below 85%)
 	$(call expect_failure,-f mk/model.mk model-rates MODEL_RATE_CASE=tests/cases/model_rate_lead_2.args,model_rates,\
 	    depth 16 gives [0-9.]*%. below the required 85%)
 	$(call expect_failure,xcheck XCHECK_CASE=tests/cases/xcheck_reset_dropped,xcheck,unknown)
