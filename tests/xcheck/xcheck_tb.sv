@@ -2,7 +2,6 @@
 
 module xcheck_tb;
 
-  localparam real CORE_HALF_NS = 0.4255;
   localparam real PHY_HALF_NS = 0.938;
   localparam int RESET_PHY_CYCLES = 8;
   localparam int SETTLE_CYCLES = 8;          // synchronizer and reset stretch, in each clock
@@ -57,7 +56,14 @@ module xcheck_tb;
     .scan_out        (scan_out)
   );
 
-  always #(CORE_HALF_NS) core_clk = ~core_clk;
+  // The core period is the release's, given as +period_ns, and has no default.
+  real core_period_ns = 0.0;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns) || core_period_ns <= 0.0)
+      $fatal(1, "XCHECK needs +period_ns, the release's core_clk period");
+    $display("XCHECK core_clk period %0.3f ns", core_period_ns);
+  end
+  always #(core_period_ns / 2.0) core_clk = ~core_clk;
   always #(PHY_HALF_NS) phy_clk = ~phy_clk;
 
   // CHECKS
