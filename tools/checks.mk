@@ -31,10 +31,11 @@ XCHECK_RTL = $(filter-out $(addprefix $(DESIGN_RTL_DIR)/,$(notdir $(XCHECK_REPLA
 xcheck: $(DESIGN_READY)
 	mkdir -p $(XCHECK_DIR)
 	$(SIMULATOR) --top xcheck_tb --seed 1 -nospecify tests/xcheck/xcheck_tb.sv $(XCHECK_RTL) $(MACRO_MODELS) \
-	    $(RTL_MODELS) > $(XCHECK_DIR)/sim.log 2>&1; \
+	    $(RTL_MODELS) +period_ns=$(CORE_PERIOD_NS) > $(XCHECK_DIR)/sim.log 2>&1; \
 	status=$$?; \
 	grep -E "XCHECK|rror" $(XCHECK_DIR)/sim.log | head -30; \
-	grep -q "^XCHECK PASS" $(XCHECK_DIR)/sim.log && [ $$status -eq 0 ]
+	grep -q "^XCHECK core_clk period $(CORE_PERIOD_NS) ns" $(XCHECK_DIR)/sim.log && grep -q "^XCHECK PASS" $(XCHECK_DIR)/sim.log \
+	    && [ $$status -eq 0 ]
 
 # SCAN SHIFT
 SCAN_DIR ?= $(CHECKS_DIR)/scan
