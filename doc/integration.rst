@@ -128,7 +128,12 @@ apart, and the paths that the register files launch) more than 0.5 ps from the
 block's own figure. On the final layout all groups agree within 0.04 ps at SS
 and FF in both modes.
 
-The timer leaves out the reasons of the exceptions, which are these.
+The timer leaves out the reasons of the exceptions, which are these. Every
+bound of one core period is written in the constraints from ``core_period``,
+which takes the release's period in ps from ``CORE_PERIOD_PS`` (851 for
+releases 1.0 and 1.1, 800 for release 2.0). The flow sets it from the
+release's design file and the sign-off from its configuration. The arrival
+count's 200 ps bound is the same in every release.
 
 .. list-table::
    :header-rows: 1
@@ -138,18 +143,19 @@ The timer leaves out the reasons of the exceptions, which are these.
      - exception
      - reason
    * - functional
-     - max delay 851 ps without clock latency, no hold check, from the
-       lockup latches
+     - max delay of one core period (851 ps, 800 ps in release 2.0) without
+       clock latency, no hold check, from the lockup latches
      - with ``scan_en`` at 0 no flop loads its scan input, so the crossing
        through the latch needs only a bound
    * - functional
-     - max delay 450 ps without clock latency, no hold check, from
-       ``core_rst_n`` and ``phy_rst_n``
+     - max delay of half a core period rounded up to 50 ps (450 ps, 400 ps in
+       release 2.0) without clock latency, no hold check, from ``core_rst_n``
+       and ``phy_rst_n``
      - asynchronous assertion reaches both domains within about half a core
        cycle; release is timed inside each domain by its synchronizer
    * - functional
-     - max delay 851 ps and no hold check to the first stage of the
-       Gray-coded pointer synchronizers of the command crossing
+     - max delay of one core period and no hold check to the first stage of
+       the Gray-coded pointer synchronizers of the command crossing
      - one bit changes per step, so only the skew must stay within a core
        period
    * - functional
@@ -157,13 +163,13 @@ The timer leaves out the reasons of the exceptions, which are these.
      - the count must reach the first stage well inside a core cycle to
        keep the read-return bound
    * - functional
-     - max delay 851 ps and no hold check from the read latency setting to
-       the PHY side's write taps
+     - max delay of one core period and no hold check from the read latency
+       setting (``u_config.cfg_rl``) to the PHY side's write taps
      - the setting changes only under the config fence, with the channel
        drained
    * - functional
-     - max delay 851 ps and no hold check to the ready, busy and dropped-count
-       synchronizers
+     - max delay of one core period and no hold check to the ready, busy and
+       dropped-count synchronizers
      - single-bit levels and a Gray-coded count, crossing into core_clk
    * - shift
      - no hold check from the reset pins to the reset synchronizers'
