@@ -22,6 +22,10 @@ analysis left both as survivors. Q4 is a mutant of release 1.1's draw that a
 new step of the testbench now catches. Q5 is a branch that no legal stimulus
 reaches, which a proof shows.
 
+Rows G1 to G5 are the review of release 2.0, the 1.25 GHz grade, which lays
+out release 1.1's RTL anew with core_clk at 0.800 ns in release 1.1's outline
+and pins.
+
 Bench runs are named by their ``test=`` plusarg, and a directed case by its
 file in ``tests/cases``, which the ordering run replays. The ordering model
 and the pipeline model are the Murphi models run by ``make model``.
@@ -302,3 +306,67 @@ and the pipeline model are the Murphi models run by ``make model``.
        exceeds 3, and a cover that it reaches 3) and its bad input on release
        1.0's RTL, ``make refill-wait-proof-case``, where the window may ask
        for uncommitted entries and the bound fails at step 7
+   * - G1
+     - The functional SDC bounded the path from ``u_config.cfg_rl`` to the PHY
+       write taps, the Gray pointers, the status levels and the lockup latches
+       at 851 ps, above the grade's longest allowed bound of 0.800 ns, and the
+       integration notes gave the chip the same figures.
+     - serious
+     - Every one-period bound is written from ``core_period``, which the flow
+       and the sign-off set from the release (``CORE_PERIOD_PS``). The reset
+       pins' bound is half a period rounded up to 50 ps: 450 ps at 851 ps and
+       400 ps at 800 ps. The arrival count keeps 200 ps.
+     - the grade's sign-off checks sdc, constrained, exceptions and crossings
+       (runs 16 and 17); integration notes, section Hand-off constraints
+   * - G2
+     - One design file gave core_clk 0.851 ns, so a grade built from it would
+       run the bench, gate simulation, coverage and mutants at 0.851 ns, and
+       the project's own checks wrote 0.851 too (return and issue latency, gate
+       checks and share, issue-rate script, cycle model, four-state check).
+     - serious
+     - ``design_g1250.json`` gives core_clk 0.800 ns, period and target. Make
+       reads the period from the release's design file, and every own check
+       takes it from there, with no default. The return bound is
+       2 x 1.876 + 6 x 0.800 = 8.552 ns.
+     - the grade's bench at +period_ns=0.800 (run 17); ``make check-cases
+       RELEASE=2.0``, where each check fails on its bad input at 0.800 ns
+       (read issue 36 cycles against 8, read return 32.770 ns against 8.552
+       ns, the design at STREAM_LEAD 3 giving 58.5% against 85%, the cycle
+       model at STREAM_LEAD 2 giving 65.28%)
+   * - G3
+     - Release 1.1's configuration reads ``rtl/`` through ``design.json``, so an
+       RTL edit for the grade would change release 1.1's rtl check and the
+       ECO's cone search.
+     - minor
+     - No RTL change was needed: every path group met at the first lever,
+       synthesis and placement at 0.800 ns (run 16). The grade is built from
+       ``rtl/`` unchanged.
+     - release 1.1's steps in CI, and release 1.0's final DEF rebuilt to its
+       recorded sha256 in run 17
+   * - G4
+     - The plan listed the client inputs with 460 ps and missed release 1.x's
+       worst flow path, taken for a client response output at +23.3 ps at
+       0.851 ns, which would become about -28 ps at 0.800 ns. Inputs have
+       435 ps after the neighbour's 340 ps and the 25 ps of uncertainty.
+     - minor
+     - The response outputs joined the groups that are reported. They did not
+       bind: release 1.x's +23.3 ps path ends at the response register
+       ``u_return.cl_rsp_status`` inside the block, and the port paths, whose
+       budgets count from the mean clock arrival, keep about 140 ps at
+       0.800 ns. The inputs keep about 170 ps.
+     - ``make path-groups RELEASE=2.0`` on the placed and routed designs
+       (run 16)
+   * - G5
+     - The regional gate checks allow the staging gates 48 core edges after
+       their region was last busy, for a fence that waits partly in PHY time,
+       which takes about 6.4% more core edges at 0.800 ns. The worst case at
+       0.851 ns was not recorded.
+     - open
+     - None: the bound is part of the locked testbench and stays. The gate
+       checks pass at 0.800 ns. The longest quiet wait, measured on a copy of
+       the gate checks with the allowance set to 0 in the build folder, is 2
+       edges in the gate checks' own runs at both periods (``test=random
+       +seed=7``) and 4 edges at 0.851 ns and 3 at 0.800 ns over all twelve
+       bench runs (``test=config``), far inside 48.
+     - ``make gate-check RELEASE=2.0`` (four runs, all pass), which the
+       grade's ``make signoff`` runs (run 17)

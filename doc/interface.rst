@@ -34,7 +34,7 @@ the default in section "Size and queue depth".
      - 1
      -
      -
-     - 1.175 GHz (0.851 ns)
+     - 1.175 GHz (0.851 ns); 1.25 GHz (0.800 ns) in release 2.0
    * - core_rst_n
      - in
      - 1
@@ -765,7 +765,8 @@ The return bound holds at any phase between the two clocks.
 
 Read issue
     A read to an idle bank with the scheduler in read mode is written into
-    the command crossing within 8 core cycles (8 x 0.851 = 6.81 ns). The
+    the command crossing within 8 core cycles (8 x 0.851 = 6.81 ns, 6.40 ns in
+    release 2.0). The
     count starts at the ``core_clk`` edge that takes the request at the
     pins and ends at the ``core_clk`` edge at which the crossing stores the
     READ (``push`` of ``u_cmd_xing`` sampled at 1). Idle means that the port
@@ -777,7 +778,7 @@ Read issue
 Read return
     Read data of a read with no earlier read or config read outstanding
     leaves at the west pins within 2 phy_clk plus 6 core_clk cycles
-    (2 x 1.876 + 6 x 0.851 = 8.86 ns). The time runs from the ``phy_clk``
+    (2 x 1.876 + 6 x 0.851 = 8.86 ns, 8.552 ns in release 2.0). The time runs from the ``phy_clk``
     edge that samples ``phy_rdata_valid = 1`` with its burst to the
     ``core_clk`` edge that launches ``cl_rsp_valid = 1`` with the response.
 

@@ -409,7 +409,8 @@ Read issue
 ~~~~~~~~~~
 
 A read to an idle bank, with the bus in read mode, must reach the command
-crossing within 8 core cycles, 8 x 0.851 = 6.81 ns after the port takes it.
+crossing within 8 core cycles, 8 x 0.851 = 6.81 ns after the port takes it
+(6.40 ns in release 2.0).
 
 .. list-table::
    :header-rows: 1
@@ -448,7 +449,7 @@ Read return
 
 Read data with no earlier read outstanding must travel from the east pins to
 the west pins within 2 phy_clk plus 6 core_clk cycles,
-2 x 1.876 + 6 x 0.851 = 8.86 ns.
+2 x 1.876 + 6 x 0.851 = 8.86 ns (8.552 ns at 0.800 ns in release 2.0).
 
 .. list-table::
    :header-rows: 1
@@ -612,7 +613,7 @@ Crossings
 Data crosses between the clocks only inside the two-clock macros. The Gray
 pointers of the command crossing and the Gray arrival and drop counts pass
 through two-flop synchronizers, constrained by a max delay of one core period
-(0.851 ns) and 0.2 ns for the arrival count, with no hold check. The "PHY side
+(0.851 ns, 0.800 ns in release 2.0) and 0.2 ns for the arrival count, with no hold check. The "PHY side
 ready" and "PHY busy" flags each cross through a two-flop synchronizer.
 
 Scan
@@ -958,6 +959,62 @@ them off a copy in ``build/release_1_0``, and the flow synthesizes that copy to
 rebuild release 1.0's layout, the start of the ECO. The copy equals the sources of
 release 1.0's commit file for file, and the flow's final DEF built from it has the
 sha256 recorded in ``eco/release_1_0.sha256``.
+
+Speed grade 1.25 GHz (release 2.0)
+----------------------------------
+
+Release 2.0 is a faster bin of the block for the chip's 1.25 GHz core clock. It
+lays out release 1.1's RTL and testbench anew with ``core_clk`` at 0.800 ns, in
+release 1.1's outline (242.676 x 122.580 um) with the same pins, pin layers and
+pin order, so it drops into the same place in the chip's floorplan. ``phy_clk``,
+``scan_clk``, the port budgets in ps, the tree targets, the gated share, the
+SLVT and IR-drop bars and both latency bounds in cycles are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - releases 1.0 and 1.1
+     - release 2.0
+   * - ``core_clk``
+     - 1.175 GHz (0.851 ns)
+     - 1.25 GHz (0.800 ns)
+   * - design file, sign-off configuration
+     - ``design.json``, ``signoff/pluvialis_rts_eco.toml``
+     - ``design_g1250.json``, ``signoff/pluvialis_rts_g1250.toml``
+   * - read issue, 8 core cycles
+     - 6.81 ns
+     - 6.40 ns
+   * - read return, 2 phy + 6 core cycles
+     - 8.86 ns
+     - 8.552 ns
+   * - one-period bounds of the crossings and lockup latches
+     - 851 ps
+     - 800 ps
+   * - reset pins' bound, half a period rounded up to 50 ps
+     - 450 ps
+     - 400 ps
+   * - layout
+     - ``build/flow`` (1.0), ``build/eco`` (1.1)
+     - ``build/g1250/flow``, views in ``build/g1250/views``
+
+At SS with 5% OCV and 25 ps of uncertainty a core path has about 735 ps of cell
+and wire delay. We close the grade in the plan's order of levers: synthesis and
+placement at the new period with the flow's margins unchanged, then SLVT by
+slack on the data paths that the reports name (planned at 15% of cells at
+most), repeaters on the long buses, macro and region placement, and RTL last.
+The first lever met every path group (runs 16 and 17), so the grade places no
+SLVT cell outside the clock trees and changes no RTL.
+
+Two core cycles are 1.600 ns at 0.800 ns, so the scheduler picks at up to
+625 M/s, 17% above the command rate. The stream lead's 11 to 14 core cycles
+are 4.7 to 6.0 PHY cycles, so STREAM_LEAD 5 already keeps the full rate
+(93.4% on the workload, ``make issue-rates RELEASE=2.0``), and only 3 and 4
+limit it (58.5% and 77.2%). The regional gate checks allow the staging gates
+48 core edges after their region was last busy. The fence that they wait for
+takes about 6.4% more core edges at 0.800 ns, but the longest quiet wait seen
+is 3 edges (design review row G5).
 
 Decisions made during modelling
 -------------------------------
