@@ -162,3 +162,15 @@ standard-cell area with macros and the utilization of the core.
      - 0
      - 0
      - 62 cells added, 21 removed, 0 resized, 0 moved; IR 1.80% / 1.95%
+   * - `16 <r16_g1250_layout.rst>`_
+     - release 2.0 (core_clk 0.800 ns), commits 0a5d220 and cb994e9, working
+       tree
+     - GDS, views, whole sign-off without ``--record`` on the first layout:
+       crossings FAIL (scan stitching), record missing, 28 checks pass; second
+       layout to GDS and views, crossings, frozen and structure pass
+     - +15.1 (first layout +26.4, sign-off +29.3)
+     - 0
+     - +9.5 (first layout +10.0, sign-off +9.9)
+     - 0
+     - 0
+     - 19,535 um2, 67%; IR 2.06% (first layout)
