@@ -37,3 +37,22 @@ pluvialis_rts_eco,setup_slack_ns,0.033324
 pluvialis_rts_eco,synth_cells,77967
 pluvialis_rts_eco,timed_endpoints,80992
 pluvialis_rts_eco,wire_length_um,726020
+pluvialis_rts_g1250,bench_cycles,11230
+pluvialis_rts_g1250,bench_issue_rate_pct,95.8
+pluvialis_rts_g1250,bench_read_wait_max_ns,40.8
+pluvialis_rts_g1250,bench_return_latency_max_ns,5.862
+pluvialis_rts_g1250,bench_workload_end_ns,8589.3
+pluvialis_rts_g1250,bench_workload_start_ns,1085.3
+pluvialis_rts_g1250,cell_area_um2,14082.2
+pluvialis_rts_g1250,core_area_um2,28962.9
+pluvialis_rts_g1250,die_area_um2,29747.2
+pluvialis_rts_g1250,excepted_endpoints,154
+pluvialis_rts_g1250,exceptions,20
+pluvialis_rts_g1250,hold_slack_ns,0.008421
+pluvialis_rts_g1250,max_delays_ns,1.4
+pluvialis_rts_g1250,period_ns,0.8
+pluvialis_rts_g1250,power_mw,216.631
+pluvialis_rts_g1250,setup_slack_ns,0.024187
+pluvialis_rts_g1250,synth_cells,77497
+pluvialis_rts_g1250,timed_endpoints,80992
+pluvialis_rts_g1250,wire_length_um,742146
