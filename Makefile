@@ -55,8 +55,10 @@ ci:
 	bash .ci/run
 
 # The README's picture is the final layout, reduced to 640 pixels and 64 colours.
+README_PICTURE = runs/layout$(if $(filter 2.0,$(RELEASE)),_g1250).png
+
 readme-picture: $(FINAL_DIR)/6_final.png
-	convert $< -resize 640x -colors 64 runs/layout.png
+	convert $< -resize 640x -colors 64 $(README_PICTURE)
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/eco $(BUILD)/signoff

@@ -29,6 +29,16 @@ from the flow's layout of release 1.0's sources, which are rebuilt in
 ``build/release_1_0`` by taking the patches in ``eco/`` off ``rtl/`` and ``tb/``.
 The views of release 1.0 (commit 707fa27) were built and checked in run 10.
 
+Release 2.0, the 1.25 GHz grade, is a new layout of release 1.1's RTL at
+core_clk 0.800 ns. ``make views RELEASE=2.0`` writes its views into
+``build/g1250/views`` from ``build/g1250/flow``, with the same file names. Its
+outline, ports, pin shapes, pin layers and pin order are release 1.1's (the
+grade's sign-off compares them with release 1.1's final layout in its frozen
+check), so either release fits the same place in the chip's floorplan and the
+same top-level routing to its pins. Placement, clock trees and wiring are new,
+so the timing models, SPEF, netlist and hand-off SDC of the grade are its own,
+and the chip top must time the grade at 0.800 ns with its own views.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 30 50
@@ -118,6 +128,27 @@ midway between early and late, is also given in a comment of each file.
      - 287.2
      - 219.2
      - 182.4
+
+.. list-table:: Mean clock arrival at the registers (ps), release 2.0 (run 17)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - core_clk
+     - 273.0
+     - 208.8
+     - 173.9
+   * - phy_clk
+     - 264.6
+     - 203.1
+     - 169.1
+   * - scan_clk (shift)
+     - 278.8
+     - 211.8
+     - 175.4
 
 ``make check-views`` reads each file alone, one corner a session, into a
 timing session that has only the hand-off netlist, the SPEF and the Liberty
