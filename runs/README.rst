@@ -174,3 +174,14 @@ standard-cell area with macros and the utilization of the core.
      - 0
      - 0
      - 19,535 um2, 67%; IR 2.06% (first layout)
+   * - `17 <r17_g1250_record.rst>`_
+     - release 2.0, commit 4512ac6, clean clone; final DEF sha256
+       19548ff11d4ddba880191c0f949b184970b94930121155b214730906aeec1ea6
+     - GDS, views, whole sign-off with ``--record`` and own checks: SIGNOFF
+       PASS, 29 checks, record written
+     - +15.1 (sign-off +24.2)
+     - 0
+     - +9.5 (sign-off +8.4)
+     - 0
+     - 0
+     - 19,535 um2, 67.4%; IR 1.90% / 2.06%; frozen 4 of 4
