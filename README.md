@@ -8,7 +8,8 @@ queues. A scheduler places READ, WRITE and AREF commands around the device's wri
 latency and sends them through a two-clock crossing to the PHY on the east edge. Read
 data is corrected and returned in request order. The block is built flat in ASAP7 at
 1.175 GHz (core_clk) and 533 MHz (phy_clk), with about 77,000 synthesized cells and 24
-register files.
+register files. Release 2.0 is a faster grade of the same design for a 1.25 GHz core
+clock (core_clk 0.800 ns), laid out anew in release 1.1's outline and pins.
 
 ![Routed layout, 240 x 120 um core](runs/layout.png)
 
@@ -16,6 +17,61 @@ The routed layout of release 1.1 (the ECO on release 1.0's layout, which adds 62
 removes 21 and keeps every other cell in place): staging and directory columns at the
 west, the bank queues and scheduler in the middle, the return buffer and command
 crossing at the east.
+
+## Release 2.0, the 1.25 GHz grade
+
+Release 2.0 lays out release 1.1's RTL and testbench (`rtl/`, `tb/`, unchanged) with
+core_clk at 0.800 ns in place of 0.851 ns. phy_clk, scan_clk, the port budgets in ps
+and every other target are those of release 1.1. It is a drop-in for release 1.1: the
+sign-off's frozen check of the grade finds no change in ports, pin shapes, pin order
+or outline against release 1.1's final layout. Its design file is `design_g1250.json`
+and its sign-off configuration `signoff/pluvialis_rts_g1250.toml`, which includes only
+the grade's limits. Every make target takes `RELEASE=2.0` and then builds into
+`build/g1250` (flow, views, checks). The constraints take the core period from
+`CORE_PERIOD_PS`, which make reads from the release's design file, and every bound of
+one period follows it (doc/integration.rst, section Hand-off constraints). Every own
+check runs at the release's period and fails on its bad input at 0.800 ns.
+
+The grade met every path group at the first lever of the plan, synthesis and placement
+at the new period with release 1.x's repair margins (setup 5 ps, hold 10 ps). No SLVT
+cell was placed on a data path, no repeater or macro was moved by hand and no RTL
+changed. Two faults of the scan stitching showed at the new placement (a chain ending
+on a phy_clk flop, then a synchronizer's first stage before a lockup latch) and were
+fixed in the stitching, without a change to release 1.0's or 1.1's layouts, whose final
+DEF hashes were rebuilt unchanged. The worst paths are the drain window's ownership
+logic and the scheduler's pick from the bank queues, with over 600 ps of cell delay and
+under 50 ps of wire; the client ports keep about 140 ps and the return bus did not
+bind (runs/r16_g1250_layout.rst gives the ten worst paths of each group, placed and
+routed).
+
+| figure | release 1.1 (run 15) | release 2.0 (run 17, the record run of commit `4512ac6`) |
+|---|---|---|
+| core_clk period | 0.851 ns | 0.800 ns |
+| setup at SS, sign-off and flow | +33.3 ps, +23.3 ps | +24.2 ps, +15.1 ps |
+| hold at FF, sign-off; flow func and shift | +7.1 ps; +7.6 ps, +4.2 ps | +8.4 ps; +9.5 ps, +9.5 ps |
+| core_clk insertion delay, skew (own report, routed) | 321.2 ps, 40.0 ps | 313.1 ps, 37.2 ps |
+| phy_clk insertion delay, skew | 296.1 ps, 13.1 ps | 291.0 ps, 13.5 ps |
+| skew per region (trunk, bank groups 0 to 3, return east and west, staging east and west) | 22.6; 15.3, 19.3, 18.2, 24.1; 33.3, 18.9; 19.1, 23.9 ps | 24.5; 25.7, 22.7, 16.1, 20.6; 23.9, 14.3; 26.0, 22.1 ps |
+| gated share of core_clk flops | 92.10% | 92.10% |
+| worst regional gate enable slack (propagated clocks) | 377.2 ps | 346.6 ps (`u_cg_stage_west`) |
+| SLVT share of cells | 3.19% (clock trees) | 3.07% of 88,874 (clock trees) |
+| power at TT on the workload, of it clock | 207.98 mW, 12.41 mW | 216.63 mW, 12.96 mW |
+| leakage at TT and SS (`make leakage`), of it standard cells | 3.21 mW, 3.92 mW; 0.12 mW, 0.83 mW | 3.21 mW, 3.94 mW; 0.12 mW, 0.85 mW |
+| static IR drop, VDD and VSS | 1.80% (12.6 mV), 1.95% (13.7 mV) | 1.90% (13.3 mV), 2.06% (14.4 mV) |
+| read issue, 8 core cycles | 8 cycles (6.81 ns) | 8 cycles (6.40 ns) |
+| read return, worst of 8 phase bins | 6.130 ns of 8.858 ns | 5.862 ns of 8.552 ns |
+| issue rate, sustained workload | 95.9% | 95.8% |
+| cells synthesized, placed; cell area | 77,967, 87,995; 13,992.7 um2 | 77,497, 88,874; 14,082.2 um2 |
+| utilization (sign-off; placed, own check) | 67.1%; 65.4% | 67.4%; 65.6% |
+| frozen check | 10 of 10 against release 1.0 (62 added, 21 removed, 0 resized, 0 moved) | 4 of 4 against release 1.1: ports, pins, pin order, outline unchanged |
+| coverage; mutants (own testbench) | 100%, 99.7%; 28 of 30, 19 of 20 | 100%, 99.7%; 28 of 30, 19 of 20 |
+
+The leakage of the register files (3.09 mW) comes from their typical-only view and is
+the same at every corner. The grade's per-region clock report is handed off with its
+views (`build/g1250/views/pluvialis_rts.clock.txt`). Power rises by 4.2% (register files 181.4 to 188.9 mW in
+the sign-off's split), less than the 6.4% of the clock. The workload's commands are
+paced by phy_clk, which the grade does not change, and the regional gates stay closed
+for more core cycles.
 
 ## Release 1.1
 
@@ -125,11 +181,22 @@ figure missing from its record. The first release run of `4226d4d` (run 14,
 [runs/r14_release_1_1.rst](runs/r14_release_1_1.rst)) failed the rtl check because its
 reader crashed (below); run 15 repeated it unchanged.
 
-CI: a dry run of `.ci/run` on a clean clone of commit `a896d6f` with an empty HOME,
-pinned to 3 processors: 20 passed, 0 failed, 53.7 minutes; on a clean clone of commit
-`612b0f3` (later commits change documents only) with an empty HOME and all 15
-processors: 20 passed, 0 failed, 34.6 minutes (function 892 s, the cone search 308 s,
-early 450 s).
+**Release 2.0** is commit `69e8bbe`, and it is **not yet signed off**. Its whole record
+run (run 17, [runs/r17_g1250_record.rst](runs/r17_g1250_record.rst): `make signoff
+RELEASE=2.0 SIGNOFF_ARGS=--record` on a clean clone of commit `4512ac6`, whose later
+commits before `69e8bbe` add the record, the picture target and documents) printed
+SIGNOFF PASS with 29 checks, and every own check passed with its 24 bad inputs. The
+release run from a clean checkout with `--release` has not finished at this commit.
+
+CI builds two layouts from nothing: release 1.0's flow and release 1.1's ECO on it
+(with the function checks of release 1.1, the route gate, the early sign-off on the
+ECO's placement, the floorplan check and equivalence), then the grade's own layout of
+`rtl/` at 0.800 ns through its final routed timing (with its testbench at 0.800 ns,
+route gate, early sign-off on its placement, floorplan check and equivalence). A dry
+run of `.ci/run` on a clean clone of commit `4512ac6` with an empty HOME, pinned to 3
+processors while run 17 used the other 12: 33 passed, 0 failed, 89.0 minutes, of them
+31 for the grade (run 17 record). Later commits change documents, the record
+(runs/signoff.csv, which CI does not read) and the picture target only.
 
 Open:
 
@@ -143,8 +210,25 @@ Open:
   point and named none as differing before the budget ran out (run 13). The cone
   comparison of the two synthesized netlists names exactly the registers that the
   change names, `outstanding[0..2]` and `drain_requests[0..3]`.
-- CI takes about 54 minutes on 3 processors and 35 on 15, against the aim of 30; the
-  mutant check is 26 minutes of it on 3 processors.
+- CI takes 89 minutes on 3 processors of a shared machine (run 17), against the aim of
+  30; the function checks are 28 minutes of it, and release 1.1's steps alone took 54
+  minutes on 3 processors and 35 on 15 before the grade was added.
+- Release 2.0 closed at the first lever, so the plan's later levers (SLVT on data
+  paths, repeaters on the long buses, macro and region placement, RTL) were not tried.
+  Its margins are thinner than release 1.1's: +24.2 ps setup in the sign-off and
+  +15.1 ps in the flow, on the drain window's `u_drain.index[1]` to `u_drain.owned[0]`
+  (730 ps of cells, 9 ps of wire).
+- The grade's frozen check covers ports, pins, pin order and outline only. Its M8 and
+  M9 power straps come from the same grid script as release 1.1's but are not compared.
+- The sign-off's own `clock_skew_ns` figure reads 65.9 ps for release 2.0 and 69.2 ps
+  for release 1.1, above the 60 ps target, while the own clock report, which holds the
+  target per clock over flops and macro pins at SS on the routed design, reads 37.2 ps
+  and 40.0 ps, and the sign-off's clocks check passes. What the sign-off's figure spans
+  was not traced.
+- Design review row G5 stays open: the locked regional gate checks allow 48 core edges,
+  and the longest quiet wait measured is 3 edges at 0.800 ns and 4 at 0.851 ns, on a
+  copy of the checks with the allowance set to 0, not on a run of the checks
+  themselves.
 - The cone of `drain_requests[3]` still runs about 10 um west of its register and back,
   because its last gate is pulled towards a control net of release 1.0 whose pins lie
   20 to 45 um away. The ECO's repair sizes and buffers but moves no cell; the path meets
@@ -164,18 +248,20 @@ Open:
   independent pattern draws, not by proof. Only the equivalence checks afterwards prove
   the result; the first draw alone missed two staging enable registers and took one
   wrong net (runs 11 and `f2ac350`).
-- The sign-off's notes (run 15): drc judged 65 of 325 windows; LVS traces metal to pins
-  only, since ASAP7 has no LVS deck; 21 of 58,764 compare points of the rtl check rest on
-  random simulation; the register files have typical-only views, so their paths, power
+- The sign-off's notes (runs 15 and 17): drc judged 65 of 325 windows; LVS traces metal
+  to pins only, since ASAP7 has no LVS deck; 21 of 58,764 compare points of the rtl check
+  rest on random simulation (6 of 58,777 for release 2.0); the register files have typical-only views, so their paths, power
   and IR drop are estimates.
 - The hand-off SDC names internal reference pins, so it reads with the netlist and not
   with the Liberty models, and the timer drops the exceptions' reasons, which the
   integration notes list. The router's timer and OpenSTA read a reference pin on an
   output delay with opposite early and late arrivals: on the layout of run 10, OpenSTA
   gives up to 33 ps more output slack (hand-off SDC check sessions at commit `4d11859`).
-- STREAM_LEAD 3, 4 and 5 are legal but limit the issue rate to 57%, 71% and 84%; 6 and
-  above keep the full rate (`make issue-rates` at commit `4081999`; specification,
-  section Stream lead).
+- STREAM_LEAD 3, 4 and 5 are legal but limit the issue rate at 0.851 ns to 57.2%, 71.3%
+  and 84.6%; 6 and above keep the full rate (`make issue-rates` at commit `1e6ef05`).
+  At 0.800 ns only 3 and 4 fall below 85% (58.5% and 77.2%, 93.4% at 5). The
+  specification's table, section Stream lead, was measured before release 1.1's change
+  (57.0%, 71.3%, 84.3%).
 - Neither the model nor the testbench shows the fall in issue rate at small queue depths
   that the requirements expect (95.9% at depth 4, `make issue-rates` at commit
   `4081999`); the reason is given in the specification, section Rate budget.
@@ -191,8 +277,12 @@ release 1.1, the flow at full size from synthesis to release 1.0's final routed 
 the ECO stages of release 1.1 on that layout, a gate that fails on
 negative slack or a router DRC marker that [signoff/pending](signoff/pending) does not
 list, the early sign-off on the placed design, the floorplan check and the equivalence
-check of release 1.1's final netlist against its RTL. Every target below takes the
-release that `RELEASE` names, 1.1 by default. Other targets:
+check of release 1.1's final netlist against its RTL, and then the same for release
+2.0: its bench at 0.800 ns, its layout to the final routed timing, route gate, early
+sign-off on its placement, floorplan check and equivalence. Every target below takes
+the release that `RELEASE` names (1.0, 1.1 or 2.0), 1.1 by default; `make signoff
+RELEASE=2.0` first builds release 1.1's layout, which the grade's frozen check reads.
+Other targets:
 
 | target | what it does |
 |---|---|
@@ -203,9 +293,11 @@ release that `RELEASE` names, 1.1 by default. Other targets:
 | `make gate-check`, `make gate-share` | the regional gate checks in the second testbench build; the share of edges at which each gate was open (`GATE_SHARE_RTL=1.0` for release 1.0's RTL) |
 | `make checks` | the project's own checks: SLVT share, gated share, clock report, read-issue and read-return bounds, regional gate checks, four-state reset check, scan shift, shift-mode hold cuts |
 | `make check-floorplan`, `make route-gate` | the floorplan, outline and scan targets on the placed design; slack and router DRC of the final layout |
-| `make check-cases` | each of the project's checks on its own bad input, where it must fail |
+| `make check-cases` | each of the project's checks on its own bad input, where it must fail (24 cases, at the release's core period where they simulate) |
+| `make path-groups`, `make leakage` | the ten worst setup paths of each group on the stage that `PATH_STAGE` names, with cell and wire delay; leakage of the final layout at TT and SS |
+| `make model-rates`, `make model-starvation`, `make model-test` | the cycle model's issue rates and starvation bound at the release's period, and its unit tests (need pytest, which CI does not install) |
 | `make refill-wait-proof`, `make refill-wait-proof-case` | a proof that the drain window's refill wait never exceeds 3 cycles, with a cover that it reaches 3 (`REFILL_RTL=1.0` for release 1.0's RTL); the same proof on release 1.0's RTL, where it must fail on the bound (outside CI, needs SymbiYosys with yices) |
-| `make issue-rates` | the issue rate at other queue depths and stream leads (the specification's tables) |
+| `make issue-rates` | the issue rate at other queue depths and stream leads at the release's period (the specification's tables); fails if the design's own setting is below 85% |
 | `make views`, `make check-views` | the hand-off views in `build/views` (GDS, LEF, functional Liberty at the slow, typical and fast corners, scan shift Liberty at the slow and fast ones, netlist, SPEF, routed database and DEF, plain SDC of both modes, per-region clock report), and a check that they agree and that each SDC reads alone and gives the block's own port slacks |
 | `make signoff` | the layout from a clean checkout, the whole sign-off and the project's own checks; a release gives `SIGNOFF_ARGS=--release`, which compares its figures with runs/signoff.csv |
 
