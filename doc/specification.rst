@@ -392,6 +392,11 @@ at 3, 4 and 5 end in BENCH FAIL, since the workload run holds the rate to 85%.
    * - 9, 10, 12, 16, 20, 24, 28, 31
      - 95.6 to 95.7
 
+On release 1.1's RTL the same runs give 57.2%, 71.3% and 84.6% at 3, 4 and 5, and
+95.6% to 95.8% from 6 up. At 0.800 ns (release 2.0) a place comes back after 4.7 to
+6.0 PHY cycles, so only 3 and 4 limit the rate, to 58.5% and 77.2%, and 5 gives
+93.4% (``make issue-rates`` at commit 1e6ef05, both releases).
+
 The Python model takes STREAM_LEAD as a setting, but it keeps the full rate
 from a STREAM_LEAD of 3 and gives 65% at 2. Its crossing gives a place back
 about 3 core cycles and 1 PHY cycle sooner than the RTL, so its STREAM_LEAD
