@@ -302,8 +302,8 @@ request channel when one bank queue is full. Because the lookup pipeline holds
 on a full queue, one busy bank can stop reads for every other bank. The
 requirements expect the rate to fall with the queue depth for that reason (85%
 at 16, 80% at 8 and 70% at 4). The Python reference model predicts the rate at
-depths 4, 8, 16 and 24 before the RTL (``python3 model/issue_rate.py --depth 4
-8 16 24 --seeds 5``, mean of 5 seeds), and the testbench measures it on the
+depths 4, 8, 16 and 24 before the RTL (``make model-rates``, which runs ``model/issue_rate.py --depth 4 8 16 24 --seeds 5``
+at the release's core period, mean of 5 seeds), and the testbench measures it on the
 workload run. The workload and the rate are defined in the interface note,
 section "Issue rate". The testbench figures at other depths come from the
 same run with the block built at that depth (``make issue-rates``, which
