@@ -185,3 +185,13 @@ standard-cell area with macros and the utilization of the core.
      - 0
      - 0
      - 19,535 um2, 67.4%; IR 1.90% / 2.06%; frozen 4 of 4
+   * - `18 <r18_g1250_release.rst>`_
+     - release 2.0, commit 69e8bbe, clean clone; final DEF sha256 as run 17
+     - GDS, views, whole sign-off with ``--release`` and own checks: SIGNOFF
+       PASS, 30 checks
+     - +15.1 (sign-off +24.2)
+     - 0
+     - +9.5 (sign-off +8.4)
+     - 0
+     - 0
+     - 19,535 um2, 67.4%; IR 1.90% / 2.06%; frozen 4 of 4

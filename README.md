@@ -11,12 +11,12 @@ data is corrected and returned in request order. The block is built flat in ASAP
 register files. Release 2.0 is a faster grade of the same design for a 1.25 GHz core
 clock (core_clk 0.800 ns), laid out anew in release 1.1's outline and pins.
 
-![Routed layout, 240 x 120 um core](runs/layout.png)
+![Routed layout, 240 x 120 um core](runs/layout_g1250.png)
 
-The routed layout of release 1.1 (the ECO on release 1.0's layout, which adds 62 cells,
-removes 21 and keeps every other cell in place): staging and directory columns at the
-west, the bank queues and scheduler in the middle, the return buffer and command
-crossing at the east.
+The routed layout of release 2.0 (run 18): staging and directory columns at the west,
+the bank queues and scheduler in the middle, the return buffer and command crossing at
+the east. Release 1.1's layout, the ECO on release 1.0's, is
+[runs/layout.png](runs/layout.png).
 
 ## Release 2.0, the 1.25 GHz grade
 
@@ -44,7 +44,7 @@ under 50 ps of wire; the client ports keep about 140 ps and the return bus did n
 bind (runs/r16_g1250_layout.rst gives the ten worst paths of each group, placed and
 routed).
 
-| figure | release 1.1 (run 15) | release 2.0 (run 17, the record run of commit `4512ac6`) |
+| figure | release 1.1 (run 15) | release 2.0 (run 17, the record run of commit `4512ac6`; run 18, the release run of `69e8bbe`, printed the same) |
 |---|---|---|
 | core_clk period | 0.851 ns | 0.800 ns |
 | setup at SS, sign-off and flow | +33.3 ps, +23.3 ps | +24.2 ps, +15.1 ps |
@@ -181,12 +181,16 @@ figure missing from its record. The first release run of `4226d4d` (run 14,
 [runs/r14_release_1_1.rst](runs/r14_release_1_1.rst)) failed the rtl check because its
 reader crashed (below); run 15 repeated it unchanged.
 
-**Release 2.0** is commit `69e8bbe`, and it is **not yet signed off**. Its whole record
-run (run 17, [runs/r17_g1250_record.rst](runs/r17_g1250_record.rst): `make signoff
-RELEASE=2.0 SIGNOFF_ARGS=--record` on a clean clone of commit `4512ac6`, whose later
-commits before `69e8bbe` add the record, the picture target and documents) printed
-SIGNOFF PASS with 29 checks, and every own check passed with its 24 bad inputs. The
-release run from a clean checkout with `--release` has not finished at this commit.
+**Release 2.0** is commit `69e8bbe` (tag `v2.0`), and it is **signed off** (run 18,
+[runs/r18_g1250_release.rst](runs/r18_g1250_release.rst): `make signoff RELEASE=2.0
+SIGNOFF_ARGS=--release` on a clean clone with an empty build folder printed SIGNOFF PASS
+pluvialis_rts_g1250, 30 checks with the record check 21 of 21 and frozen 4 of 4, and
+every own check passed with its 24 bad inputs, in 97 minutes). Its record is
+runs/signoff.csv from the whole record run (run 17,
+[runs/r17_g1250_record.rst](runs/r17_g1250_record.rst), `make signoff RELEASE=2.0
+SIGNOFF_ARGS=--record` on a clean clone of commit `4512ac6`, whose later commits up to
+`69e8bbe` add the record, the picture target and documents). Release 1.0's and 1.1's
+final DEFs were rebuilt to their recorded hashes in both runs.
 
 CI builds two layouts from nothing: release 1.0's flow and release 1.1's ECO on it
 (with the function checks of release 1.1, the route gate, the early sign-off on the
