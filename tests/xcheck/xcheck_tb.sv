@@ -56,14 +56,15 @@ module xcheck_tb;
     .scan_out        (scan_out)
   );
 
-  // The core period is the release's, given as +period_ns, and has no default.
+  // The core period is the release's, given as +period_ns, and has no default. The
+  // clock starts only once it is read, so no edge depends on the order of start-up.
   real core_period_ns = 0.0;
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period_ns) || core_period_ns <= 0.0)
       $fatal(1, "XCHECK needs +period_ns, the release's core_clk period");
     $display("XCHECK core_clk period %0.3f ns", core_period_ns);
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
   end
-  always #(core_period_ns / 2.0) core_clk = ~core_clk;
   always #(PHY_HALF_NS) phy_clk = ~phy_clk;
 
   // CHECKS
