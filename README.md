@@ -56,7 +56,7 @@ routed).
 | worst regional gate enable slack (propagated clocks) | 377.2 ps | 346.6 ps (`u_cg_stage_west`) |
 | SLVT share of cells | 3.19% (clock trees) | 3.07% of 88,874 (clock trees) |
 | power at TT on the workload, of it clock | 207.98 mW, 12.41 mW | 216.63 mW, 12.96 mW |
-| leakage at TT and SS (`make leakage`), of it standard cells | 3.21 mW, 3.92 mW; 0.12 mW, 0.83 mW | 3.21 mW, 3.94 mW; 0.12 mW, 0.85 mW |
+| leakage at TT and SS (`make leakage` on the layouts of runs 15 and 17), of it standard cells | 3.21 mW, 3.92 mW; 0.12 mW, 0.83 mW | 3.21 mW, 3.94 mW; 0.12 mW, 0.85 mW |
 | static IR drop, VDD and VSS | 1.80% (12.6 mV), 1.95% (13.7 mV) | 1.90% (13.3 mV), 2.06% (14.4 mV) |
 | read issue, 8 core cycles | 8 cycles (6.81 ns) | 8 cycles (6.40 ns) |
 | read return, worst of 8 phase bins | 6.130 ns of 8.858 ns | 5.862 ns of 8.552 ns |
@@ -200,7 +200,8 @@ route gate, early sign-off on its placement, floorplan check and equivalence). A
 run of `.ci/run` on a clean clone of commit `4512ac6` with an empty HOME, pinned to 3
 processors while run 17 used the other 12: 33 passed, 0 failed, 89.0 minutes, of them
 31 for the grade (run 17 record). Later commits change documents, the record
-(runs/signoff.csv, which CI does not read) and the picture target only.
+(runs/signoff.csv, which CI does not read), the picture target, and the four-state
+check's clock start and a comment of a bad input, neither of which CI runs.
 
 Open:
 
