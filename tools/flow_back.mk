@@ -16,11 +16,23 @@ $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb flow/5_cts.tcl flow/timing_report
 $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/5_cts.odb flow/6_route.tcl flow/timing_report.tcl
 
 # ECO
-# One round in each mode on the routed design, scan shift first.
-$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_route.odb flow/7_eco.tcl flow/load.tcl flow/timing_report.tcl flow/settings.mk \
-    $(FUNC_SDC) $(SHIFT_SDC)
+# One round in each mode on the routed design, scan shift first. With CLOCK_LEAF_SPREAD
+# set, the routed clock trees are balanced first, in func and then in shift, each with a
+# timing session and a session that makes its steps on the routed database.
+ECO_START = $(if $(filter-out 0,$(CLOCK_LEAF_SPREAD)),7_clock,6_route)
+BALANCE = FLOW_DIR=$(FLOW_DIR) $(LAYOUT) -log $(LOG_DIR)/7_clock_$$step.log flow/7_clock.tcl > /dev/null 2>&1 \
+    || (tail -30 $(LOG_DIR)/7_clock_$$step.log; exit 1)
+
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_route.odb flow/7_eco.tcl flow/7_clock.tcl flow/load.tcl flow/timing_report.tcl \
+    flow/settings.mk $(FUNC_SDC) $(SHIFT_SDC)
 	mkdir -p $(LOG_DIR)
-	ECO_MODE=shift ECO_FROM=6_route ECO_TO=7_eco_shift \
+	$(if $(filter 7_clock,$(ECO_START)),set -e; \
+	    step=func; BALANCE_MODE=func BALANCE_FROM=6_route BALANCE_STEPS=func $(BALANCE); \
+	    step=func_apply; BALANCE_MODE=apply BALANCE_FROM=6_route BALANCE_TO=7_clock BALANCE_STEPS=func $(BALANCE); \
+	    step=shift; BALANCE_MODE=shift BALANCE_FROM=7_clock BALANCE_STEPS=shift $(BALANCE); \
+	    step=shift_apply; BALANCE_MODE=apply BALANCE_FROM=7_clock BALANCE_TO=7_clock BALANCE_STEPS=shift $(BALANCE); \
+	    grep -h "^Clock balance" $(LOG_DIR)/7_clock_*.log)
+	ECO_MODE=shift ECO_FROM=$(ECO_START) ECO_TO=7_eco_shift \
 	    $(LAYOUT) -log $(LOG_DIR)/7_eco_shift.log flow/7_eco.tcl > /dev/null 2>&1 || (tail -30 $(LOG_DIR)/7_eco_shift.log; exit 1)
 	ECO_MODE=func ECO_FROM=7_eco_shift ECO_TO=7_eco \
 	    $(LAYOUT) -log $(LOG_DIR)/7_eco.log flow/7_eco.tcl > /dev/null 2>&1 || (tail -30 $(LOG_DIR)/7_eco.log; exit 1)
@@ -65,11 +77,12 @@ cts-clock-report: $(FLOW_DIR)/5_cts.def
 
 route-clock-report: $(FINAL_DIR)/6_final.def $(FINAL_DIR)/6_final.spef
 	$(MAKE) --no-print-directory -f mk/checks.mk clock-report CLOCK_DESIGN=$< CLOCK_SPEF=$(FINAL_DIR)/6_final.spef \
-	    CLOCK_REPORT_FILE=$(FINAL_DIR)/reports/6_final.clock.txt
+	    CLOCK_REPORT_FILE=$(FINAL_DIR)/reports/6_final.clock$(BIN_SUFFIX).txt
 
 # HAND-OFF VIEWS
 # Copied or written from the final layout. The abstract and each corner's timing model
-# come from layout sessions of their own.
+# come from layout sessions of their own. Release 2.1 writes the constraints and the clock
+# report of each bin, named by BIN_SUFFIX, into one folder.
 VIEWS_DIR ?= $(BUILD)/views
 VIEW_WORK = $(VIEWS_DIR)/work
 VIEW_CORNERS = slow typical fast
@@ -79,8 +92,8 @@ VIEW_SHIFT_CORNERS = slow fast
 VIEW_SHIFT_SDC = $(VIEW_WORK)/$(DESIGN_TOP).shift_model.sdc
 VIEW_SHIFT_LIBS = $(VIEW_SHIFT_CORNERS:%=$(VIEWS_DIR)/$(DESIGN_TOP)_shift_%.lib)
 VIEW_COPIES = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP).,v spef gds odb def)
-VIEW_MODES = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP).,func.sdc shift.sdc)
-VIEW_CLOCK_REPORT = $(VIEWS_DIR)/$(DESIGN_TOP).clock.txt
+VIEW_MODES = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP).,func$(BIN_SUFFIX).sdc shift$(BIN_SUFFIX).sdc)
+VIEW_CLOCK_REPORT = $(VIEWS_DIR)/$(DESIGN_TOP).clock$(BIN_SUFFIX).txt
 
 .PHONY: views
 views: $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib) $(VIEW_SHIFT_LIBS) \
@@ -90,11 +103,13 @@ $(VIEW_COPIES): $(VIEWS_DIR)/$(DESIGN_TOP).%: $(FINAL_DIR)/6_final.%
 	mkdir -p $(@D)
 	cp $< $@
 
-# The per-region clock report of the routed design is handed off with the views.
+# The per-region clock report of the routed design is handed off with the views, with
+# its verdict. A target that it misses fails the checks (make checks), not the views.
 $(VIEW_CLOCK_REPORT): $(FINAL_DIR)/6_final.def $(FINAL_DIR)/6_final.spef
-	$(MAKE) --no-print-directory route-clock-report
+	$(MAKE) --no-print-directory route-clock-report || true
+	grep -q "^clock_report: " $(FINAL_DIR)/reports/6_final.clock$(BIN_SUFFIX).txt
 	mkdir -p $(@D)
-	cp $(FINAL_DIR)/reports/6_final.clock.txt $@
+	cp $(FINAL_DIR)/reports/6_final.clock$(BIN_SUFFIX).txt $@
 
 $(VIEWS_DIR)/$(DESIGN_TOP).lef: $(FINAL_DIR)/6_final.odb flow/9_views.tcl flow/load.tcl
 	mkdir -p $(VIEW_WORK)
@@ -131,13 +146,14 @@ $(VIEW_SHIFT_LIBS): $(VIEWS_DIR)/$(DESIGN_TOP)_shift_%.lib: $(FINAL_DIR)/6_final
 # Each mode's SDC is written by the timer from the routed layout, once the mode's own
 # constraints have resolved their references there. The same session records the
 # block's own port slacks, which check-views-sdc holds the written file to.
-$(VIEW_MODES): $(VIEWS_DIR)/$(DESIGN_TOP).%.sdc: constraints/$(DESIGN_TOP).%.sdc $(FINAL_DIR)/6_final.odb $(FINAL_DIR)/6_final.spef \
-    flow/9_views_sdc.tcl flow/load.tcl scripts/port_timing.tcl scripts/handoff_sdc.py
+$(VIEW_MODES): $(VIEWS_DIR)/$(DESIGN_TOP).%$(BIN_SUFFIX).sdc: constraints/$(DESIGN_TOP).%.sdc $(FINAL_DIR)/6_final.odb \
+    $(FINAL_DIR)/6_final.spef flow/9_views_sdc.tcl flow/load.tcl scripts/port_timing.tcl scripts/handoff_sdc.py
 	mkdir -p $(VIEW_WORK)
-	VIEW_MODE_SDC=$< VIEW_SDC_WRITTEN=$(VIEW_WORK)/$*.written.sdc VIEW_SDC_OWN=$(VIEW_WORK)/$*.own.txt \
-	    $(VIEW_LAYOUT) -log $(VIEW_WORK)/$*.sdc.log flow/9_views_sdc.tcl > /dev/null 2>&1 || (tail -30 $(VIEW_WORK)/$*.sdc.log; exit 1)
-	python3 scripts/handoff_sdc.py write --written $(VIEW_WORK)/$*.written.sdc --constraints $< \
-	    --own $(VIEW_WORK)/$*.own.txt --out $@
+	VIEW_MODE_SDC=$< VIEW_SDC_WRITTEN=$(VIEW_WORK)/$*$(BIN_SUFFIX).written.sdc VIEW_SDC_OWN=$(VIEW_WORK)/$*$(BIN_SUFFIX).own.txt \
+	    $(VIEW_LAYOUT) -log $(VIEW_WORK)/$*$(BIN_SUFFIX).sdc.log flow/9_views_sdc.tcl > /dev/null 2>&1 \
+	    || (tail -30 $(VIEW_WORK)/$*$(BIN_SUFFIX).sdc.log; exit 1)
+	python3 scripts/handoff_sdc.py write --written $(VIEW_WORK)/$*$(BIN_SUFFIX).written.sdc --constraints $< \
+	    --own $(VIEW_WORK)/$*$(BIN_SUFFIX).own.txt --out $@
 
 # PATH GROUPS
 # The ten worst setup paths of each group on one stage's database, with the split
