@@ -41,11 +41,28 @@ SIGNOFF_ARGS ?=
 
 # Release 2.0's frozen check compares its ports, pins and outline with release 1.1's
 # final layout, which is built first with release 1.1's own sources and settings.
-.PHONY: release-1-1-layout
+.PHONY: release-1-1-layout release-layouts signoff-bin
 release-1-1-layout:
 	$(MAKE) --no-print-directory RELEASE=1.1 FLOW_DIR=$(BUILD)/flow $(ECO_DIR)/6_final.def
 
-signoff: $(if $(filter 2.0,$(RELEASE)),release-1-1-layout) gds views $(FINAL_DIR)/reports/6_final.shift.corners.txt
+# Release 2.1 is released with releases 1.0, 1.1 and 2.0 rebuilt to their recorded final
+# DEFs, and is signed off in both bins, each with its own configuration, checks and views.
+release-layouts: release-1-1-layout
+	$(MAKE) --no-print-directory RELEASE=2.0 $(GRADE_BUILD)/flow/6_final.def
+	sha256sum -c signoff/final_defs.sha256
+
+ifeq ($(RELEASE),2.1)
+signoff: release-layouts
+	status=0; \
+	for bin in 1250 1175; do \
+	    $(MAKE) --no-print-directory signoff-bin RELEASE=2.1 BIN=$$bin || status=1; \
+	done; \
+	exit $$status
+else
+signoff: $(if $(filter 2.0,$(RELEASE)),release-1-1-layout) signoff-bin
+endif
+
+signoff-bin: gds views $(FINAL_DIR)/reports/6_final.shift.corners.txt
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS); \
 	status=$$?; \
 	$(MAKE) --no-print-directory route-gate checks check-floorplan check-views check-cases || status=1; \
@@ -55,10 +72,10 @@ ci:
 	bash .ci/run
 
 # The README's picture is the final layout, reduced to 640 pixels and 64 colours.
-README_PICTURE = runs/layout$(if $(filter 2.0,$(RELEASE)),_g1250).png
+README_PICTURE = runs/layout$(if $(filter 2.0,$(RELEASE)),_g1250)$(if $(filter 2.1,$(RELEASE)),_r21).png
 
 readme-picture: $(FINAL_DIR)/6_final.png
 	convert $< -resize 640x -colors 64 $(README_PICTURE)
 
 clean:
-	rm -rf $(BUILD)/flow $(BUILD)/eco $(BUILD)/signoff
+	rm -rf $(BUILD)/flow $(BUILD)/eco $(BUILD)/signoff $(GRADE_BUILD) $(BASE_BUILD)

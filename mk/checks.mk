@@ -12,6 +12,8 @@ VT_DESIGN ?= $(FINAL_DIR)/6_final.def
 GATED_DESIGN ?= $(FINAL_DIR)/6_final.def
 CLOCK_DESIGN ?= $(FINAL_DIR)/6_final.def
 CLOCK_SDC ?= $(FUNC_SDC)
+CLOCK_SHIFT_SDC ?= $(SHIFT_SDC)
+CLOCK_PENDING ?= signoff/pending
 CLOCK_SPEF ?= $(if $(filter $(FINAL_DIR)/6_final.def,$(CLOCK_DESIGN)),$(wildcard $(FINAL_DIR)/6_final.spef))
 SCAN_NETLIST ?= $(FINAL_DIR)/6_final.v
 SHIFT_NETLIST ?= $(FINAL_DIR)/6_final.v
@@ -40,7 +42,9 @@ $(CHECKS_DIR)/cells/%.v:
 .PHONY: checks vt-share gated-share read-issue-latency return-latency gate-check gate-share shift-exceptions issue-rates check-views \
     check-cases floorplan-targets route-targets
 
-checks: vt-share gated-share clock-report read-issue-latency return-latency gate-check xcheck scan-shift shift-exceptions
+# Release 2.1 adds the spare-capacity rule and its bad inputs (mk/spares.mk).
+checks: vt-share gated-share clock-report read-issue-latency return-latency gate-check xcheck scan-shift shift-exceptions \
+    $(if $(filter 2.1,$(RELEASE)),spare-capacity)
 
 # CELL AND CLOCK SHARES
 vt-share:
@@ -231,14 +235,14 @@ check-views: $(if $(filter $(DESIGN_TOP),$(VIEWS_TOP)),check-views-sdc)
 handoff-sdc-files:
 	mkdir -p $(HANDOFF_SDC_DIR)
 	for mode in $(HANDOFF_SDC_MODES); do \
-	    $(if $(HANDOFF_SDC_CASE),sed -f $(HANDOFF_SDC_CASE),cat) $(VIEWS_DIR)/$(VIEWS_TOP).$$mode.sdc > $(HANDOFF_SDC_DIR)/$$mode.sdc || exit 1; \
+	    $(if $(HANDOFF_SDC_CASE),sed -f $(HANDOFF_SDC_CASE),cat) $(VIEWS_DIR)/$(VIEWS_TOP).$$mode$(BIN_SUFFIX).sdc > $(HANDOFF_SDC_DIR)/$$mode.sdc || exit 1; \
 	done
 
 check-views-sdc: handoff-sdc-sessions
 	status=0; \
 	for mode in $(HANDOFF_SDC_MODES); do \
 	    python3 scripts/handoff_sdc.py check --mode $$mode --sdc $(HANDOFF_SDC_DIR)/$$mode.sdc \
-	        --own $(VIEWS_DIR)/work/$$mode.own.txt --tolerance $(HANDOFF_SDC_TOLERANCE) \
+	        --own $(VIEWS_DIR)/work/$$mode$(BIN_SUFFIX).own.txt --tolerance $(HANDOFF_SDC_TOLERANCE) \
 	        $(foreach corner,$(HANDOFF_SDC_CORNERS),--session $(corner) $(HANDOFF_SDC_DIR)/$$mode.$(corner).log $(HANDOFF_SDC_DIR)/$$mode.$(corner).txt) \
 	        || status=1; \
 	done; \
@@ -267,8 +271,11 @@ check-cases:
 	    ROUTE_DRC=tests/cases/route_gate_drc_marker.rpt,route_drc,route-gate/drc .*FAIL)
 	$(call expect_failure,vt-share VT_DESIGN=tests/cases/vt_share_slvt_heavy.def,vt_share,vt_share: FAIL)
 	$(call expect_failure,gated-share GATED_DESIGN=tests/cases/gated_share_trunk_heavy.v,gated_share,gated_share: FAIL)
-	$(call expect_failure,clock-report CLOCK_DESIGN=tests/cases/clock_report_no_tree.v \
-	    CLOCK_SDC=tests/cases/clock_report_small.sdc CLOCK_REPORT_FILE=$(CHECKS_DIR)/cases/clock_report_table.txt,clock_report,exceeds)
+	$(call expect_failure,clock-report CLOCK_DESIGN=tests/cases/clock_report_no_tree.v CLOCK_SDC=tests/cases/clock_report_small.sdc CLOCK_PENDING=/dev/null \
+	    CLOCK_SHIFT_SDC=tests/cases/clock_report_small_shift.sdc CLOCK_REPORT_FILE=$(CHECKS_DIR)/cases/clock_report_table.txt,clock_report,exceeds)
+	$(call expect_failure,clock-report CLOCK_DESIGN=tests/cases/clock_report_unshared_branches.v CLOCK_SDC=tests/cases/clock_report_small.sdc CLOCK_PENDING=/dev/null \
+	    CLOCK_SHIFT_SDC=tests/cases/clock_report_small_shift.sdc CLOCK_REPORT_FILE=$(CHECKS_DIR)/cases/clock_report_unshared.txt,clock_report_unshared,\
+	    FAIL. func: core_clk OCV spread [0-9.]* ps exceeds 60 ps; shift: scan_clk OCV spread [0-9.]* ps exceeds 60 ps$$)
 	$(call expect_failure,read-issue-latency LATENCY_CASE=tests/cases/latency_busy_bank.args,read_issue_latency,exceeds)
 	$(call expect_failure,return-latency RETURN_CASE=+earlier_read,return_latency,read return took)
 	$(call expect_failure,-f tools/sim.mk issue-rates ISSUE_RATE_CASE=tests/cases/issue_rate_lead_3.args,issue_rates,\
@@ -294,5 +301,7 @@ check-cases:
 	    HANDOFF_SDC_CASE=tests/cases/handoff_sdc_ideal_clock.sed,handoff_sdc_ideal_clock,ps with the hand-off constraints)
 	$(call expect_failure,check-views-sdc HANDOFF_SDC_MODES=func \
 	    HANDOFF_SDC_CASE=tests/cases/handoff_sdc_unknown_port.sed,handoff_sdc_unknown_port,reading the constraints)
+	$(if $(filter 2.1,$(RELEASE)),@$(MAKE) --no-print-directory -f mk/checks.mk spare-cases)
 
 include tools/checks.mk
+include mk/spares.mk

@@ -5,10 +5,15 @@
 ifndef RELEASE_1_0_DIR
 BUILD ?= build
 RELEASE ?= 1.1
-# Release 2.0 (the 1.25 GHz grade) is a new layout, built in a folder of its own.
+# Release 2.0 (the 1.25 GHz grade) and release 2.1 (the tape-out base of both bins) are
+# new layouts, each built in a folder of its own.
 GRADE_BUILD = $(BUILD)/g1250
+BASE_BUILD = $(BUILD)/r21
 ifeq ($(RELEASE),2.0)
 FLOW_DIR = $(GRADE_BUILD)/flow
+endif
+ifeq ($(RELEASE),2.1)
+FLOW_DIR = $(BASE_BUILD)/flow
 endif
 FLOW_DIR ?= $(BUILD)/flow
 ECO_DIR = $(BUILD)/eco
@@ -23,6 +28,9 @@ RELEASE_1_0_RTL = $(patsubst rtl/%,$(RELEASE_1_0_DIR)/rtl/%,$(RELEASE_1_1_RTL))
 # RELEASE=1.0 points the simulations, checks, views and sign-off at release 1.0's
 # rebuilt sources and the flow's layout. RELEASE=2.0 points them at the 1.25 GHz grade:
 # release 1.1's sources at core_clk 0.800 ns, laid out anew in $(GRADE_BUILD).
+# RELEASE=2.1 is the tape-out base: release 1.1's sources laid out once in $(BASE_BUILD)
+# at 0.800 ns with spare cells, and signed off in two bins. BIN picks the bin's
+# configuration, design file and period for the checks and views (1250 by default).
 ifeq ($(RELEASE),1.0)
 SIGNOFF_CONFIG = signoff/pluvialis_rts.toml
 DESIGN_JSON = eco/release_1_0.json
@@ -43,6 +51,25 @@ FINAL_DIR = $(FLOW_DIR)
 FINAL_DRC_REPORTS = 6_route.drc.rpt 7_eco_shift.drc.rpt 7_eco.drc.rpt
 VIEWS_DIR = $(GRADE_BUILD)/views
 RELEASE_BUILD = $(GRADE_BUILD)
+else ifeq ($(RELEASE),2.1)
+BIN ?= 1250
+ifeq ($(BIN),1250)
+DESIGN_JSON = design_g1250.json
+else ifeq ($(BIN),1175)
+DESIGN_JSON = design.json
+else
+$(error BIN is $(BIN), not 1175 or 1250)
+endif
+SIGNOFF_CONFIG = signoff/pluvialis_rts_r21_g$(BIN).toml
+DESIGN_RTL_DIR = rtl
+DESIGN_RTL = $(RELEASE_1_1_RTL)
+DESIGN_READY =
+FINAL_DIR = $(FLOW_DIR)
+FINAL_DRC_REPORTS = 6_route.drc.rpt 7_eco_shift.drc.rpt 7_eco.drc.rpt
+VIEWS_DIR = $(BASE_BUILD)/views
+RELEASE_BUILD = $(BASE_BUILD)/g$(BIN)
+BIN_SUFFIX = _g$(BIN)
+export BIN
 else ifeq ($(RELEASE),1.1)
 SIGNOFF_CONFIG = signoff/pluvialis_rts_eco.toml
 DESIGN_JSON = design.json
@@ -54,16 +81,21 @@ FINAL_DRC_REPORTS = eco_3_route.drc.rpt 7_eco_shift.drc.rpt 7_eco.drc.rpt
 VIEWS_DIR = $(BUILD)/views
 RELEASE_BUILD = $(BUILD)
 else
-$(error RELEASE is $(RELEASE), not 1.0, 1.1 or 2.0)
+$(error RELEASE is $(RELEASE), not 1.0, 1.1, 2.0 or 2.1)
 endif
 export RELEASE
 
 # CORE PERIOD
 # Every own check and the constraints take the core period from the release's design
-# file: 0.851 ns for releases 1.0 and 1.1, 0.800 ns for release 2.0.
-CORE_PERIOD_NS := $(shell python3 -c 'import json; print(format(next(c["period_ns"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"] if c["port"] == "core_clk"), ".3f"))')
+# file: 0.851 ns for releases 1.0 and 1.1, 0.800 ns for release 2.0, the bin's for
+# release 2.1. The layout is made at LAYOUT_PERIOD_PS, which is the same but for
+# release 2.1, whose one layout is closed at 0.800 ns for both bins.
+core_period_ns = $(shell python3 -c 'import json; print(format(next(c["period_ns"] for c in json.load(open("$(1)"))["clocks"] if c["port"] == "core_clk"), ".3f"))')
+CORE_PERIOD_NS := $(call core_period_ns,$(DESIGN_JSON))
 CORE_PERIOD_PS := $(shell python3 -c 'print(round(1000 * $(CORE_PERIOD_NS)))')
-export CORE_PERIOD_NS CORE_PERIOD_PS
+LAYOUT_PERIOD_PS := $(if $(filter 2.1,$(RELEASE)),$(shell python3 -c 'print(round(1000 * $(call core_period_ns,design_g1250.json)))'),$(CORE_PERIOD_PS))
+BIN_SUFFIX ?=
+export CORE_PERIOD_NS CORE_PERIOD_PS LAYOUT_PERIOD_PS
 
 .PHONY: release-1-0-src
 
