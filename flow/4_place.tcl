@@ -1,5 +1,6 @@
 source flow/load.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 source flow/timing_report.tcl
 
 load_stage 3_pdn slow 0
@@ -27,6 +28,7 @@ set file [open $::env(FLOW_DIR)/reports/scan_chains.txt w]
 puts $file [join $chains \n]
 close $file
 puts [join $chains \n]
+
 global_connect
 read_sdc $::env(FUNC_SDC)
 
@@ -60,13 +62,22 @@ foreach term [$block getBTerms] {
 }
 puts "Placement: $port_buffers input port buffers"
 
+# SPARE CELLS
+# Clusters go in once the chains are stitched, so that no chain takes a spare flop, and
+# are legalized with the design.
+if {$::env(SPARE_LOGIC) ne ""} {
+    insert_spares
+    hold_spares gates
+    global_connect
+}
+
 # REPAIR AND LEGALIZATION
 # The repair also builds the buffer tree of scan_en.
 estimate_parasitics -placement
 repair_design_with_scan
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(ECO_BUDGET)
 detailed_placement
 optimize_mirroring
 check_placement

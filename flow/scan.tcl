@@ -1,8 +1,9 @@
 # SCAN FLOPS
+# Spare flops are left out by name, so that no chain takes one.
 proc scan_flops {} {
     set flops {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
             lappend flops $inst
         }
     }

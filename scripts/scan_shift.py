@@ -20,14 +20,17 @@ def read_shape(path, top):
     else:
         design = netlist_reader.read_verilog([path], top)
     chains = sum(1 for port in design.ports if re.fullmatch(r"scan_in(\[\d+\])?", port))
-    masters = list(design.cells.values())
+    # Spare flops are kept off the chains by name.
+    masters = [master for cell, master in design.cells.items() if not cell.startswith("spare_")]
+    spares = [master for cell, master in design.cells.items() if cell.startswith("spare_")]
     scan_flops = sum(1 for master in masters if SCAN_FLOP.match(master))
     other_flops = sum(1 for master in masters if OTHER_FLOP.match(master))
-    return chains, scan_flops, other_flops
+    spare_flops = sum(1 for master in spares if SCAN_FLOP.match(master) or OTHER_FLOP.match(master))
+    return chains, scan_flops, other_flops, spare_flops
 
 
 def prepare(args):
-    chains, scan_flops, _ = read_shape(args.netlist, args.top)
+    chains, scan_flops, _, _ = read_shape(args.netlist, args.top)
     if chains == 0 or scan_flops == 0:
         print(f"scan_shift: FAIL, {args.netlist} has {chains} scan inputs and {scan_flops} scan flops",
               file=sys.stderr)
@@ -38,7 +41,7 @@ def prepare(args):
 
 
 def check(args):
-    chains, scan_flops, other_flops = read_shape(args.netlist, args.top)
+    chains, scan_flops, other_flops, spare_flops = read_shape(args.netlist, args.top)
     lengths = {}
     inverted = {}
     faults = []
@@ -68,7 +71,7 @@ def check(args):
             print(f"{chain:>5} {'-':>7} {'-':>9}")
     for fault in faults:
         print(fault)
-    print(f"scan flops {scan_flops}, other flops {other_flops} (off the chains)")
+    print(f"scan flops {scan_flops}, other flops {other_flops} (off the chains), spare flops {spare_flops} (off the chains)")
 
     # VERDICT
     problems = []
