@@ -1,5 +1,7 @@
 source flow/load.tcl
 source flow/timing_report.tcl
+source flow/spares.tcl
+source flow/slvt.tcl
 
 load_stage 4_place {slow fast}
 set block [ord::get_db_block]
@@ -187,6 +189,9 @@ foreach name [concat core_trunk_centre phy_root_delay_0 [lmap tap [dict keys $ta
 set_wire_rc -clock -layer $::env(CTS_CLOCK_LAYER)
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
     -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_SINK_CLUSTER)
+if {$::env(SPARE_FLOPS) ne ""} {
+    hold_spares flops
+}
 
 # WIDE TRUNK
 # Every clock net above the leaves, from the pins through the trunk and the upper
@@ -277,6 +282,9 @@ puts "Clock tree: $slvt clock cells in SLVT"
 # phy_clk port registers and at every crossing, so buffers go in at the phy_clk root
 # until the mean arrivals of the two trees meet. phy_clk is asynchronous in function,
 # and its port budgets count from its own mean arrival, so the delay costs nothing there.
+# Timed in func, each tree from its own pin, the delay left the phy_clk tree 42 ps early
+# in shift on release 2.0, because scan_clk reaches the two muxes over different wires.
+# CTS_BALANCE_MODE = shift times both trees from the scan_clk pin instead.
 proc clock_sinks {net} {
     set sinks {}
     set nets [list $net]
@@ -310,6 +318,15 @@ proc mean_arrival {pins} {
     expr {$total / [llength $pins]}
 }
 
+# With CTS_BALANCE_MODE = shift the means are those of scan_clk from its own pin, with
+# the muxes passing it, as in scan shift. The clock and the case are taken off again
+# before the timing behind the tree.
+set balance_mode $::env(CTS_BALANCE_MODE)
+if {$balance_mode eq "shift"} {
+    create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+    set_propagated_clock [all_clocks]
+    set_case_analysis 1 [get_ports test_mode]
+}
 estimate_parasitics -placement
 set core_sinks [clock_sinks $core_root]
 set phy_sinks [clock_sinks $phy_root]
@@ -334,8 +351,10 @@ while {$phy_mean < $core_mean && $step < 12} {
     set phy_mean [mean_arrival $phy_sinks]
 
     # A buffer that overshoots the core_clk mean by more than the shortfall it cured
-    # comes out again: every picosecond over the mean is phy_clk insertion delay.
-    if {abs($phy_mean - $core_mean) >= abs($before - $core_mean)} {
+    # comes out again: every picosecond over the mean is phy_clk insertion delay. In
+    # shift any overshoot takes it out, since the finer steps that follow only slow.
+    if {abs($phy_mean - $core_mean) >= abs($before - $core_mean)
+        || ($balance_mode eq "shift" && $phy_mean > $core_mean)} {
         set buffer [$block findInst phy_root_delay_$step]
         foreach term $loads {
             $term disconnect
@@ -351,8 +370,13 @@ while {$phy_mean < $core_mean && $step < 12} {
     set phy_tail $next
     incr step
 }
-puts [format "Clock tree: mean arrival core_clk %.1f ps, phy_clk %.1f ps after %d root buffers" \
-    $core_mean $phy_mean $step]
+puts [format "Clock tree: mean arrival at the core_clk tree %.1f ps, at the phy_clk tree %.1f ps in %s after %d root buffers" \
+    $core_mean $phy_mean $balance_mode $step]
+
+if {$balance_mode eq "shift"} {
+    unset_case_analysis [get_ports test_mode]
+    delete_clock [get_clocks scan_clk]
+}
 detailed_placement
 
 # TIMING BEHIND THE TREE
@@ -362,8 +386,11 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
 repair_design_with_scan
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin [expr {$::env(SETUP_MARGIN) + $::env(ECO_BUDGET)}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {$::env(SLVT_SHARE_LIMIT) > 0} {
+    swap_slvt_by_slack [expr {$::env(SETUP_MARGIN) + $::env(ECO_BUDGET)}] $::env(SLVT_SHARE_LIMIT) 3 20
+}
 detailed_placement
 check_placement
 

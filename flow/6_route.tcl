@@ -1,5 +1,6 @@
 source flow/load.tcl
 source flow/timing_report.tcl
+source flow/slvt.tcl
 
 # The tree stands, so the constraints propagate the clocks and count port budgets
 # from the mean arrival.
@@ -23,8 +24,11 @@ report_corners 6_global_route
 
 # REPAIR ON GLOBAL ROUTES
 repair_design_with_scan
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin [expr {$::env(SETUP_MARGIN) + $::env(ECO_BUDGET)}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {$::env(SLVT_SHARE_LIMIT) > 0} {
+    swap_slvt_by_slack [expr {$::env(SETUP_MARGIN) + $::env(ECO_BUDGET)}] $::env(SLVT_SHARE_LIMIT) 3 20
+}
 detailed_placement
 check_placement
 global_route -start_incremental

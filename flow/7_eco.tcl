@@ -1,5 +1,6 @@
 source flow/load.tcl
 source flow/timing_report.tcl
+source flow/slvt.tcl
 
 # One round for each mode, scan shift first, so that the functional round has the last
 # word. ECO_FROM and ECO_TO name the databases of the round.
@@ -85,6 +86,16 @@ if {$hold_slack < 0 || $setup_slack < 0} {
     check_placement
     save_stage $round
     extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+}
+
+# SLVT ON THE ROUTED DESIGN
+# Release 2.1 swaps data cells on the paths still under its repair target for their SLVT
+# twins on extracted wires. The twins share the footprint and pins, so the wiring stands.
+if {$mode eq "func" && $::env(SLVT_SHARE_LIMIT) > 0} {
+    set target [expr {$::env(SETUP_MARGIN) + $::env(ECO_BUDGET)}]
+    swap_slvt_by_slack $target $::env(SLVT_SHARE_LIMIT) 3 20
+    puts [format "ECO: after SLVT, worst setup %.1f ps, worst hold %.1f ps" [worst max] [worst min]]
+    save_stage $round
 }
 
 report_corners $round
