@@ -51,6 +51,16 @@ $(FLOW_DIR)/reports/6_final.shift.corners.txt: $(FLOW_DIR)/6_final.odb flow/shif
 	$(LAYOUT) -log $(LOG_DIR)/shift_timing.log flow/shift_timing.tcl > /dev/null 2>&1 || (tail -30 $(LOG_DIR)/shift_timing.log; exit 1)
 	cat $@
 
+# Each bin's period, in func, on the final layout (release 2.1).
+.PHONY: bin-timing
+bin-timing: $(FINAL_DIR)/reports/6_final.func_$(CORE_PERIOD_PS).corners.txt
+
+$(FINAL_DIR)/reports/6_final.func_$(CORE_PERIOD_PS).corners.txt: $(FINAL_DIR)/6_final.odb flow/bin_timing.tcl $(FUNC_SDC)
+	FLOW_DIR=$(FINAL_DIR) CORE_PERIOD_PS=$(CORE_PERIOD_PS) taskset -c $(FLOW_CPUS) laypnr -exit -no_splash -threads $(FLOW_THREADS) \
+	    -log $(FINAL_DIR)/logs/bin_timing_$(CORE_PERIOD_PS).log flow/bin_timing.tcl > /dev/null 2>&1 \
+	    || (tail -30 $(FINAL_DIR)/logs/bin_timing_$(CORE_PERIOD_PS).log; exit 1)
+	cat $@
+
 # GDS
 $(FINAL_DIR)/6_final.gds: $(FINAL_DIR)/6_final.def flow/stream_gds.py
 	$(KLAYOUT_PYTHON) flow/stream_gds.py --def $< --tech $(KLAYOUT_TECH) \
