@@ -26,6 +26,10 @@ Rows G1 to G5 are the review of release 2.0, the 1.25 GHz grade, which lays
 out release 1.1's RTL anew with core_clk at 0.800 ns in release 1.1's outline
 and pins.
 
+Rows T1 to T5 are the review of release 2.1, the tape-out base of both speed
+bins, which lays out release 1.1's RTL anew at 0.800 ns with spare cells, and
+is signed off at 0.851 ns and at 0.800 ns.
+
 Bench runs are named by their ``test=`` plusarg, and a directed case by its
 file in ``tests/cases``, which the ordering run replays. The ordering model
 and the pipeline model are the Murphi models run by ``make model``.
@@ -370,3 +374,67 @@ and the pipeline model are the Murphi models run by ``make model``.
        bench runs (``test=config``), far inside 48.
      - ``make gate-check RELEASE=2.0`` (four runs, all pass), which the
        grade's ``make signoff`` runs (run 17)
+   * - T1
+     - The requirements state their targets at SS with OCV. The sign-off's
+       skew figure was above the project's own clock report in releases 1.1
+       and 2.0 (69.2 against 40.0 ps, 65.9 against 37.2 ps), and a base built
+       with the same tree recipe would read the same while a report of the
+       nominal spread passed.
+     - serious
+     - The clock report covers every clock in every mode where it runs and
+       gives the nominal spread and the spread with the constraints' derates
+       and common-path credit. The sign-off's figure turned out to be
+       ``scan_clk`` in shift at SS, from the ``phy_clk`` tree's registers
+       (``u_phy_seq``) to the ``core_clk`` tree's (``u_bank_group0``): the
+       ``phy_clk`` root delay, sized in func, left that tree about 45 ps early
+       in shift. Release 2.1 sizes it from the ``scan_clk`` pin in shift, and
+       evens out the routed trees by threshold steps on clock cells. Releases
+       1.0, 1.1 and 2.0 miss 60 ps by both measures in shift and with OCV in
+       func, listed in signoff/pending (their layouts are frozen).
+     - ``make clock-report`` on releases 1.0, 1.1, 2.0 and 2.1 and its two bad
+       inputs; ``signoff run --only clocks`` on releases 1.1 and 2.0 (run 19)
+   * - T2
+     - The base was closed with a 5 ps repair margin, while a fix made from
+       spares in the cones that bind adds a gate and up to 50 um of wire, which
+       costs more than that slack at SS.
+     - serious
+     - The specification derives the budget at SS for the design's ten
+       commonest drivers: 104 ps, not the plan's 40, because the driver takes
+       a whole leg of wire and the spare's slow edge slows the load. The repair
+       margin is 5 ps plus the budget from placement on, with SLVT by slack on
+       the paths under it within 15% of cells. The base closes with 109.4 ps
+       on core_clk in the flow on the routed design. The four bits of the
+       arrival count's crossing keep about 67 ps against their 200 ps bound,
+       which no fix can use.
+     - routed path-group report of release 2.1 (run 20); ``make eco-budget``
+       and the specification, section ECO budget
+   * - T3
+     - Spares protected before tree synthesis stop the tree builder, and spare
+       scan flops present at stitching would be taken into the chains, where
+       the stitching's clock lookup would stop on a flop with no clock.
+     - serious
+     - Spare flops go in after stitching, are left out of the chains by name,
+       have their clock pins on the tie cell, and are held only after the
+       trees are built. The scan shift check counts them apart.
+     - release 2.1's tree stage (no stop) and ``make scan-shift RELEASE=2.1``
+       (run 20)
+   * - T4
+     - Clusters on a 20 um grid clear of halos and strips leave cells at the
+       edge of an excluded area, in a corner or in a narrow macro channel
+       short of the rule.
+     - serious
+     - Clusters go on an 18 by 8 um grid, and more go wherever a place in the
+       rows sees fewer than six within 22 um: 90 on the grid and 197 along
+       strips, halos, channels and edges. Every window of 25 um reaches 64 to
+       99 spare gates from its worst cell, against 60.
+     - ``make spare-capacity RELEASE=2.1`` per window and per unit, and its two
+       bad inputs (``make spare-cases``)
+   * - T5
+     - A rule of 24 gates within 25 um is smaller than the one fix on record,
+       release 1.1's 62 cells in one region.
+     - minor
+     - The rule is 60 spare gates and 4 spare flops within 25 um of any
+       standard cell, measured Manhattan, as a fix routes. With the macro
+       columns' halos that took 287 clusters, 3.83% of cells and 1.79% of the
+       core, about twice the plan's estimate.
+     - ``make spare-capacity RELEASE=2.1`` (run 20)

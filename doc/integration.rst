@@ -39,6 +39,18 @@ same top-level routing to its pins. Placement, clock trees and wiring are new,
 so the timing models, SPEF, netlist and hand-off SDC of the grade are its own,
 and the chip top must time the grade at 0.800 ns with its own views.
 
+Release 2.1 is the tape-out base of both speed bins: one new layout of release
+1.1's RTL at 0.800 ns, with spare cells, in release 1.1's outline, ports, pin
+shapes, pin layers and pin order. ``make views RELEASE=2.1`` writes its views
+into ``build/r21/views``. The netlist, LEF, DEF, GDS, SPEF, database and
+Liberty models serve both bins. The mode constraints and the clock report are
+written for each bin, as ``pluvialis_rts.func_g1175.sdc`` and
+``pluvialis_rts.func_g1250.sdc`` (shift alike) and
+``pluvialis_rts.clock_g1175.txt`` and ``pluvialis_rts.clock_g1250.txt``, by
+``make views RELEASE=2.1 BIN=1175`` and ``BIN=1250``. The chip top times the
+1.175 GHz bin with the ``g1175`` files and the 1.25 GHz bin with the ``g1250``
+files.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 30 50
@@ -477,6 +489,43 @@ estimates from typical-only models.
 
 The power of the standard cells comes from the activity of the sustained
 workload run and is given in the run records.
+
+
+Spare cells
+-----------
+
+Release 2.1 carries 287 clusters of spare cells for fixes in metal and vias
+only. Each cluster holds two NAND2x1, two NOR2x1, two INVx2, an AOI22x1, an
+OAI22x1, an XOR2x2 and a BUFx4, a scan-type flop (SDFHx1), a flop with
+asynchronous set and reset (DFFASRHQNx1) and a TIEHIx1, all RVT, in two rows
+around the cluster's centre. Every input is on the tie cell and every output is
+open. From every standard cell, at least 60 spare gates and 4 spare flops lie
+within 25 um (Manhattan); ``make spare-capacity RELEASE=2.1`` measures it on
+the final DEF.
+
+A fix uses a spare as follows:
+
+- It cuts the spare's inputs from the tie cell and wires them to the nets of
+  the fix. Inputs that the fix leaves unused stay on the tie cell, which holds
+  them at 1.
+- To clock a spare flop, it moves the clock pin from the tie cell to a leaf
+  net of the clock tree of the region whose registers the fix extends, within
+  reach of the cluster: a net driven by a ``clkbuf_leaf_*`` buffer below the
+  region's gate (``u_cg_*``) for gated registers, or below a trunk tap for
+  ungated ones. One more clock pin adds about 0.5 fF to a leaf net, well under
+  a picosecond.
+- The scan-type flop's ``SE`` is on the tie cell, so it loads ``SI``. A fix
+  that uses it moves ``SE`` to the nearest ``scan_en`` buffer net, which is 0
+  in function, and leaves ``SI`` on the tie cell. The flop stays off the scan
+  chains.
+- The reset flop's ``SETN`` and ``RESETN`` are held inactive by the tie cell.
+  A fix that needs an asynchronous reset moves ``RESETN`` to the reset output
+  of its domain's synchronizer (``u_core_reset`` or ``u_phy_reset``).
+
+The clusters of release 2.1's final layout, with their centres in um from the
+die's origin:
+
+.. include:: spare_clusters.rst
 
 
 Scan chains

@@ -1021,6 +1021,171 @@ limit it (58.5% and 77.2%). The regional gate checks allow the staging gates
 takes about 6.4% more core edges at 0.800 ns, but the longest quiet wait seen
 is 3 edges (design review row G5).
 
+Tape-out base (release 2.1)
+---------------------------
+
+Release 2.1 is the base layers that the chip tapes out for both speed bins. It
+lays out release 1.1's RTL once, in release 1.1's outline and pins, closed at
+``core_clk`` 0.800 ns, and it is signed off twice from the same netlist, DEF and
+GDS: as ``pluvialis_rts_r21_g1175`` at 0.851 ns under the requirements' limits
+(``design.json``) and as ``pluvialis_rts_r21_g1250`` at 0.800 ns under the
+grade's (``design_g1250.json``). ``make RELEASE=2.1`` builds it in
+``build/r21``, and ``BIN=1175`` or ``BIN=1250`` picks the configuration, the
+design file and the period of the checks and views. The layout itself is
+always made at 0.800 ns.
+
+A fix after tape-out may change wires and vias only. The base therefore
+carries spare cells, a setup margin that pays for a fix made from them, and
+clock trees that meet the tree targets in every mode with OCV.
+
+Spare cells
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - release 2.1
+   * - cluster
+     - two NAND2x1, two NOR2x1, two INVx2, AOI22x1, OAI22x1, XOR2x2 and
+       BUFx4 (ten logic gates), SDFHx1 and DFFASRHQNx1 (two flops, one with an
+       asynchronous reset) and a TIEHIx1, all RVT, named ``spare_NNN_role``
+   * - connections
+     - every input on the cluster's tie cell, clock pins included, outputs open
+   * - rule
+     - from the centre of every standard cell of the design, 60 spare logic
+       gates and 4 spare flops have their centres within 25 um, Manhattan,
+       which is six clusters
+   * - grid
+     - 18 by 8 um, centres clear of macros, their 2 um halos and every
+       placement blockage; every place in the rows sees six grid points within
+       22 um, which leaves 3 um for legalization and for the spread of a
+       cluster's cells
+   * - extra clusters
+     - wherever a place in the rows still sees fewer than six, one more goes at
+       the legal centre within 22 um that serves the most places still short
+   * - protection
+     - gates and tie cells held from placement on; flops held only after the
+       trees are built, since a held flop stops the tree builder
+   * - scan
+     - spares go in after the chains are stitched and are left out of them by
+       name; the scan shift check counts them apart
+
+We measure the rule in Manhattan distance because a fix routes in it. The 25 um
+reach and the 60 gates come from the one fix on record, release 1.1's, which
+added 62 cells in one region. ``make spare-capacity`` measures the rule on the
+final DEF for every design cell, per 25 um window and per unit, and fails on
+release 2.0's layout, which has no spares, and on release 2.1's layout without
+the spares of the drain's column (``make spare-cases``). The integration notes
+list the clusters.
+
+ECO budget
+~~~~~~~~~~
+
+A fix adds at least one spare gate to a path, with the wire from the path's
+driver to a cluster 25 um away and the wire back to the load. We price it at SS
+with the late derate, for the ten commonest drivers of the design, a spare
+NAND2x1 and an AO32x1 as the load (``make eco-budget``). Each leg is 25 um of
+the kit's mean signal wire (4.33 fF and 0.81 kohm), with its Elmore delay added
+to the timed arrival, and the net before the fix carries 1.5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - driver
+     - before (ps)
+     - after (ps)
+     - added (ps)
+   * - INVx1
+     - 74.1
+     - 180.9
+     - 106.7
+   * - AO32x1
+     - 97.8
+     - 208.8
+     - 110.9
+   * - OA332x1
+     - 120.0
+     - 238.9
+     - 119.0
+   * - AO22x1
+     - 94.5
+     - 206.9
+     - 112.4
+   * - BUFx2
+     - 80.2
+     - 173.1
+     - 92.9
+   * - OA331x1
+     - 115.1
+     - 233.8
+     - 118.6
+   * - BUFx4
+     - 89.5
+     - 173.4
+     - 83.9
+   * - AO33x2
+     - 98.5
+     - 190.9
+     - 92.4
+   * - AO331x1
+     - 107.5
+     - 217.2
+     - 109.7
+   * - AND2x2
+     - 82.6
+     - 175.8
+     - 93.2
+
+The mean is 104 ps, which is the budget. Most of it is not the spare's own
+delay: the driver's load grows by a whole leg of wire, and the x1 spare drives
+the other leg with a slow edge, which the load then pays for too. The budget is
+about 2.5 times the 40 ps that the plan estimated from the gate and the wire
+alone.
+
+The base closes with that slack in the flow on the routed design at 0.800 ns.
+The repair margin of placement, the tree stage and routing is release 1.x's
+5 ps plus the budget, and data cells on the paths under it take SLVT by slack,
+after hold repair in the tree and routing stages and once more on the routed
+design, within 15% of cells with the clock trees. An SLVT twin has the same
+footprint and pins as its LVT cell, so the swap on the routed design moves no
+wire. The four bits of the arrival count's Gray crossing are bounded at
+200 ps, not one period, and keep about 67 ps. No fix can use them, because a
+gate between a Gray register and its synchronizer would break the crossing.
+
+Clock trees in every mode
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every clock meets 380 ps of insertion delay and 60 ps of skew at SS in every
+mode where it runs, over flops, gated or not, and macro clock pins:
+``core_clk`` and ``phy_clk`` in func, and ``scan_clk`` in shift, where it
+reaches both trees through the clock muxes. Skew is met in two measures: the
+nominal spread of the registers' late arrivals with every derate removed, and
+the spread with the constraints' derates and common-path credit, the worst
+late arrival at one register less the early arrival at another, less the
+pessimism of the path that they share. ``make clock-report`` gives both for
+every clock, mode and region.
+
+The second measure adds to the first about a tenth of the delay that two
+registers do not share, and about 10 ps more because the kit's Liberty gives
+each input pin a range of capacitance, whose low end the timer takes for early
+arrivals. Two ``core_clk`` registers in different halves of the core share only
+the root and the trunk driver, about 12 ps of credit. A ``core_clk`` register
+and a ``phy_clk`` register in shift share only the ``scan_clk`` port's buffer,
+about 4 ps. The trees are therefore built to about 30 ps of nominal skew, and:
+
+- The ``phy_clk`` root delay is sized from the ``scan_clk`` pin in shift, with
+  both trees timed from it, where releases 1.x and 2.0 sized it from each
+  tree's own pin in func and left the ``phy_clk`` tree about 45 ps early in
+  shift.
+- After routing, clock cells step down from SLVT to LVT and RVT, on extracted
+  wires at the slow corner: the driver of every ``core_clk`` leaf net whose
+  latest register arrives more than 22 ps before the latest leaf, and the
+  ``phy_clk`` root buffers while the worst pair across the two trees in shift
+  shrinks. A step moves a branch by a few picoseconds and no wire.
+
 Decisions made during modelling
 -------------------------------
 

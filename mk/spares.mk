@@ -34,3 +34,12 @@ spare-cases:
 	    SPARE_REPORT=$(CHECKS_DIR)/cases/spare_capacity_none.txt SPARE_CLUSTERS_RST=,spare_none,spare_capacity: FAIL. no spare cells)
 	$(call expect_failure,-f mk/spares.mk spare-capacity SPARE_DEF=$(SPARE_DROPPED_DEF) \
 	    SPARE_REPORT=$(CHECKS_DIR)/cases/spare_capacity_dropped.txt SPARE_CLUSTERS_RST=,spare_dropped,spare_capacity: FAIL. [0-9]* cells short)
+
+# CLUSTER LIST
+# The integration notes include the cluster list of the release's final layout, which
+# this target writes into doc/ and which is committed with it.
+.PHONY: spare-list
+spare-list:
+	python3 scripts/spare_capacity.py $(SPARE_DEF) --lef $(SPARE_LEFS) --gates $(SPARE_GATES_NEEDED) --flops $(SPARE_FLOPS_NEEDED) \
+	    --radius $(SPARE_RADIUS) --clusters-rst doc/spare_clusters.rst > /dev/null
+	grep -c "^   \* - spare_" doc/spare_clusters.rst

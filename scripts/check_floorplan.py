@@ -315,8 +315,10 @@ class Checker:
     # SCAN CHAINS
     def chains(self):
         components = self.design.components
-        flops = {name for name, (master, _) in components.items() if master.startswith("SDFH")}
-        plain = [name for name, (master, _) in components.items() if re.match(r"DFFH?Q", master)]
+        # Spare flops (release 2.1) stay off the chains by name, their inputs on a tie cell.
+        spares = {name for name in components if unescape(name).startswith("spare_")}
+        flops = {name for name, (master, _) in components.items() if master.startswith("SDFH") and name not in spares}
+        plain = [name for name, (master, _) in components.items() if re.match(r"DFFH?Q", master) and name not in spares]
         self.report("chains", not plain, f"{len(plain)} flops without a scan twin {[unescape(name) for name in plain[:3]]}")
         if not flops:
             self.report("chains", False, "no scan flops")
