@@ -93,7 +93,18 @@ def fold_scan(text, scan_enable):
             return False
         return True
 
+    # Spare cells (release 2.1) drive nothing, so they leave the copy; a spare flop's SE
+    # is on the cluster's tie cell, not on the scan enable.
     edits = []
+    spare_nets = set()
+    for match, cell, name, pins in cells(text):
+        if name.lstrip("\\").startswith("spare_"):
+            edits.append((match.span(), ""))
+            spare_nets.update(net_name for pin, net_name in pins.items() if pin in ("Y", "Q", "QN", "H", "L"))
+    for match, cell, name, pins in cells(text):
+        if not name.lstrip("\\").startswith("spare_") and spare_nets & set(pins.values()):
+            fail(f"{name}: connected to a net that a spare cell drives")
+    flops = [flop for flop in flops if not flop[2].lstrip("\\").startswith("spare_")]
     for match, cell, name, pins in flops:
         source = pins["SE"]
         inverted = False
