@@ -235,14 +235,14 @@ check-views: $(if $(filter $(DESIGN_TOP),$(VIEWS_TOP)),check-views-sdc)
 handoff-sdc-files:
 	mkdir -p $(HANDOFF_SDC_DIR)
 	for mode in $(HANDOFF_SDC_MODES); do \
-	    $(if $(HANDOFF_SDC_CASE),sed -f $(HANDOFF_SDC_CASE),cat) $(VIEWS_DIR)/$(VIEWS_TOP).$$mode$(BIN_SUFFIX).sdc > $(HANDOFF_SDC_DIR)/$$mode.sdc || exit 1; \
+	    $(if $(HANDOFF_SDC_CASE),sed -f $(HANDOFF_SDC_CASE),cat) $(VIEWS_DIR)/$(VIEWS_TOP).$${mode}$(BIN_SUFFIX).sdc > $(HANDOFF_SDC_DIR)/$$mode.sdc || exit 1; \
 	done
 
 check-views-sdc: handoff-sdc-sessions
 	status=0; \
 	for mode in $(HANDOFF_SDC_MODES); do \
 	    python3 scripts/handoff_sdc.py check --mode $$mode --sdc $(HANDOFF_SDC_DIR)/$$mode.sdc \
-	        --own $(VIEWS_DIR)/work/$$mode$(BIN_SUFFIX).own.txt --tolerance $(HANDOFF_SDC_TOLERANCE) \
+	        --own $(VIEWS_DIR)/work/$${mode}$(BIN_SUFFIX).own.txt --tolerance $(HANDOFF_SDC_TOLERANCE) \
 	        $(foreach corner,$(HANDOFF_SDC_CORNERS),--session $(corner) $(HANDOFF_SDC_DIR)/$$mode.$(corner).log $(HANDOFF_SDC_DIR)/$$mode.$(corner).txt) \
 	        || status=1; \
 	done; \
