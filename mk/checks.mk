@@ -42,9 +42,10 @@ $(CHECKS_DIR)/cells/%.v:
 .PHONY: checks vt-share gated-share read-issue-latency return-latency gate-check gate-share shift-exceptions issue-rates check-views \
     check-cases floorplan-targets route-targets
 
-# Release 2.1 adds the spare-capacity rule and its bad inputs (mk/spares.mk).
+# Release 2.1 adds the spare-capacity rule (mk/spares.mk), the gates' open share and the
+# issue rates at each bin's period.
 checks: vt-share gated-share clock-report read-issue-latency return-latency gate-check xcheck scan-shift shift-exceptions \
-    $(if $(filter 2.1,$(RELEASE)),spare-capacity)
+    $(if $(filter 2.1,$(RELEASE)),spare-capacity gate-share issue-rates)
 
 # CELL AND CLOCK SHARES
 vt-share:
@@ -128,7 +129,7 @@ gate-check: $(GATE_READY)
 # The error limit is raised because the simulator ends a run at its first error,
 # before the shares are printed, and release 1.0's RTL fails the staging check.
 # The errors are counted instead, and they still fail the target.
-GATE_SHARE_RTL ?= $(if $(filter 2.0,$(RELEASE)),1.1,$(RELEASE))
+GATE_SHARE_RTL ?= $(if $(filter 2.0 2.1,$(RELEASE)),1.1,$(RELEASE))
 GATE_SHARE_RUNS ?= +test=workload,+test=core_reset,+test=reset_idle
 GATE_SHARE_DIR = $(CHECKS_DIR)/gate_share_$(subst .,_,$(GATE_SHARE_RTL))
 GATE_SHARE_SOURCES = $(if $(filter 1.0,$(GATE_SHARE_RTL)),$(RELEASE_1_0_RTL),$(RELEASE_1_1_RTL))
