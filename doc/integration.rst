@@ -174,9 +174,11 @@ and FF in both modes.
 The timer leaves out the reasons of the exceptions, which are these. Every
 bound of one core period is written in the constraints from ``core_period``,
 which takes the release's period in ps from ``CORE_PERIOD_PS`` (851 for
-releases 1.0 and 1.1, 800 for release 2.0). The flow sets it from the
-release's design file and the sign-off from its configuration. The arrival
-count's 200 ps bound is the same in every release.
+releases 1.0 and 1.1, 800 for release 2.0, and for release 2.1 851 in the
+1.175 GHz bin and 800 in the 1.25 GHz bin, whose hand-off files carry the
+suffixes ``_g1175`` and ``_g1250``). The flow sets it from the release's design
+file and the sign-off from its configuration; release 2.1's layout is made at
+800. The arrival count's 200 ps bound is the same in every release.
 
 .. list-table::
    :header-rows: 1
