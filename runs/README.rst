@@ -195,3 +195,40 @@ standard-cell area with macros and the utilization of the core.
      - 0
      - 0
      - 19,535 um2, 67.4%; IR 1.90% / 2.06%; frozen 4 of 4
+   * - `19 <r19_clock_skew_trace.rst>`_
+     - releases 1.1 and 2.0, rebuilt at commit a8ad105
+     - sign-off clocks check alone: the skew figure is scan_clk in shift at SS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_skew_ns 69.2 and 65.9 ps
+   * - `20 <r20_r21_layout.rst>`_
+     - release 2.1, levers and clock attempts, final DEF sha256
+       372386266e84d2e6fa5c0a778800e66eb30cd4ca2895f3119520cbca41cef60c
+     - GDS, whole sign-off without ``--record``: 29 pass, record missing
+     - +109.4 (crossings +66.7; sign-off core_clk +116.5)
+     - 0
+     - +11.0 (sign-off +9.6)
+     - 0
+     - 0
+     - 20,410 um2, 71.0%; 287 spare clusters
+   * - `21 <r21_r21_records.rst>`_
+     - release 2.1 at 0.851 ns, commit 5da3f3c, clean clone
+     - whole sign-off with ``--record``: SIGNOFF PASS pluvialis_rts_r21_g1175, 29 checks
+     - +160.4 (sign-off core_clk +167.5, crossing +67.1)
+     - 0
+     - +11.0 (sign-off +9.6)
+     - 0
+     - 0
+     - 71.0%; IR 1.80% / 1.95%; frozen 4 of 4
+   * - `22 <r21_r21_records.rst>`_
+     - release 2.1 at 0.800 ns, commit 65aa986, same clone
+     - whole sign-off with ``--record``: SIGNOFF PASS pluvialis_rts_r21_g1250, 29 checks
+     - +109.4 (sign-off core_clk +116.5, crossing +67.1)
+     - 0
+     - +11.0 (sign-off +9.6)
+     - 0
+     - 0
+     - 71.0%; IR 1.90% / 2.06%; frozen 4 of 4

@@ -56,3 +56,41 @@ pluvialis_rts_g1250,setup_slack_ns,0.024187
 pluvialis_rts_g1250,synth_cells,77497
 pluvialis_rts_g1250,timed_endpoints,80992
 pluvialis_rts_g1250,wire_length_um,742146
+pluvialis_rts_r21_g1175,bench_cycles,10559
+pluvialis_rts_r21_g1175,bench_issue_rate_pct,95.9
+pluvialis_rts_r21_g1175,bench_read_wait_max_ns,36.6
+pluvialis_rts_r21_g1175,bench_return_latency_max_ns,6.13
+pluvialis_rts_r21_g1175,bench_workload_end_ns,8591.2
+pluvialis_rts_r21_g1175,bench_workload_start_ns,1087.2
+pluvialis_rts_r21_g1175,cell_area_um2,15098.7
+pluvialis_rts_r21_g1175,core_area_um2,28962.9
+pluvialis_rts_r21_g1175,die_area_um2,29747.2
+pluvialis_rts_r21_g1175,excepted_endpoints,154
+pluvialis_rts_r21_g1175,exceptions,20
+pluvialis_rts_r21_g1175,hold_slack_ns,0.009607
+pluvialis_rts_r21_g1175,max_delays_ns,1.501
+pluvialis_rts_r21_g1175,period_ns,0.851
+pluvialis_rts_r21_g1175,power_mw,210.678
+pluvialis_rts_r21_g1175,setup_slack_ns,0.067122
+pluvialis_rts_r21_g1175,synth_cells,77497
+pluvialis_rts_r21_g1175,timed_endpoints,80992
+pluvialis_rts_r21_g1175,wire_length_um,752034
+pluvialis_rts_r21_g1250,bench_cycles,11230
+pluvialis_rts_r21_g1250,bench_issue_rate_pct,95.8
+pluvialis_rts_r21_g1250,bench_read_wait_max_ns,40.8
+pluvialis_rts_r21_g1250,bench_return_latency_max_ns,5.862
+pluvialis_rts_r21_g1250,bench_workload_end_ns,8589.3
+pluvialis_rts_r21_g1250,bench_workload_start_ns,1085.3
+pluvialis_rts_r21_g1250,cell_area_um2,15098.7
+pluvialis_rts_r21_g1250,core_area_um2,28962.9
+pluvialis_rts_r21_g1250,die_area_um2,29747.2
+pluvialis_rts_r21_g1250,excepted_endpoints,154
+pluvialis_rts_r21_g1250,exceptions,20
+pluvialis_rts_r21_g1250,hold_slack_ns,0.009607
+pluvialis_rts_r21_g1250,max_delays_ns,1.4
+pluvialis_rts_r21_g1250,period_ns,0.8
+pluvialis_rts_r21_g1250,power_mw,219.503
+pluvialis_rts_r21_g1250,setup_slack_ns,0.067122
+pluvialis_rts_r21_g1250,synth_cells,77497
+pluvialis_rts_r21_g1250,timed_endpoints,80992
+pluvialis_rts_r21_g1250,wire_length_um,752034
