@@ -80,7 +80,15 @@ checks four runs, four-state check, scan shift 12 chains, shift-mode cuts,
 spare capacity, gate share and issue rates), ``make check-views`` (both
 hand-off SDCs within 0.5 ps), ``make route-gate`` and ``make check-floorplan``
 all passed. The worst regional enable slack is 394.3 ps at 0.851 ns and
-343.3 ps at 0.800 ns. ``make check-cases`` per bin: see the release run.
+343.3 ps at 0.800 ns; the gates are open 95.7% (0.800 ns) and 95.5% (0.851 ns)
+of the core edges in ``test=workload``, and the issue rate script gives 95.8%
+and 95.9%. ``make check-cases`` failed all 27 bad inputs as intended in each
+bin (25 of the earlier releases' kind at the bin's period, and the two spare
+cases: no spares, and the drain's column without them).
+
+``make -f mk/checks.mk issue-rates`` alone stops with no bench file list
+(``/bench.f``), since ``BENCH_DIR`` comes from the simulation include that only
+the Makefile reads; ``make issue-rates``, which ``make checks`` runs, works.
 
 Not run here: the release run from a clean checkout with ``--release``, which
 also rebuilds release 2.0's final DEF.
