@@ -184,6 +184,8 @@ shift-exceptions:
 # alone. Outside CI, about five minutes on four processors. The testbench's file list is
 # made by the Makefile, because this file is also read alone, before the one that names it.
 ISSUE_RATE_CASE ?=
+# The bench folder is the simulation include's, when this file is read alone.
+BENCH_DIR ?= $(if $(filter 2.0 2.1,$(RELEASE)),$(RELEASE_BUILD)/bench,build/bench$(if $(filter 1.0,$(RELEASE)),_1_0))
 ISSUE_RATE_JOBS ?= 4
 issue-rates:
 	@$(MAKE) --no-print-directory -f Makefile sim-files > /dev/null
