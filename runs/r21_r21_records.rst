@@ -86,9 +86,26 @@ and 95.9%. ``make check-cases`` failed all 27 bad inputs as intended in each
 bin (25 of the earlier releases' kind at the bin's period, and the two spare
 cases: no spares, and the drain's column without them).
 
-``make -f mk/checks.mk issue-rates`` alone stops with no bench file list
-(``/bench.f``), since ``BENCH_DIR`` comes from the simulation include that only
-the Makefile reads; ``make issue-rates``, which ``make checks`` runs, works.
+``make -f mk/checks.mk issue-rates`` alone stopped with no bench file list
+(``/bench.f``), since ``BENCH_DIR`` came from the simulation include that only
+the Makefile reads; ``make issue-rates``, which ``make checks`` runs, worked.
+mk/checks.mk now sets the same folder when it is read alone (95.8% at 0.800 ns
+so).
 
 Not run here: the release run from a clean checkout with ``--release``, which
 also rebuilds release 2.0's final DEF.
+
+CI dry run and older releases
+-----------------------------
+
+``.ci/run`` on another clean clone of commit ``65aa986``, with HOME empty and
+the machine's environment otherwise, pinned to three processors (``taskset -c
+12-14``, ``FLOW_CPUS=12-14`` given to make): 35 passed, 0 failed, 47.5 minutes
+(function 16.2, release 1.x 16.8, release 2.1 14.6). Run 22 and the checks of
+both bins ran beside it on other processors. A first try with the whole
+environment cleared (``env -i``) failed every layout step, since it dropped
+``FLOW_HOME``; that was the try's fault, not CI's.
+
+Release 2.0 rebuilt from a copy of commit ``77d63c4``'s files to its recorded
+final DEF (19548ff1...), and releases 1.0 and 1.1 in run 21's clone of
+``4a043ff`` to theirs; no flow script changed after ``4a043ff``.

@@ -9,14 +9,91 @@ latency and sends them through a two-clock crossing to the PHY on the east edge.
 data is corrected and returned in request order. The block is built flat in ASAP7 at
 1.175 GHz (core_clk) and 533 MHz (phy_clk), with about 77,000 synthesized cells and 24
 register files. Release 2.0 is a faster grade of the same design for a 1.25 GHz core
-clock (core_clk 0.800 ns), laid out anew in release 1.1's outline and pins.
+clock (core_clk 0.800 ns), laid out anew in release 1.1's outline and pins. Release 2.1
+is the tape-out base of both bins: one layout of release 1.1's RTL at 0.800 ns, with
+spare cells, signed off at 0.851 ns and at 0.800 ns.
 
-![Routed layout, 240 x 120 um core](runs/layout_g1250.png)
+![Routed layout, 240 x 120 um core](runs/layout_r21.png)
 
-The routed layout of release 2.0 (run 18): staging and directory columns at the west,
+The routed layout of release 2.1 (run 20): staging and directory columns at the west,
 the bank queues and scheduler in the middle, the return buffer and command crossing at
-the east. Release 1.1's layout, the ECO on release 1.0's, is
-[runs/layout.png](runs/layout.png).
+the east. Release 2.0's layout is [runs/layout_g1250.png](runs/layout_g1250.png) and
+release 1.1's, the ECO on release 1.0's, is [runs/layout.png](runs/layout.png).
+
+## Release 2.1, the tape-out base
+
+Release 2.1 lays out release 1.1's RTL and testbench (`rtl/`, `tb/`, unchanged) once, in
+release 1.1's outline and pins, closed at core_clk 0.800 ns, and signs it off twice from
+the same netlist, DEF and GDS: `pluvialis_rts_r21_g1175` at 0.851 ns under the
+requirements' limits (`signoff/pluvialis_rts_r21_g1175.toml`, `design.json`) and
+`pluvialis_rts_r21_g1250` at 0.800 ns under the grade's
+(`signoff/pluvialis_rts_r21_g1250.toml`, `design_g1250.json`). Every make target takes
+`RELEASE=2.1`, builds the layout in `build/r21` and runs the checks and views of the bin
+that `BIN` names (1250 by default) at that bin's period; `make signoff RELEASE=2.1`
+rebuilds releases 1.0, 1.1 and 2.0 to their recorded final DEFs
+(`signoff/final_defs.sha256`) and runs both bins.
+
+The base carries 287 clusters of spare cells (ten gates, two flops and a tie cell each),
+so that a later fix can be made in wires and vias only. From every standard cell at
+least 60 spare gates and 4 spare flops lie within 25 um, measured Manhattan, as a fix
+routes. The specification derives the setup cost of such a fix at SS, a spare gate with
+25 um of wire to it and back, as 104 ps (the plan estimated 40), and the base is closed
+with that slack on every core_clk path: the repair margin is release 1.x's 5 ps plus the
+budget, and data cells on the paths still under it take SLVT by slack, after the trees,
+at global route and once more on the routed design, where the twins share footprint and
+pins and no wire moves. Repeaters and region placement were not needed, since the paths
+that bind are over 600 ps of cells and under 20 ps of wire (run 20).
+
+Every clock meets 380 ps of insertion delay and 60 ps of skew in every mode where it
+runs, both as the nominal spread and with the constraints' OCV derates and common-path
+credit (`make clock-report`). The `phy_clk` root delay is sized from the `scan_clk` pin
+in shift, and after routing clock cells step down from SLVT, one threshold at a time,
+to even out core_clk's early leaves and the two trees in shift. Releases 1.0, 1.1 and
+2.0 miss 60 ps: their `phy_clk` root delay, sized in func, left the `phy_clk` tree about
+45 ps early in shift, which is what the sign-off's `clock_skew_ns` of 65.9 and 69.2 ps
+measured (run 19). Release 1.x misses a target of the requirements there, and release
+2.1 meets it.
+
+| figure | release 1.1 (run 15) | release 2.0 (run 17) | release 2.1 (run 20 layout; runs 21 and 22, the record runs of commits `5da3f3c` and `65aa986`) |
+|---|---|---|---|
+| core_clk period | 0.851 ns | 0.800 ns | 0.800 ns layout; bins 0.851 ns and 0.800 ns |
+| setup at SS, sign-off | +33.3 ps | +24.2 ps | 0.800 ns: +67.1 ps (the arrival count's Gray crossing, bounded at 200 ps), core_clk +116.5 ps; 0.851 ns: +67.1 ps (the same crossing), core_clk +167.5 ps |
+| setup at SS, flow on the routed design | +23.3 ps | +15.1 ps | 0.800 ns: core_clk +109.4 ps, crossings +66.7 ps; 0.851 ns: core_clk +160.4 ps, crossings +66.7 ps |
+| ECO budget, slack against it | none | none | 104 ps; core_clk +109.4 ps in the flow; the crossing's four bits keep +66.7 ps, where no fix can put a gate |
+| hold at FF, sign-off; flow func and shift | +7.1 ps; +7.6, +4.2 ps | +8.4 ps; +9.5, +9.5 ps | +9.6 ps at both periods; +11.0, +11.0 ps at both periods |
+| core_clk, func: insertion; nominal spread; spread with OCV | 321.2; 39.1; 71.7 ps | 313.1; 37.4; 64.0 ps | 312.5; 21.5; 52.0 ps |
+| phy_clk, func | 296.1; 11.3; 29.2 ps | 291.0; 12.6; 27.9 ps | 341.8; 16.5; 32.7 ps |
+| scan_clk, shift | 333.4; 71.4; 103.5 ps | 322.9; 68.0; 98.3 ps | 323.9; 22.9; 56.4 ps |
+| sign-off's `clock_skew_ns` (scan_clk, shift, SS) | 69.2 ps | 65.9 ps | 32.1 ps |
+| gated share; worst regional enable slack | 92.10%; 377.2 ps | 92.10%; 346.6 ps | 92.10%; 343.3 ps at 0.800 ns |
+| SLVT share of cells | 3.19% (clock trees) | 3.07% (clock trees) | 3.29% of 97,313: clock trees and 623 data cells |
+| power at TT on the workload, of it clock | 207.98 mW, 12.41 mW | 216.63 mW, 12.96 mW | 219.50 mW, 15.43 mW (0.800 ns); 210.68 mW, 14.58 mW (0.851 ns) |
+| leakage at TT and SS; standard cells; spares | 3.21, 3.92 mW; 0.12, 0.83 mW | 3.21, 3.94 mW; 0.12, 0.85 mW | 3.24, 4.21 mW; 0.150, 1.120 mW; 0.5, 7.3 uW (0.3% and 0.7% of the cells') |
+| static IR drop, VDD and VSS | 1.80%, 1.95% | 1.90%, 2.06% | 1.90% (13.3 mV), 2.06% (14.4 mV) at 0.800 ns; 1.80%, 1.95% at 0.851 ns |
+| read issue, 8 core cycles | 8 cycles (6.81 ns) | 8 cycles (6.40 ns) | 8 cycles at both periods (6.81 and 6.40 ns) |
+| read return, worst of 8 phase bins | 6.130 of 8.858 ns | 5.862 of 8.552 ns | 5.862 of 8.552 ns (0.800 ns); 6.130 of 8.858 ns (0.851 ns) |
+| issue rate, sustained workload | 95.9% | 95.8% | 95.8% (0.800 ns); 95.9% (0.851 ns) |
+| cells synthesized; placed with and without spares | 77,967; 87,995 | 77,497; 88,874 | 77,497; 97,313 and 93,582 |
+| utilization (sign-off) | 67.1% | 67.4% | 70.96% |
+| spares | none | none | 287 clusters: 2,870 gates, 574 flops, 287 tie cells; 3.83% of cells, 1.79% of the core; at least 64 gates and 12 flops in reach of every cell (rule 60 and 4) |
+| frozen check against release 1.1 | not applicable | 4 of 4 | 4 of 4 in both bins: ports, pins, pin order, outline unchanged |
+
+Release 2.1's clock report per region, at 0.800 ns on the routed design (ps: insertion
+with derates; nominal spread; spread with OCV). In shift the regions read the same
+spreads and 11.4 ps more insertion.
+
+| region | core_clk | scan_clk, shift |
+|---|---|---|
+| trunk (ungated) | 312.5; 21.5; 49.6 | 323.9; 21.5; 49.6 |
+| bank groups 0 to 3 | 300.2 to 309.0; 9.6 to 17.7; 26.0 to 32.2 | 311.6 to 320.4; same spreads |
+| return east, west | 303.4, 298.9; 12.6, 8.0; 31.0, 20.7 | 314.8, 310.3 |
+| staging east, west | 301.3, 307.7; 10.6, 16.5; 29.8, 34.2 | 312.7, 319.1 |
+| phy_clk tree | 341.8; 16.5; 32.7 (func) | 317.1; 16.5; 32.7 |
+
+The spares cost 3.83% of the cells, about twice the plan's 2%: the Manhattan reach
+covers 1,250 um2 where a circle of 25 um covers 1,963, and the macro columns with their
+halos take half of the grid's places, so 197 of the 287 clusters stand along halos,
+channels and edges. The spares leak 0.3% of the standard cells' leakage at TT.
 
 ## Release 2.0, the 1.25 GHz grade
 
@@ -192,16 +269,24 @@ SIGNOFF_ARGS=--record` on a clean clone of commit `4512ac6`, whose later commits
 `69e8bbe` add the record, the picture target and documents). Release 1.0's and 1.1's
 final DEFs were rebuilt to their recorded hashes in both runs.
 
+**Release 2.1** is not yet released. Its layout was signed off in both bins by the
+record runs of commits `5da3f3c` and `65aa986` (runs 21 and 22, SIGNOFF PASS
+pluvialis_rts_r21_g1175 and SIGNOFF PASS pluvialis_rts_r21_g1250, 29 checks each,
+[runs/r21_r21_records.rst](runs/r21_r21_records.rst)); the release run from
+a clean checkout with `--release`, which also rebuilds releases 1.0, 1.1 and 2.0 to
+their recorded final DEFs, has not been run. Release 2.1 is signed off only when both
+configurations print SIGNOFF PASS in that run.
+
 CI builds two layouts from nothing: release 1.0's flow and release 1.1's ECO on it
 (with the function checks of release 1.1, the route gate, the early sign-off on the
-ECO's placement, the floorplan check and equivalence), then the grade's own layout of
+ECO's placement, the floorplan check and equivalence), then release 2.1's layout of
 `rtl/` at 0.800 ns through its final routed timing (with its testbench at 0.800 ns,
-route gate, early sign-off on its placement, floorplan check and equivalence). A dry
-run of `.ci/run` on a clean clone of commit `4512ac6` with an empty HOME, pinned to 3
-processors while run 17 used the other 12: 33 passed, 0 failed, 89.0 minutes, of them
-31 for the grade (run 17 record). Later commits change documents, the record
-(runs/signoff.csv, which CI does not read), the picture target, and the four-state
-check's clock start and a comment of a bad input, neither of which CI runs.
+route gate, early sign-off on its placement, floorplan check, spare-capacity rule,
+clock report in both modes and equivalence). Release 2.0's layout is no longer built in
+CI; its release run (run 18) and the release runs of release 2.1 rebuild it. A dry run of `.ci/run` on a clean clone of commit `65aa986` with an empty
+HOME, pinned to 3 processors while run 22 and the checks of both bins used others: 35
+passed, 0 failed, 47.5 minutes (function 16.2, release 1.x 16.8, release 2.1 14.6).
+Later commits change run records, documents and the README only.
 
 Open:
 
@@ -225,11 +310,24 @@ Open:
   (730 ps of cells, 9 ps of wire).
 - The grade's frozen check covers ports, pins, pin order and outline only. Its M8 and
   M9 power straps come from the same grid script as release 1.1's but are not compared.
-- The sign-off's own `clock_skew_ns` figure reads 65.9 ps for release 2.0 and 69.2 ps
-  for release 1.1, above the 60 ps target, while the own clock report, which holds the
-  target per clock over flops and macro pins at SS on the routed design, reads 37.2 ps
-  and 40.0 ps, and the sign-off's clocks check passes. What the sign-off's figure spans
-  was not traced.
+- Releases 1.0, 1.1 and 2.0 miss the requirements' 60 ps skew target, and their layouts
+  are frozen: scan_clk in shift spreads 71.4 ps nominal and 103.5 ps with OCV (release
+  2.0: 68.0 and 98.3 ps), because their `phy_clk` root delay, sized in func, left the
+  `phy_clk` tree 45 to 50 ps early in shift, and core_clk spreads 71.7 ps with OCV
+  (release 2.0: 64.0 ps; 39.1 and 37.4 ps nominal). The sign-off's `clock_skew_ns` of
+  69.2 and 65.9 ps is the shift spread at SS (run 19). The misses are listed in
+  signoff/pending, and the clock report passes them as OPEN.
+- Release 2.1's ECO budget (104 ps) is held on every core_clk path (+109.4 ps in the
+  flow), but not on the four bits of the arrival count's Gray crossing, which keep
+  +66.7 ps against their 200 ps bound: a fix cannot put a gate between a Gray register
+  and its synchronizer. Its clock targets are met with thin room: scan_clk 56.4 ps and
+  core_clk 52.0 ps with OCV, reached by threshold steps on the routed trees; the tree
+  stage's estimates were 10 to 12 ps off the routed spreads.
+- Release 2.1's spares are 3.83% of the cells, about twice the plan's estimate, since
+  the rule is measured Manhattan and 197 of the 287 clusters stand along macro halos,
+  channels and edges. The rule counts spares within reach; whether a given fix finds the
+  gate types that it needs in one cluster is not checked.
+- Release 2.1's release run has not been made (see Status).
 - Design review row G5 stays open: the locked regional gate checks allow 48 core edges,
   and the longest quiet wait measured is 3 edges at 0.800 ns and 4 at 0.851 ns, on a
   copy of the checks with the allowance set to 0, not on a run of the checks
@@ -283,11 +381,14 @@ the ECO stages of release 1.1 on that layout, a gate that fails on
 negative slack or a router DRC marker that [signoff/pending](signoff/pending) does not
 list, the early sign-off on the placed design, the floorplan check and the equivalence
 check of release 1.1's final netlist against its RTL, and then the same for release
-2.0: its bench at 0.800 ns, its layout to the final routed timing, route gate, early
-sign-off on its placement, floorplan check and equivalence. Every target below takes
-the release that `RELEASE` names (1.0, 1.1 or 2.0), 1.1 by default; `make signoff
-RELEASE=2.0` first builds release 1.1's layout, which the grade's frozen check reads.
-Other targets:
+2.1 in place of release 2.0's layout: its bench at 0.800 ns, its layout to the final
+routed timing, route gate, early sign-off on its placement, floorplan check, spare-capacity
+rule, clock report in both modes and equivalence. Every target below takes the release
+that `RELEASE` names (1.0, 1.1, 2.0 or 2.1), 1.1 by default, and for release 2.1 the bin
+that `BIN` names (1175 or 1250, 1250 by default); `make signoff RELEASE=2.0` first builds
+release 1.1's layout, which the grade's frozen check reads, and `make signoff
+RELEASE=2.1` first rebuilds releases 1.0, 1.1 and 2.0 to their recorded final DEFs and
+then signs off both bins. Other targets:
 
 | target | what it does |
 |---|---|
@@ -296,9 +397,10 @@ Other targets:
 | `make synth place cts route eco finish gds` | the flow stages; each restarts from the first stage whose inputs changed |
 | `make release-1-0-src`, `make eco-finish` | release 1.0's sources in `build/release_1_0`, rebuilt by taking the patches in `eco/` off `rtl/` and `tb/`; the ECO stages on release 1.0's final layout, after `make eco-start` has checked its hash |
 | `make gate-check`, `make gate-share` | the regional gate checks in the second testbench build; the share of edges at which each gate was open (`GATE_SHARE_RTL=1.0` for release 1.0's RTL) |
-| `make checks` | the project's own checks: SLVT share, gated share, clock report, read-issue and read-return bounds, regional gate checks, four-state reset check, scan shift, shift-mode hold cuts |
+| `make checks` | the project's own checks: SLVT share, gated share, clock report (every clock in every mode, nominal and with OCV), read-issue and read-return bounds, regional gate checks, four-state reset check, scan shift, shift-mode hold cuts, and for release 2.1 the spare-capacity rule |
+| `make spare-capacity`, `make spare-list`, `make eco-budget`, `make bin-timing` | release 2.1: the spare rule per window and per unit; the cluster list of the integration notes; the setup cost of a fix made from a spare; the final layout in func at the bin's period |
 | `make check-floorplan`, `make route-gate` | the floorplan, outline and scan targets on the placed design; slack and router DRC of the final layout |
-| `make check-cases` | each of the project's checks on its own bad input, where it must fail (24 cases, at the release's core period where they simulate) |
+| `make check-cases` | each of the project's checks on its own bad input, where it must fail (25 cases, and for release 2.1 two more for the spares, at the release's core period where they simulate) |
 | `make path-groups`, `make leakage` | the ten worst setup paths of each group on the stage that `PATH_STAGE` names, with cell and wire delay; leakage of the final layout at TT and SS |
 | `make model-rates`, `make model-starvation`, `make model-test` | the cycle model's issue rates and starvation bound at the release's period, and its unit tests (need pytest, which CI does not install) |
 | `make refill-wait-proof`, `make refill-wait-proof-case` | a proof that the drain window's refill wait never exceeds 3 cycles, with a cover that it reaches 3 (`REFILL_RTL=1.0` for release 1.0's RTL); the same proof on release 1.0's RTL, where it must fail on the bound (outside CI, needs SymbiYosys with yices) |
