@@ -286,7 +286,8 @@ clock report in both modes and equivalence). Release 2.0's layout is no longer b
 CI; its release run (run 18) and the release runs of release 2.1 rebuild it. A dry run of `.ci/run` on a clean clone of commit `65aa986` with an empty
 HOME, pinned to 3 processors while run 22 and the checks of both bins used others: 35
 passed, 0 failed, 47.5 minutes (function 16.2, release 1.x 16.8, release 2.1 14.6).
-Later commits change run records, documents and the README only.
+Later commits change run records, documents, the README and the bench folder of the
+issue-rate target when mk/checks.mk is read alone, which CI does not run.
 
 Open:
 
