@@ -1059,7 +1059,7 @@ Spare cells
        which is six clusters
    * - grid
      - 18 by 8 um, centres clear of macros, their 2 um halos and every
-       placement blockage; every place in the rows sees six grid points within
+       placement blockage; the whole grid gives every place six points within
        22 um, which leaves 3 um for legalization and for the spread of a
        cluster's cells
    * - extra clusters
