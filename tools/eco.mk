@@ -63,6 +63,6 @@ $(ECO_DIR)/6_final.odb: $(ECO_DIR)/7_eco.odb flow/8_finish.tcl flow/load.tcl flo
 
 $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.spef: $(ECO_DIR)/6_final.odb ;
 
-$(ECO_DIR)/reports/6_final.shift.corners.txt: $(ECO_DIR)/6_final.odb flow/shift_timing.tcl $(SHIFT_SDC)
-	$(ECO_LAYOUT) -log $(ECO_LOG_DIR)/shift_timing.log flow/shift_timing.tcl > /dev/null 2>&1 || (tail -30 $(ECO_LOG_DIR)/shift_timing.log; exit 1)
+$(ECO_DIR)/reports/6_final.shift.corners.txt: $(ECO_DIR)/6_final.odb flow/final_timing.tcl $(SHIFT_SDC)
+	TIMING_MODE=shift $(ECO_LAYOUT) -log $(ECO_LOG_DIR)/shift_timing.log flow/final_timing.tcl > /dev/null 2>&1 || (tail -30 $(ECO_LOG_DIR)/shift_timing.log; exit 1)
 	cat $@

@@ -47,17 +47,17 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/7_eco.odb flow/8_finish.tcl flow/load.tcl f
 $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.odb ;
 
 # The shift mode is timed on the final layout in a session of its own.
-$(FLOW_DIR)/reports/6_final.shift.corners.txt: $(FLOW_DIR)/6_final.odb flow/shift_timing.tcl $(SHIFT_SDC)
-	$(LAYOUT) -log $(LOG_DIR)/shift_timing.log flow/shift_timing.tcl > /dev/null 2>&1 || (tail -30 $(LOG_DIR)/shift_timing.log; exit 1)
+$(FLOW_DIR)/reports/6_final.shift.corners.txt: $(FLOW_DIR)/6_final.odb flow/final_timing.tcl $(SHIFT_SDC)
+	TIMING_MODE=shift $(LAYOUT) -log $(LOG_DIR)/shift_timing.log flow/final_timing.tcl > /dev/null 2>&1 || (tail -30 $(LOG_DIR)/shift_timing.log; exit 1)
 	cat $@
 
 # Each bin's period, in func, on the final layout (release 2.1).
 .PHONY: bin-timing
 bin-timing: $(FINAL_DIR)/reports/6_final.func_$(CORE_PERIOD_PS).corners.txt
 
-$(FINAL_DIR)/reports/6_final.func_$(CORE_PERIOD_PS).corners.txt: $(FINAL_DIR)/6_final.odb flow/bin_timing.tcl $(FUNC_SDC)
-	FLOW_DIR=$(FINAL_DIR) CORE_PERIOD_PS=$(CORE_PERIOD_PS) taskset -c $(FLOW_CPUS) laypnr -exit -no_splash -threads $(FLOW_THREADS) \
-	    -log $(FINAL_DIR)/logs/bin_timing_$(CORE_PERIOD_PS).log flow/bin_timing.tcl > /dev/null 2>&1 \
+$(FINAL_DIR)/reports/6_final.func_$(CORE_PERIOD_PS).corners.txt: $(FINAL_DIR)/6_final.odb flow/final_timing.tcl $(FUNC_SDC)
+	TIMING_MODE=func FLOW_DIR=$(FINAL_DIR) CORE_PERIOD_PS=$(CORE_PERIOD_PS) taskset -c $(FLOW_CPUS) laypnr -exit -no_splash -threads $(FLOW_THREADS) \
+	    -log $(FINAL_DIR)/logs/bin_timing_$(CORE_PERIOD_PS).log flow/final_timing.tcl > /dev/null 2>&1 \
 	    || (tail -30 $(FINAL_DIR)/logs/bin_timing_$(CORE_PERIOD_PS).log; exit 1)
 	cat $@
 
