@@ -79,7 +79,9 @@ func and shift, read issue 8 of 8 cycles, read return within the bound, gate
 checks four runs, four-state check, scan shift 12 chains, shift-mode cuts,
 spare capacity, gate share and issue rates), ``make check-views`` (both
 hand-off SDCs within 0.5 ps), ``make route-gate`` and ``make check-floorplan``
-all passed. The worst regional enable slack is 394.3 ps at 0.851 ns and
+all passed. ``make bin-timing RELEASE=2.1 BIN=1175`` times the layout in func at 0.851 ns in the
+flow: core_clk +160.4 ps, crossings +66.7 ps, hold +11.0 ps at FF (at 0.800 ns the
+flow's own final report gives +109.4, +66.7 and +11.0 ps). The worst regional enable slack is 394.3 ps at 0.851 ns and
 343.3 ps at 0.800 ns; the gates are open 95.7% (0.800 ns) and 95.5% (0.851 ns)
 of the core edges in ``test=workload``, and the issue rate script gives 95.8%
 and 95.9%. ``make check-cases`` failed all 27 bad inputs as intended in each

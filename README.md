@@ -78,7 +78,8 @@ measured (run 19). Release 1.x misses a target of the requirements there, and re
 | spares | none | none | 287 clusters: 2,870 gates, 574 flops, 287 tie cells; 3.83% of cells, 1.79% of the core; at least 64 gates and 12 flops in reach of every cell (rule 60 and 4) |
 | frozen check against release 1.1 | not applicable | 4 of 4 | 4 of 4 in both bins: ports, pins, pin order, outline unchanged |
 
-Release 2.1's clock report per region, at 0.800 ns on the routed design (ps: insertion
+Release 2.1's clock report per region, at 0.800 ns on the routed design (run 20, `make
+route-clock-report`; ps: insertion
 with derates; nominal spread; spread with OCV). In shift the regions read the same
 spreads and 11.4 ps more insertion.
 
@@ -90,7 +91,7 @@ spreads and 11.4 ps more insertion.
 | staging east, west | 301.3, 307.7; 10.6, 16.5; 29.8, 34.2 | 312.7, 319.1 |
 | phy_clk tree | 341.8; 16.5; 32.7 (func) | 317.1; 16.5; 32.7 |
 
-The spares cost 3.83% of the cells, about twice the plan's 2%: the Manhattan reach
+The spares cost 3.83% of the cells (run 20, `make spare-capacity`), about twice the plan's 2%: the Manhattan reach
 covers 1,250 um2 where a circle of 25 um covers 1,963, and the macro columns with their
 halos take half of the grid's places, so 197 of the 287 clusters stand along halos,
 channels and edges. The spares leak 0.3% of the standard cells' leakage at TT.
