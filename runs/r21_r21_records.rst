@@ -108,6 +108,10 @@ both bins ran beside it on other processors. A first try with the whole
 environment cleared (``env -i``) failed every layout step, since it dropped
 ``FLOW_HOME``; that was the try's fault, not CI's.
 
+A second dry run on a clean clone of ``7be3d3a``, after the final timing scripts
+became one: 35 passed, 0 failed, 50.5 minutes (function 16.8, release 1.x 18.0,
+release 2.1 15.7).
+
 Release 2.0 rebuilt from a copy of commit ``77d63c4``'s files to its recorded
 final DEF (19548ff1...), and releases 1.0 and 1.1 in run 21's clone of
 ``4a043ff`` to theirs; no flow script changed after ``4a043ff``.

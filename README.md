@@ -284,11 +284,10 @@ ECO's placement, the floorplan check and equivalence), then release 2.1's layout
 `rtl/` at 0.800 ns through its final routed timing (with its testbench at 0.800 ns,
 route gate, early sign-off on its placement, floorplan check, spare-capacity rule,
 clock report in both modes and equivalence). Release 2.0's layout is no longer built in
-CI; its release run (run 18) and the release runs of release 2.1 rebuild it. A dry run of `.ci/run` on a clean clone of commit `65aa986` with an empty
-HOME, pinned to 3 processors while run 22 and the checks of both bins used others: 35
-passed, 0 failed, 47.5 minutes (function 16.2, release 1.x 16.8, release 2.1 14.6).
-Later commits change run records, documents, the README and the bench folder of the
-issue-rate target when mk/checks.mk is read alone, which CI does not run.
+CI; its release run (run 18) and the release runs of release 2.1 rebuild it. A dry run of `.ci/run` on a clean clone of commit `7be3d3a` with an empty HOME, pinned
+to 3 processors (nothing else heavy ran): 35 passed, 0 failed, 50.5 minutes (function
+16.8, release 1.x 18.0, release 2.1 15.7). An earlier one on `65aa986` gave the same
+verdict in 47.5 minutes. Later commits change the README and a run record only.
 
 Open:
 
