@@ -93,18 +93,36 @@ def fold_scan(text, scan_enable):
             return False
         return True
 
-    # Spare cells (release 2.1) drive nothing, so they leave the copy; a spare flop's SE
-    # is on the cluster's tie cell, not on the scan enable.
+    # Spare cells (release 2.1) that no fix uses have every input on their cluster's tie
+    # net and drive nothing, so they leave the copy with the tie cells that only they
+    # read. A spare that a fix has wired in stays as a design cell; a spare flop then has
+    # SE on the scan enable like any other.
     edits = []
     spare_nets = set()
-    for match, cell, name, pins in cells(text):
-        if name.lstrip("\\").startswith("spare_"):
+    removed = set()
+    tie_readers = {}
+    parsed = list(cells(text))
+    for match, cell, name, pins in parsed:
+        inputs = [net_name for pin, net_name in pins.items() if pin not in ("Y", "Q", "QN", "H", "L")]
+        if name.lstrip("\\").startswith("spare_") and not cell.startswith("TIEHI") \
+                and inputs and all(re.fullmatch(r"\\?spare_\d+_tie_high", net_name) for net_name in inputs):
+            removed.add(name)
             edits.append((match.span(), ""))
-            spare_nets.update(net_name for pin, net_name in pins.items() if pin in ("Y", "Q", "QN", "H", "L"))
-    for match, cell, name, pins in cells(text):
-        if not name.lstrip("\\").startswith("spare_") and spare_nets & set(pins.values()):
-            fail(f"{name}: connected to a net that a spare cell drives")
-    flops = [flop for flop in flops if not flop[2].lstrip("\\").startswith("spare_")]
+            spare_nets.update(net_name for pin, net_name in pins.items() if pin in ("Y", "Q", "QN"))
+        for net_name in pins.values():
+            if re.fullmatch(r"\\?spare_\d+_tie_high", net_name):
+                tie_readers.setdefault(net_name, set()).add(name)
+    for match, cell, name, pins in parsed:
+        if name.lstrip("\\").startswith("spare_") and cell.startswith("TIEHI"):
+            tie_net = pins.get("H")
+            if not (tie_readers.get(tie_net, set()) - {name}) - removed:
+                removed.add(name)
+                edits.append((match.span(), ""))
+    spare_nets.discard("")
+    for match, cell, name, pins in parsed:
+        if name not in removed and spare_nets & set(pins.values()):
+            fail(f"{name}: connected to a net that an unused spare cell drives")
+    flops = [flop for flop in flops if flop[2] not in removed]
     for match, cell, name, pins in flops:
         source = pins["SE"]
         inverted = False
