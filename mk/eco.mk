@@ -9,6 +9,8 @@ RELEASE ?= 1.1
 # new layouts, each built in a folder of its own.
 GRADE_BUILD = $(BUILD)/g1250
 BASE_BUILD = $(BUILD)/r21
+# Release 2.1's spare-cell fix trial (make spare-eco RELEASE=2.1).
+SPARE_ECO_DIR = $(BASE_BUILD)/spare_eco
 ifeq ($(RELEASE),2.0)
 FLOW_DIR = $(GRADE_BUILD)/flow
 endif

@@ -43,3 +43,43 @@ spare-list:
 	python3 scripts/spare_capacity.py $(SPARE_DEF) --lef $(SPARE_LEFS) --gates $(SPARE_GATES_NEEDED) --flops $(SPARE_FLOPS_NEEDED) \
 	    --radius $(SPARE_RADIUS) --clusters-rst doc/spare_clusters.rst > /dev/null
 	grep -c "^   \* - spare_" doc/spare_clusters.rst
+
+# FIX TRIAL
+# make spare-eco RELEASE=2.1 makes a fix in wires and vias with the spare cells on the
+# final layout (flow/spare_eco.tcl) and checks it: its components, pins and power nets
+# against the base (and that check against a moved cell), its timing in both modes and
+# the router's markers, and its netlist against the RTL. signoff judges it with
+# signoff/pluvialis_rts_r21_spare_eco.toml once its GDS is streamed.
+METAL_BASE ?= $(SPARE_DEF)
+METAL_CHANGED ?= $(SPARE_ECO_DIR)/6_final.def
+METAL_REPORT ?= $(SPARE_ECO_DIR)/reports/metal_only.txt
+
+.PHONY: spare-eco spare-eco-signoff metal-only metal-only-cases
+
+spare-eco: $(SPARE_ECO_DIR)/6_final.def $(SPARE_ECO_DIR)/6_final.gds $(SPARE_ECO_DIR)/reports/6_final.shift.corners.txt
+	$(MAKE) --no-print-directory -f mk/checks.mk metal-only
+	$(MAKE) --no-print-directory -f mk/checks.mk metal-only-cases
+	python3 scripts/route_gate.py --corners func=$(SPARE_ECO_DIR)/reports/6_final.corners.txt \
+	    shift=$(SPARE_ECO_DIR)/reports/6_final.shift.corners.txt --drc $(SPARE_ECO_DIR)/reports/spare_eco.drc.rpt
+	$(MAKE) --no-print-directory equivalence-spare-eco
+
+spare-eco-signoff: spare-eco
+	signoff run signoff/pluvialis_rts_r21_spare_eco.toml -j 8 $(SIGNOFF_ARGS)
+
+metal-only:
+	@mkdir -p $(dir $(METAL_REPORT))
+	@python3 scripts/metal_only.py $(METAL_BASE) $(METAL_CHANGED) > $(METAL_REPORT); \
+	status=$$?; \
+	grep -E "^(components|pins|specialnets|nets|metal_only):" $(METAL_REPORT); \
+	grep -q "^metal_only: PASS" $(METAL_REPORT) || status=1; \
+	echo "report in $(METAL_REPORT)"; \
+	exit $$status
+
+# The base's final DEF with one spare gate moved by one site must fail.
+METAL_MOVED_DEF = $(CHECKS_DIR)/cases/metal_moved.def
+
+metal-only-cases:
+	@mkdir -p $(CHECKS_DIR)/cases
+	python3 tests/cases/move_cell.py $(SPARE_DEF) $(METAL_MOVED_DEF) --cell spare_000_nand2_0 --dx 54
+	$(call expect_failure,metal-only METAL_CHANGED=$(METAL_MOVED_DEF) \
+	    METAL_REPORT=$(CHECKS_DIR)/cases/metal_moved.txt,metal_moved,metal_only: FAIL. 1 components altered)

@@ -1,0 +1,86 @@
+# Release 2.1's spare-cell fix trial (make spare-eco RELEASE=2.1): a fix made in wires
+# and vias with the spare cells on release 2.1's final layout, judged in the 1.25 GHz bin
+# at 0.800 ns. Like each release configuration it includes only the limits, so the
+# sections below repeat pluvialis_rts_r21_g1250.toml's; files and [frozen] differ.
+include = "signoff/pluvialis_rts_g1250.limits.toml"
+design = "design_g1250.json"
+patience = 3
+
+[files]
+synth = "build/r21/flow/1_synth.v"
+def = "build/r21/spare_eco/6_final.def"
+gds = "build/r21/spare_eco/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pluvialis_rts.func.sdc"]
+vars = { CORE_PERIOD_PS = "800" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pluvialis_rts.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/macros/fakeregfile_32x46.v"]
+
+# The regional gate checks are bound into the clock gate cells, which the
+# testbench proper must not do, so a second build of the testbench carries them.
+# The coverage and mutant checks run it. The bench check, gate simulation and a
+# release do not. Four short runs keep both builds within 40 s on the mutant
+# check's flat RTL: idle periods, resets in traffic and idle, and mixed traffic.
+[[extra_bench]]
+top = "pluvialis_rts_tb"
+files = ["tb/rts_tb_pkg.sv", "tb/rts_gate_checks.sv", "tb/rts_rldram_model.sv", "tb/pluvialis_rts_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=ecc", "+test=core_reset", "+test=reset_idle", "+test=random +seed=7"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the twelve chains are stitched by placement after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where the two easternmost scan chains pass between the core_clk and phy_clk trees; transparent only in shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_xing.read_gray", "u_cmd_xing.write_gray", "u_phy_seq.arrival_gray", "u_phy_seq.dropped_count_gray"]
+reason = "Gray-coded pointers and counts, one bit changes per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_phy_seq.phy_busy", "u_phy_seq.phy_side_ready"]
+reason = "single-bit levels that hold for many cycles; the fence waits three cycles for them"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.own_stage", "u_phy_reset.other_stage"]
+reason = "asynchronous reset pin, asserted asynchronously and released through two flops in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["phy_rst_n"]
+to = ["u_core_reset.other_stage", "u_phy_reset.own_stage"]
+reason = "asynchronous reset pin, asserted asynchronously and released through two flops in each domain"
+
+[[crossing]]
+scheme = "static"
+from = ["u_config.cfg_rl"]
+to = ["u_phy_seq.write_odd", "u_phy_seq.write_tap"]
+reason = "RL changes only under the config fence, when no command is held and no write data is pending on the PHY side"
+
+# A fix in metal and vias only: the same cells in the same places, fill included, and
+# the same ports, pin shapes, pin order and outline as release 2.1's final layout.
+[frozen]
+start = "build/r21/flow/6_final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+reason = "a fix with spare cells must leave release 2.1's base layers as they are"
