@@ -20,7 +20,7 @@ equivalence-final: $(FINAL_DIR)/6_final.v tools/eqcheck_netlist.py $(DESIGN_RTL)
 # Release 2.1's spare-cell fix trial against the release's RTL: the trial's gates move
 # to spares of the same function, and its spare flop drives nothing.
 equivalence-spare-eco: $(SPARE_ECO_DIR)/6_final.v tools/eqcheck_netlist.py $(DESIGN_RTL)
-	$(call eqcheck_run,spare_eco,$<,scan_out,scan_en,$(DESIGN_RTL))
+	$(call eqcheck_run,$(notdir $(SPARE_ECO_DIR)),$<,scan_out,scan_en,$(DESIGN_RTL))
 
 # Release 1.1's synthesis against its RTL, and release 1.0's final netlist against
 # release 1.1's RTL, which must differ only at the registers that the change names.

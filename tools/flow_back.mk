@@ -194,13 +194,11 @@ leakage: $(FINAL_DIR)/6_final.odb scripts/leakage.tcl
 # Release 2.1 only: a fix in wires and vias made with the spare cells on the final
 # layout, in a folder of its own whose files take the final views' names, timed in both
 # modes at the layout's period (flow/spare_eco.tcl, mk/spares.mk).
-SPARE_ECO_PATHS ?= 4
-
 $(SPARE_ECO_DIR)/6_final.odb: $(FINAL_DIR)/6_final.odb $(FINAL_DIR)/6_final.spef flow/spare_eco.tcl flow/load.tcl \
     flow/timing_report.tcl $(FUNC_SDC)
 	mkdir -p $(SPARE_ECO_DIR)/logs
 	SPARE_ECO_START=$(FINAL_DIR)/6_final.odb SPARE_ECO_SPEF=$(FINAL_DIR)/6_final.spef SPARE_ECO_PATHS=$(SPARE_ECO_PATHS) \
-	    FLOW_DIR=$(SPARE_ECO_DIR) $(LAYOUT) -log $(SPARE_ECO_DIR)/logs/spare_eco.log flow/spare_eco.tcl > /dev/null 2>&1 \
+	    SPARE_ECO_PICK=$(SPARE_ECO_PICK) FLOW_DIR=$(SPARE_ECO_DIR) $(LAYOUT) -log $(SPARE_ECO_DIR)/logs/spare_eco.log flow/spare_eco.tcl > /dev/null 2>&1 \
 	    || (tail -30 $(SPARE_ECO_DIR)/logs/spare_eco.log; exit 1)
 	cat $(SPARE_ECO_DIR)/reports/spare_eco.txt
 
