@@ -4,8 +4,8 @@ source flow/timing_report.tcl
 # FIX IN METAL WITH SPARE CELLS (TRIAL ON RELEASE 2.1)
 # A fix of the kind that the spare cells are for, made on the release's final layout
 # in wires and vias only. On each of the SPARE_ECO_PATHS worst core_clk setup paths at
-# SS, one gate of a type that the clusters carry moves to the nearest free spare of the
-# same function: the spare's inputs leave the tie cell for the gate's input nets, and
+# SS, one gate of a type that the clusters carry moves to a free spare of the same
+# function, the nearest or the farthest within the capacity rule's reach: the spare's inputs leave the tie cell for the gate's input nets, and
 # the gate's output net moves to the spare's output. The design cell stays in place,
 # inputs connected and output open. One spare scan-type flop then captures the output
 # of the gate moved on the first of those paths that a scan flop ends, clocked from
@@ -70,17 +70,20 @@ proc centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
 }
 
-proc nearest_spare {inst kind used} {
+# SPARE_ECO_PICK=nearest takes the nearest free spare; farthest takes the farthest
+# within the capacity rule's reach (SPARE_RADIUS), the case that the ECO budget prices.
+proc nearest_spare {inst kind used {pick nearest}} {
     lassign [centre $inst] x y
     set best ""
-    set best_distance 1e9
+    set best_distance [expr {$pick eq "nearest" ? 1e9 : -1}]
     foreach spare $::spares($kind) {
         if {[dict exists $used [$spare getName]] || ![free_spare $spare]} {
             continue
         }
         lassign [centre $spare] sx sy
         set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-        if {$distance < $best_distance} {
+        if {$pick eq "nearest" ? $distance < $best_distance
+            : ($distance > $best_distance && $distance <= $::env(SPARE_RADIUS))} {
             set best $spare
             set best_distance $distance
         }
@@ -139,7 +142,7 @@ foreach path $ends {
         if {$kind eq ""} {
             continue
         }
-        lassign [nearest_spare $inst $kind $used] spare distance
+        lassign [nearest_spare $inst $kind $used $::env(SPARE_ECO_PICK)] spare distance
         if {$spare eq "" || [signal_pins $spare] ne [signal_pins $inst]} {
             continue
         }

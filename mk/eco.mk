@@ -9,8 +9,13 @@ RELEASE ?= 1.1
 # new layouts, each built in a folder of its own.
 GRADE_BUILD = $(BUILD)/g1250
 BASE_BUILD = $(BUILD)/r21
-# Release 2.1's spare-cell fix trial (make spare-eco RELEASE=2.1).
-SPARE_ECO_DIR = $(BASE_BUILD)/spare_eco
+# Release 2.1's spare-cell fix trial (make spare-eco RELEASE=2.1): the worst core_clk
+# paths that get a moved gate, and which free spare each gate takes: the nearest, or
+# with SPARE_ECO_PICK=farthest the farthest within the capacity rule's reach, in a
+# folder of its own.
+SPARE_ECO_PATHS = 4
+SPARE_ECO_PICK ?= nearest
+SPARE_ECO_DIR = $(BASE_BUILD)/spare_eco$(if $(filter farthest,$(SPARE_ECO_PICK)),_farthest)
 ifeq ($(RELEASE),2.0)
 FLOW_DIR = $(GRADE_BUILD)/flow
 endif
