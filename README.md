@@ -384,7 +384,8 @@ list, the early sign-off on the placed design, the floorplan check and the equiv
 check of release 1.1's final netlist against its RTL, and then the same for release
 2.1 in place of release 2.0's layout: its bench at 0.800 ns, its layout to the final
 routed timing, route gate, early sign-off on its placement, floorplan check, spare-capacity
-rule, clock report in both modes and equivalence. Every target below takes the release
+rule, clock report in both modes and equivalence, and the fix trial with spare cells on
+that layout (`make spare-eco`). Every target below takes the release
 that `RELEASE` names (1.0, 1.1, 2.0 or 2.1), 1.1 by default, and for release 2.1 the bin
 that `BIN` names (1175 or 1250, 1250 by default); `make signoff RELEASE=2.0` first builds
 release 1.1's layout, which the grade's frozen check reads, and `make signoff
@@ -400,6 +401,7 @@ then signs off both bins. Other targets:
 | `make gate-check`, `make gate-share` | the regional gate checks in the second testbench build; the share of edges at which each gate was open (`GATE_SHARE_RTL=1.0` for release 1.0's RTL) |
 | `make checks` | the project's own checks: SLVT share, gated share, clock report (every clock in every mode, nominal and with OCV), read-issue and read-return bounds, regional gate checks, four-state reset check, scan shift, shift-mode hold cuts, and for release 2.1 the spare-capacity rule |
 | `make spare-capacity`, `make spare-list`, `make eco-budget`, `make bin-timing` | release 2.1: the spare rule per window and per unit; the cluster list of the integration notes; the setup cost of a fix made from a spare; the final layout in func at the bin's period |
+| `make spare-eco`, `make spare-eco-signoff` | release 2.1: a fix in wires and vias with spare cells on the final layout (`SPARE_ECO_PICK=farthest` for the farthest spares in reach), checked for unchanged components, pins and power nets (with a moved cell as its bad input), timed in both modes and compared with the RTL; then signed off with `signoff/pluvialis_rts_r21_spare_eco.toml` |
 | `make check-floorplan`, `make route-gate` | the floorplan, outline and scan targets on the placed design; slack and router DRC of the final layout |
 | `make check-cases` | each of the project's checks on its own bad input, where it must fail (25 cases, and for release 2.1 two more for the spares, at the release's core period where they simulate) |
 | `make path-groups`, `make leakage` | the ten worst setup paths of each group on the stage that `PATH_STAGE` names, with cell and wire delay; leakage of the final layout at TT and SS |
