@@ -232,3 +232,12 @@ standard-cell area with macros and the utilization of the core.
      - 0
      - 0
      - 71.0%; IR 1.90% / 2.06%; frozen 4 of 4
+   * - `23 <r23_r21_release.rst>`_
+     - release 2.1, commit 7796af4, clean clone, both bins
+     - ``make signoff RELEASE=2.1 SIGNOFF_ARGS=--release``: SIGNOFF PASS pluvialis_rts_r21_g1250 and pluvialis_rts_r21_g1175, 30 checks each, record 21 of 21; releases 1.0, 1.1, 2.0 rebuilt to their hashes
+     - sign-off +67.1 (crossing) in both bins
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 70.96%; IR 2.06% / 1.95%; frozen 4 of 4

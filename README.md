@@ -54,7 +54,7 @@ to even out core_clk's early leaves and the two trees in shift. Releases 1.0, 1.
 measured (run 19). Release 1.x misses a target of the requirements there, and release
 2.1 meets it.
 
-| figure | release 1.1 (run 15) | release 2.0 (run 17) | release 2.1 (run 20 layout; runs 21 and 22, the record runs of commits `5da3f3c` and `65aa986`) |
+| figure | release 1.1 (run 15) | release 2.0 (run 17) | release 2.1 (run 20 layout; runs 21 and 22, the record runs of commits `5da3f3c` and `65aa986`; run 23, the release run of `7796af4`, gave the same sign-off figures in this table) |
 |---|---|---|---|
 | core_clk period | 0.851 ns | 0.800 ns | 0.800 ns layout; bins 0.851 ns and 0.800 ns |
 | setup at SS, sign-off | +33.3 ps | +24.2 ps | 0.800 ns: +67.1 ps (the arrival count's Gray crossing, bounded at 200 ps), core_clk +116.5 ps; 0.851 ns: +67.1 ps (the same crossing), core_clk +167.5 ps |
@@ -270,13 +270,18 @@ SIGNOFF_ARGS=--record` on a clean clone of commit `4512ac6`, whose later commits
 `69e8bbe` add the record, the picture target and documents). Release 1.0's and 1.1's
 final DEFs were rebuilt to their recorded hashes in both runs.
 
-**Release 2.1** is not yet released. Its layout was signed off in both bins by the
-record runs of commits `5da3f3c` and `65aa986` (runs 21 and 22, SIGNOFF PASS
-pluvialis_rts_r21_g1175 and SIGNOFF PASS pluvialis_rts_r21_g1250, 29 checks each,
-[runs/r21_r21_records.rst](runs/r21_r21_records.rst)); the release run from
-a clean checkout with `--release`, which also rebuilds releases 1.0, 1.1 and 2.0 to
-their recorded final DEFs, has not been run. Release 2.1 is signed off only when both
-configurations print SIGNOFF PASS in that run.
+**Release 2.1** is commit `7796af4` (tag `v2.1`), and it is **signed off** in both bins
+(run 23, [runs/r23_r21_release.rst](runs/r23_r21_release.rst): `make signoff RELEASE=2.1
+SIGNOFF_ARGS=--release` on a clean clone with an empty build folder printed SIGNOFF PASS
+pluvialis_rts_r21_g1250 and SIGNOFF PASS pluvialis_rts_r21_g1175, 30 checks each with
+the record check 21 of 21 and frozen 4 of 4, and every own check passed in both bins
+with its 27 bad inputs, in 110 minutes). The same run rebuilt releases 1.0, 1.1 and 2.0
+to their recorded final DEFs and release 2.1 to run 20's (sha256 3723862...cef60c). Its
+record is runs/signoff.csv from the whole record runs of commits `5da3f3c` and
+`65aa986` (runs 21 and 22, [runs/r21_r21_records.rst](runs/r21_r21_records.rst)), whose
+later commits up to `7796af4` change the own checks, documents and CI, not the layout or
+the constraints. Commits after `7796af4` add the spare-cell fix trial (below) and
+documents; they change no release's layout.
 
 CI builds two layouts from nothing: release 1.0's flow and release 1.1's ECO on it
 (with the function checks of release 1.1, the route gate, the early sign-off on the
@@ -328,7 +333,6 @@ Open:
   the rule is measured Manhattan and 197 of the 287 clusters stand along macro halos,
   channels and edges. The rule counts spares within reach; whether a given fix finds the
   gate types that it needs in one cluster is not checked.
-- Release 2.1's release run has not been made (see Status).
 - Design review row G5 stays open: the locked regional gate checks allow 48 core edges,
   and the longest quiet wait measured is 3 edges at 0.800 ns and 4 at 0.851 ns, on a
   copy of the checks with the allowance set to 0, not on a run of the checks
