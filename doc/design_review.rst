@@ -407,7 +407,10 @@ and the pipeline model are the Murphi models run by ``make model``.
        arrival count's crossing keep about 67 ps against their 200 ps bound,
        which no fix can use.
      - routed path-group report of release 2.1 (run 20); ``make eco-budget``
-       and the specification, section ECO budget
+       and the specification, section ECO budget; the fix trial
+       (``make spare-eco RELEASE=2.1``, with ``SPARE_ECO_PICK=farthest``; run
+       24): gates moved to spares on the four worst paths lost 17 to 51 ps
+       at 6 to 9 um and 47 to 96 ps at 25 um
    * - T3
      - Spares protected before tree synthesis stop the tree builder, and spare
        scan flops present at stitching would be taken into the chains, where

@@ -507,15 +507,23 @@ the final DEF.
 
 A fix uses a spare as follows:
 
+- The spares are held (dont_touch) in the database from placement on. A fix
+  releases the spares that it takes; the others stay held.
 - It cuts the spare's inputs from the tie cell and wires them to the nets of
   the fix. Inputs that the fix leaves unused stay on the tie cell, which holds
-  them at 1.
+  them at 1. A design cell whose function moves to a spare keeps its place and
+  its inputs, with its output open.
 - To clock a spare flop, it moves the clock pin from the tie cell to a leaf
   net of the clock tree of the region whose registers the fix extends, within
   reach of the cluster: a net driven by a ``clkbuf_leaf_*`` buffer below the
   region's gate (``u_cg_*``) for gated registers, or below a trunk tap for
-  ungated ones. One more clock pin adds about 0.5 fF to a leaf net, well under
-  a picosecond.
+  ungated ones. The pin adds 0.3 to 0.45 fF, but the wire to it counts for
+  more: in the fix trial below, a flop 5.6 um from its leaf's registers added
+  6.0 fF of wire to the leaf net, whose ten registers were then clocked 3.8 ps
+  later (from 290.6 to 294.4 ps at the earliest), and the spare flop at
+  297.9 ps. The region's figures in the clock report did not change, but a fix
+  that clocks a spare flop checks hold on the leaf's registers and its
+  region's skew again.
 - The scan-type flop's ``SE`` is on the tie cell, so it loads ``SI``. A fix
   that uses it moves ``SE`` to the nearest ``scan_en`` buffer net, which is 0
   in function, and leaves ``SI`` on the tie cell. The flop stays off the scan
@@ -528,6 +536,62 @@ The clusters of release 2.1's final layout, with their centres in um from the
 die's origin:
 
 .. include:: spare_clusters.rst
+
+Fix trial
+~~~~~~~~~
+
+``make spare-eco RELEASE=2.1`` makes a fix of this kind on the final layout,
+in wires and vias only, in ``build/r21/spare_eco``. On each of the four worst
+``core_clk`` setup paths at SS, the gate nearest the capturing end whose type
+the clusters carry moves to a free spare of the same function, and one spare
+scan flop captures the first moved gate's output, clocked and enabled as above.
+Only the touched nets are routed again, incrementally. The trial then checks
+that the components, pins and power nets equal the base's
+(``scripts/metal_only.py``, which fails on the base with one spare moved by a
+site), times both modes at 0.800 ns with the route gate, and compares the
+netlist with the RTL. With ``SPARE_ECO_PICK=farthest`` each gate takes the
+farthest free spare within the 25 um reach instead, the case that the ECO
+budget prices (``build/r21/spare_eco_farthest``). Figures of run 24, at SS and
+0.800 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - path's capturing register
+     - nearest spare
+     - setup lost
+     - farthest spare
+     - setup lost
+   * - ``u_return.cl_rsp_status[1]`` (INVx4 to INVx2)
+     - 6.0 um
+     - 32.7 ps
+     - 24.9 um
+     - 47.7 ps
+   * - ``u_drain.owned[1]`` (BUFx4)
+     - 6.9 um
+     - 50.6 ps
+     - 24.5 um
+     - 64.5 ps
+   * - ``u_client_if.stage_count[7]`` (NAND2x1)
+     - 8.5 um
+     - 46.4 ps
+     - 24.5 um
+     - 95.9 ps
+   * - ``u_client_if.stage_count[8]`` (NAND2x1)
+     - 7.3 um
+     - 17.3 ps
+     - 24.9 um
+     - 47.3 ps
+
+Every loss is under the 104 ps budget: the worst ``core_clk`` setup slack
+went from +109.4 ps to +59.7 ps with the nearest spares and to +15.7 ps with
+the farthest. Hold stayed at +11.0 ps at FF in both modes. The router left no
+marker, and no antenna violation was found after global routing. The nearest
+trial changed 15 nets, the farthest 17; 170,204 components and 639 pins were
+unchanged, and both netlists are equivalent to the RTL. The trial moves gates
+without changing the function; a real fix changes it, and its own paths must
+be timed.
 
 
 Scan chains

@@ -1155,6 +1155,11 @@ wire. The four bits of the arrival count's Gray crossing are bounded at
 200 ps, not one period, and keep about 67 ps. No fix can use them, because a
 gate between a Gray register and its synchronizer would break the crossing.
 
+A trial of such a fix on the final layout (the integration notes, section Fix
+trial) moved one gate on each of the four worst ``core_clk`` paths to a spare
+in wires and vias only: at the farthest reach of 25 um the paths lost 47 to
+96 ps, within the budget.
+
 Clock trees in every mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -96,6 +96,17 @@ covers 1,250 um2 where a circle of 25 um covers 1,963, and the macro columns wit
 halos take half of the grid's places, so 197 of the 287 clusters stand along halos,
 channels and edges. The spares leak 0.3% of the standard cells' leakage at TT.
 
+A fix trial on the base (`make spare-eco RELEASE=2.1`, run 24,
+[runs/r24_spare_eco_trial.rst](runs/r24_spare_eco_trial.rst)) moved one gate on each of
+the four worst core_clk paths to a spare of the same function and clocked a spare flop
+from a leaf net, in wires and vias only: 15 nets routed again incrementally, components,
+pins and power nets unchanged, no router marker, the netlist equivalent to the RTL. With
+the nearest spares (6.0 to 8.5 um) the paths lost 17.3 to 50.6 ps of setup at SS; with
+the farthest within the 25 um reach (24.5 to 24.9 um, `SPARE_ECO_PICK=farthest`) 47.3
+to 95.9 ps, within the 104 ps budget, leaving core_clk +59.7 and +15.7 ps at 0.800 ns.
+The spare flop's wire moved its leaf's ten registers 3.8 ps later, more than the half
+picosecond that the integration notes first gave; they now give the measured figure.
+
 ## Release 2.0, the 1.25 GHz grade
 
 Release 2.0 lays out release 1.1's RTL and testbench (`rtl/`, `tb/`, unchanged) with
@@ -331,8 +342,11 @@ Open:
   stage's estimates were 10 to 12 ps off the routed spreads.
 - Release 2.1's spares are 3.83% of the cells, about twice the plan's estimate, since
   the rule is measured Manhattan and 197 of the 287 clusters stand along macro halos,
-  channels and edges. The rule counts spares within reach; whether a given fix finds the
-  gate types that it needs in one cluster is not checked.
+  channels and edges. The rule counts spares within reach. The fix trial (run 24) found
+  spares of the four gate types and a flop that it needed, near and at the reach's
+  limit; whether any other fix finds the gate types that it needs is not checked. The
+  trial moves gates without changing the function, so it prices wire and spare, not the
+  new logic of a real fix.
 - Design review row G5 stays open: the locked regional gate checks allow 48 core edges,
   and the longest quiet wait measured is 3 edges at 0.800 ns and 4 at 0.851 ns, on a
   copy of the checks with the allowance set to 0, not on a run of the checks
