@@ -241,3 +241,12 @@ standard-cell area with macros and the utilization of the core.
      - 0
      - 0
      - 70.96%; IR 2.06% / 1.95%; frozen 4 of 4
+   * - `24 <r24_spare_eco_trial.rst>`_
+     - fix trial on release 2.1's layout: four gates moved to spares, one spare flop clocked, commits 6eba73d to dadebc8
+     - ``make spare-eco`` (nearest and farthest spares); whole sign-off with ``--record``: SIGNOFF PASS pluvialis_rts_r21_spare_eco, 29 checks, base layers frozen
+     - +59.7 nearest, +15.7 farthest (sign-off +67.1, crossing)
+     - 0
+     - +11.0 (sign-off +9.6)
+     - 0
+     - 0
+     - 15 and 17 nets rerouted; 0 cells added, moved or resized

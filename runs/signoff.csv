@@ -94,3 +94,22 @@ pluvialis_rts_r21_g1250,setup_slack_ns,0.067122
 pluvialis_rts_r21_g1250,synth_cells,77497
 pluvialis_rts_r21_g1250,timed_endpoints,80992
 pluvialis_rts_r21_g1250,wire_length_um,752034
+pluvialis_rts_r21_spare_eco,bench_cycles,11230
+pluvialis_rts_r21_spare_eco,bench_issue_rate_pct,95.8
+pluvialis_rts_r21_spare_eco,bench_read_wait_max_ns,40.8
+pluvialis_rts_r21_spare_eco,bench_return_latency_max_ns,5.862
+pluvialis_rts_r21_spare_eco,bench_workload_end_ns,8589.3
+pluvialis_rts_r21_spare_eco,bench_workload_start_ns,1085.3
+pluvialis_rts_r21_spare_eco,cell_area_um2,15098.7
+pluvialis_rts_r21_spare_eco,core_area_um2,28962.9
+pluvialis_rts_r21_spare_eco,die_area_um2,29747.2
+pluvialis_rts_r21_spare_eco,excepted_endpoints,154
+pluvialis_rts_r21_spare_eco,exceptions,20
+pluvialis_rts_r21_spare_eco,hold_slack_ns,0.009609
+pluvialis_rts_r21_spare_eco,max_delays_ns,1.4
+pluvialis_rts_r21_spare_eco,period_ns,0.8
+pluvialis_rts_r21_spare_eco,power_mw,219.509
+pluvialis_rts_r21_spare_eco,setup_slack_ns,0.067122
+pluvialis_rts_r21_spare_eco,synth_cells,77497
+pluvialis_rts_r21_spare_eco,timed_endpoints,80994
+pluvialis_rts_r21_spare_eco,wire_length_um,752156

@@ -106,6 +106,9 @@ the farthest within the 25 um reach (24.5 to 24.9 um, `SPARE_ECO_PICK=farthest`)
 to 95.9 ps, within the 104 ps budget, leaving core_clk +59.7 and +15.7 ps at 0.800 ns.
 The spare flop's wire moved its leaf's ten registers 3.8 ps later, more than the half
 picosecond that the integration notes first gave; they now give the measured figure.
+The trial's layout printed SIGNOFF PASS pluvialis_rts_r21_spare_eco (29 checks, with
+`--record`, not `--release`), its frozen check reading 0 changes to the base layers,
+ports, pins, pin order and outline against release 2.1's final DEF.
 
 ## Release 2.0, the 1.25 GHz grade
 
