@@ -109,8 +109,8 @@ foreach kind {NAND2 NOR2 INV AOI22 OAI22 XOR2 BUF flop} {
 }
 
 # PLAN
-# Each path takes the first cell from its capturing end whose type a spare carries,
-# that no clock tree or hold fix owns and that the constraints do not name.
+# Each path takes the first cell from its capturing end whose type a spare carries and
+# that is neither held (dont_touch, as the port buffers are), a spare, nor taken before.
 proc endpoint_slack {pin delay corner} {
     set paths [find_timing_paths -to $pin -path_delay $delay -corner $corner -group_path_count 1]
     if {![llength $paths]} {
