@@ -107,3 +107,9 @@ power 219.51 mW (219.50); ``clock_skew_ns`` 32.1 ps; IR drop 2.06%; wire
 SE). Notes as in run 23, among them the rtl check's 13 of 58,777 compare
 points on random cycles and drc on 65 of 325 windows. The trial is not a
 release: ``--release`` was not run on it.
+
+A dry run of ``.ci/run`` on a clean clone of ``d66c007`` (empty HOME, 3
+processors) built release 2.1's layout and ran the trial as its last step
+(179 s): the trial's DEF had the same sha256 (86d0b135...fab0e) and the same
+figures, metal-only PASS, route gate PASS, EQUIVALENT; 36 passed, 0 failed in
+54.4 minutes.

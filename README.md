@@ -302,11 +302,16 @@ CI builds two layouts from nothing: release 1.0's flow and release 1.1's ECO on 
 ECO's placement, the floorplan check and equivalence), then release 2.1's layout of
 `rtl/` at 0.800 ns through its final routed timing (with its testbench at 0.800 ns,
 route gate, early sign-off on its placement, floorplan check, spare-capacity rule,
-clock report in both modes and equivalence). Release 2.0's layout is no longer built in
-CI; its release run (run 18) and the release runs of release 2.1 rebuild it. A dry run of `.ci/run` on a clean clone of commit `7be3d3a` with an empty HOME, pinned
-to 3 processors (nothing else heavy ran): 35 passed, 0 failed, 50.5 minutes (function
-16.8, release 1.x 18.0, release 2.1 15.7). An earlier one on `65aa986` gave the same
-verdict in 47.5 minutes. Later commits change the README and a run record only.
+clock report in both modes and equivalence), and the spare-cell fix trial on that layout
+with its checks. Release 2.0's layout is no longer built in CI; its release run (run 18)
+and the release run of release 2.1 (run 23) rebuild it. A dry run of `.ci/run` on a clean
+clone of commit `d66c007` with an empty HOME, pinned to 3 processors (`taskset -c 12-14`,
+`FLOW_CPUS=12-14` given to make through MAKEFLAGS; nothing else heavy ran): 36 passed, 0
+failed, 54.4 minutes (function 16.8, release 1.x 18.6, release 2.1 19.0 with the trial
+3.0). It rebuilt release 2.1's final DEF and the trial's DEF to the same hashes as the
+main build (3723862...cef60c and 86d0b135...fab0e). Later commits change a comment of
+the trial script, the README and a run record only. Earlier dry runs: `7be3d3a`, 35
+passed in 50.5 minutes; `65aa986`, 35 passed in 47.5 minutes.
 
 Open:
 
