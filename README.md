@@ -294,7 +294,7 @@ to their recorded final DEFs and release 2.1 to run 20's (sha256 3723862...cef60
 record is runs/signoff.csv from the whole record runs of commits `5da3f3c` and
 `65aa986` (runs 21 and 22, [runs/r21_r21_records.rst](runs/r21_r21_records.rst)), whose
 later commits up to `7796af4` change the own checks, documents and CI, not the layout or
-the constraints. Commits after `7796af4` add the spare-cell fix trial (below) and
+the constraints. Commits after `7796af4` add the spare-cell fix trial (section Release 2.1) and
 documents; they change no release's layout.
 
 CI builds two layouts from nothing: release 1.0's flow and release 1.1's ECO on it
