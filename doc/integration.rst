@@ -545,11 +545,11 @@ in wires and vias only, in ``build/r21/spare_eco``. On each of the four worst
 ``core_clk`` setup paths at SS, the gate nearest the capturing end whose type
 the clusters carry moves to a free spare of the same function, and one spare
 scan flop captures the first moved gate's output, clocked and enabled as above.
-Only the touched nets are routed again, incrementally. The trial then checks
-that the components, pins and power nets equal the base's
-(``scripts/metal_only.py``, which fails on the base with one spare moved by a
-site), times both modes at 0.800 ns with the route gate, and compares the
-netlist with the RTL. With ``SPARE_ECO_PICK=farthest`` each gate takes the
+Only the touched nets are routed again, incrementally. The trial then runs
+the sign-off's frozen check alone (base layers, ports, pins, pin order and
+outline against the base; ``signoff/pluvialis_rts_r21_spare_eco.toml``), times
+both modes at 0.800 ns with the route gate, and compares the netlist with the
+RTL. With ``SPARE_ECO_PICK=farthest`` each gate takes the
 farthest free spare within the 25 um reach instead, the case that the ECO
 budget prices (``build/r21/spare_eco_farthest``). Figures of run 24, at SS and
 0.800 ns:
@@ -588,8 +588,8 @@ Every loss is under the 104 ps budget: the worst ``core_clk`` setup slack
 went from +109.4 ps to +59.7 ps with the nearest spares and to +15.7 ps with
 the farthest. Hold stayed at +11.0 ps at FF in both modes. The router left no
 marker, and no antenna violation was found after global routing. The nearest
-trial changed 15 nets, the farthest 17; 170,204 components and 639 pins were
-unchanged, and both netlists are equivalent to the RTL. The trial moves gates
+trial changed 15 nets, the farthest 17; no cell was added, removed, resized or
+moved, and both netlists are equivalent to the RTL. The trial moves gates
 without changing the function; a real fix changes it, and its own paths must
 be timed.
 

@@ -46,40 +46,20 @@ spare-list:
 
 # FIX TRIAL
 # make spare-eco RELEASE=2.1 makes a fix in wires and vias with the spare cells on the
-# final layout (flow/spare_eco.tcl) and checks it: its components, pins and power nets
-# against the base (and that check against a moved cell), its timing in both modes and
-# the router's markers, and its netlist against the RTL. signoff judges it with
-# signoff/pluvialis_rts_r21_spare_eco.toml once its GDS is streamed.
-METAL_BASE ?= $(SPARE_DEF)
-METAL_CHANGED ?= $(SPARE_ECO_DIR)/6_final.def
-METAL_REPORT ?= $(SPARE_ECO_DIR)/reports/metal_only.txt
+# final layout (flow/spare_eco.tcl) and checks it: the sign-off's frozen check alone
+# (base layers, ports, pins, pin order and outline against the base), its timing in
+# both modes with the router's markers, and its netlist against the RTL.
+# make spare-eco-signoff streams its GDS and runs the whole sign-off on it. The
+# configuration reads the trial's folder from its variable trial.
+SPARE_ECO_SIGNOFF = signoff run signoff/pluvialis_rts_r21_spare_eco.toml -D trial=$(notdir $(SPARE_ECO_DIR))
 
-.PHONY: spare-eco spare-eco-signoff metal-only metal-only-cases
+.PHONY: spare-eco spare-eco-signoff
 
-spare-eco: $(SPARE_ECO_DIR)/6_final.def $(SPARE_ECO_DIR)/6_final.gds $(SPARE_ECO_DIR)/reports/6_final.shift.corners.txt
-	$(MAKE) --no-print-directory -f mk/checks.mk metal-only
-	$(MAKE) --no-print-directory -f mk/checks.mk metal-only-cases
+spare-eco: $(SPARE_ECO_DIR)/6_final.def $(SPARE_ECO_DIR)/reports/6_final.shift.corners.txt
+	$(SPARE_ECO_SIGNOFF) --only frozen --out $(SPARE_ECO_DIR)/signoff_frozen
 	python3 scripts/route_gate.py --corners func=$(SPARE_ECO_DIR)/reports/6_final.corners.txt \
 	    shift=$(SPARE_ECO_DIR)/reports/6_final.shift.corners.txt --drc $(SPARE_ECO_DIR)/reports/spare_eco.drc.rpt
 	$(MAKE) --no-print-directory equivalence-spare-eco
 
-spare-eco-signoff: spare-eco
-	signoff run signoff/pluvialis_rts_r21_spare_eco.toml -j 8 $(SIGNOFF_ARGS)
-
-metal-only:
-	@mkdir -p $(dir $(METAL_REPORT))
-	@python3 scripts/metal_only.py $(METAL_BASE) $(METAL_CHANGED) > $(METAL_REPORT); \
-	status=$$?; \
-	grep -E "^(components|pins|specialnets|nets|metal_only):" $(METAL_REPORT); \
-	grep -q "^metal_only: PASS" $(METAL_REPORT) || status=1; \
-	echo "report in $(METAL_REPORT)"; \
-	exit $$status
-
-# The base's final DEF with one spare gate moved by one site must fail.
-METAL_MOVED_DEF = $(CHECKS_DIR)/cases/metal_moved.def
-
-metal-only-cases:
-	@mkdir -p $(CHECKS_DIR)/cases
-	python3 tests/cases/move_cell.py $(SPARE_DEF) $(METAL_MOVED_DEF) --cell spare_000_nand2_0 --dx 54
-	$(call expect_failure,metal-only METAL_CHANGED=$(METAL_MOVED_DEF) \
-	    METAL_REPORT=$(CHECKS_DIR)/cases/metal_moved.txt,metal_moved,metal_only: FAIL. 1 components altered)
+spare-eco-signoff: spare-eco $(SPARE_ECO_DIR)/6_final.gds
+	$(SPARE_ECO_SIGNOFF) -j 8 $(SIGNOFF_ARGS)

@@ -64,7 +64,11 @@ The trial's own checks (``make spare-eco``) passed in both picks:
    route gate: PASS, 0 unlisted misses
    Verdict: EQUIVALENT (exit 0)
 
-The farthest pick changed 17 nets. In both, the route gate read core_clk
+``scripts/metal_only.py`` and its bad input were later taken out (commit after
+``eb9b487``), since they repeated the sign-off's frozen check; ``make
+spare-eco`` now runs ``signoff run signoff/pluvialis_rts_r21_spare_eco.toml
+--only frozen`` in their place, which read 0 changes to the base layers, ports,
+pins, pin order and outline. The farthest pick changed 17 nets. In both, the route gate read core_clk
 setup +59.7 ps (farthest +15.7 ps) and hold +11.0 ps at FF in func and shift;
 no antenna violation was found after global routing.
 

@@ -6,10 +6,14 @@ include = "signoff/pluvialis_rts_g1250.limits.toml"
 design = "design_g1250.json"
 patience = 3
 
+# trial: the trial's folder under build/r21, spare_eco_farthest for SPARE_ECO_PICK=farthest.
+[vars]
+trial = "spare_eco"
+
 [files]
 synth = "build/r21/flow/1_synth.v"
-def = "build/r21/spare_eco/6_final.def"
-gds = "build/r21/spare_eco/6_final.gds"
+def = "build/r21/$trial/6_final.def"
+gds = "build/r21/$trial/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -54,7 +54,7 @@ to even out core_clk's early leaves and the two trees in shift. Releases 1.0, 1.
 measured (run 19). Release 1.x misses a target of the requirements there, and release
 2.1 meets it.
 
-| figure | release 1.1 (run 15) | release 2.0 (run 17) | release 2.1 (run 20 layout; runs 21 and 22, the record runs of commits `5da3f3c` and `65aa986`; run 23, the release run of `7796af4`, gave the same sign-off figures in this table) |
+| figure | release 1.1 (run 15) | release 2.0 (run 17) | release 2.1 (run 20 layout; runs 21 and 22, the record runs of commits `5da3f3c` and `65aa986`; run 23, the release run of `7796af4`, read the same sign-off setup, hold, clock_skew_ns, power, IR drop, issue rate, read return and frozen figures) |
 |---|---|---|---|
 | core_clk period | 0.851 ns | 0.800 ns | 0.800 ns layout; bins 0.851 ns and 0.800 ns |
 | setup at SS, sign-off | +33.3 ps | +24.2 ps | 0.800 ns: +67.1 ps (the arrival count's Gray crossing, bounded at 200 ps), core_clk +116.5 ps; 0.851 ns: +67.1 ps (the same crossing), core_clk +167.5 ps |
@@ -96,11 +96,12 @@ covers 1,250 um2 where a circle of 25 um covers 1,963, and the macro columns wit
 halos take half of the grid's places, so 197 of the 287 clusters stand along halos,
 channels and edges. The spares leak 0.3% of the standard cells' leakage at TT.
 
-A fix trial on the base (`make spare-eco RELEASE=2.1`, run 24,
-[runs/r24_spare_eco_trial.rst](runs/r24_spare_eco_trial.rst)) moved one gate on each of
-the four worst core_clk paths to a spare of the same function and clocked a spare flop
-from a leaf net, in wires and vias only: 15 nets routed again incrementally, components,
-pins and power nets unchanged, no router marker, the netlist equivalent to the RTL. With
+A fix trial on the base (`make spare-eco RELEASE=2.1`, run 24 on commits `1ed3838` to
+`dadebc8`, [runs/r24_spare_eco_trial.rst](runs/r24_spare_eco_trial.rst)) moved one gate
+on each of the four worst core_clk paths to a spare of the same function and clocked a
+spare flop from a leaf net, in wires and vias only: 15 nets routed again incrementally
+(17 with the farthest spares), no cell added, removed, resized or moved, no router
+marker, the netlist equivalent to the RTL. With
 the nearest spares (6.0 to 8.5 um) the paths lost 17.3 to 50.6 ps of setup at SS; with
 the farthest within the 25 um reach (24.5 to 24.9 um, `SPARE_ECO_PICK=farthest`) 47.3
 to 95.9 ps, within the 104 ps budget, leaving core_clk +59.7 and +15.7 ps at 0.800 ns.
@@ -427,7 +428,7 @@ then signs off both bins. Other targets:
 | `make gate-check`, `make gate-share` | the regional gate checks in the second testbench build; the share of edges at which each gate was open (`GATE_SHARE_RTL=1.0` for release 1.0's RTL) |
 | `make checks` | the project's own checks: SLVT share, gated share, clock report (every clock in every mode, nominal and with OCV), read-issue and read-return bounds, regional gate checks, four-state reset check, scan shift, shift-mode hold cuts, and for release 2.1 the spare-capacity rule |
 | `make spare-capacity`, `make spare-list`, `make eco-budget`, `make bin-timing` | release 2.1: the spare rule per window and per unit; the cluster list of the integration notes; the setup cost of a fix made from a spare; the final layout in func at the bin's period |
-| `make spare-eco`, `make spare-eco-signoff` | release 2.1: a fix in wires and vias with spare cells on the final layout (`SPARE_ECO_PICK=farthest` for the farthest spares in reach), checked for unchanged components, pins and power nets (with a moved cell as its bad input), timed in both modes and compared with the RTL; then signed off with `signoff/pluvialis_rts_r21_spare_eco.toml` |
+| `make spare-eco`, `make spare-eco-signoff` | release 2.1: a fix in wires and vias with spare cells on the final layout (`SPARE_ECO_PICK=farthest` for the farthest spares in reach), checked by the sign-off's frozen check alone against the base layers, timed in both modes and compared with the RTL; then its GDS and the whole sign-off with `signoff/pluvialis_rts_r21_spare_eco.toml` |
 | `make check-floorplan`, `make route-gate` | the floorplan, outline and scan targets on the placed design; slack and router DRC of the final layout |
 | `make check-cases` | each of the project's checks on its own bad input, where it must fail (25 cases, and for release 2.1 two more for the spares, at the release's core period where they simulate) |
 | `make path-groups`, `make leakage` | the ten worst setup paths of each group on the stage that `PATH_STAGE` names, with cell and wire delay; leakage of the final layout at TT and SS |
