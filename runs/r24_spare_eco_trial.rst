@@ -117,3 +117,9 @@ processors) built release 2.1's layout and ran the trial as its last step
 (179 s): the trial's DEF had the same sha256 (86d0b135...fab0e) and the same
 figures, metal-only PASS, route gate PASS, EQUIVALENT; 36 passed, 0 failed in
 54.4 minutes.
+
+After the frozen check replaced ``scripts/metal_only.py`` (commit ``87b30e0``),
+``make spare-eco RELEASE=2.1`` was run again in that clone on ``87b30e0`` (3
+processors, the same empty HOME) and in the main build with both picks: frozen
+5 of 5 with 15 and 17 nets rerouted, route gate PASS, EQUIVALENT, and the
+nearest trial's DEF again 86d0b135...fab0e.

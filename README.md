@@ -311,7 +311,10 @@ clone of commit `d66c007` with an empty HOME, pinned to 3 processors (`taskset -
 failed, 54.4 minutes (function 16.8, release 1.x 18.6, release 2.1 19.0 with the trial
 3.0). It rebuilt release 2.1's final DEF and the trial's DEF to the same hashes as the
 main build (3723862...cef60c and 86d0b135...fab0e). Later commits change a comment of
-the trial script, the README and a run record only. Earlier dry runs: `7be3d3a`, 35
+the trial script, documents, and the trial step's checks (the sign-off's frozen check in
+place of an own copy of it, and no GDS); that step alone was run again in the same clone
+on commit `87b30e0` with the same HOME and processors: frozen 5 of 5, route gate PASS,
+EQUIVALENT, exit 0. Earlier dry runs: `7be3d3a`, 35
 passed in 50.5 minutes; `65aa986`, 35 passed in 47.5 minutes.
 
 Open:
