@@ -336,9 +336,9 @@ Clocks and resets
 
 The block synchronizes both reset pins into both domains itself, so no
 external synchronizer is needed. The pins may be asserted and released in any
-order. A reset of either pin alone resets the whole channel, and both clocks
-must run for the channel to leave reset. What the ports show is the same for
-``core_rst_n`` alone, ``phy_rst_n`` alone and both together:
+order, but both clocks must be running when the later one is released. A reset
+of either pin alone resets the whole channel. What the ports show is the same
+for ``core_rst_n`` alone, ``phy_rst_n`` alone and both together:
 
 * From the first ``core_clk`` edge of the reset, ``cl_req_ready`` and
   ``cl_rsp_valid`` are 0 and ``cl_chan_reset`` is 1. From the first

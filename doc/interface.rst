@@ -212,7 +212,9 @@ A request is taken at every rising edge of ``core_clk`` at which
 of ``cl_req_valid``, so a request that has not been taken may be changed or
 withdrawn. ``cl_req_ready`` is a register and may stay 1 for a cycle after the
 block has started to stall. A two-entry buffer at the port absorbs those
-requests, so no taken request is ever dropped.
+requests, so no taken request is ever dropped. Up to 5 requests are taken after
+one that waits in the lookup pipeline, and up to 2 after a config write that
+waits for its fence.
 
 Requests are ordered by the edge at which they are taken. Every read and config
 read takes the next of 256 tags in that order, and responses leave in tag
@@ -342,7 +344,10 @@ is a fence (see Outcomes where requests meet).
      - low_watermark
      - 8
      - 0 to 255
-     - staging occupancy at which a write batch ends
+     - staging occupancy at which a write batch ends. Staging occupancy
+       counts the entries in use. An entry is counted from its write's entry
+       into the lookup pipeline until it is freed, after its WRITE or
+       retirement and after every forward copy taken from it.
    * - DRAIN
      - [24:16]
      - high_watermark
@@ -386,7 +391,9 @@ is a fence (see Outcomes where requests meet).
      - dropped
      - 0
      -
-     - read bursts that arrived with no READ outstanding
+     - read bursts that arrived with no READ outstanding. A burst is counted
+       by every config read taken 2 phy_clk plus 4 core_clk cycles or more
+       after the ``phy_clk`` edge that samples it.
    * - STATUS
      - [31:16]
      - corrected
@@ -412,16 +419,18 @@ counted when its response leaves, by the status of that response.
 
 The directory set of an address is
 ``addr[6:0] ^ addr[13:7] ^ addr[20:14] ^ {4'b0, addr[23:21]} ^ seed``.
-The seed changes only which addresses share a set, so it is invisible at the
-ports apart from when a set fills.
+The seed renames the sets but never changes which addresses share one, so it
+cannot be seen at the ports.
 
 Refresh requests are raised every ``interval >> 4`` core cycles (562 at the
 default), in turn for banks 0 to 15, so each bank gets one request every
-``16 * (interval >> 4)`` core cycles. At the minimum interval of 80 a request
-is raised every 5 core cycles (4.26 ns), so AREFs never take more than one
-command slot in two. A pending AREF to a bank goes ahead of the reads and
-writes to that bank. Refresh time runs in core cycles and so it also runs
-while the channel is idle. Clearing the enable stops new requests, and a
+``16 * (interval >> 4)`` core cycles. The first request, for bank 0, is
+raised ``interval >> 4`` core cycles after the core side leaves reset.
+At the minimum interval of 80 a request is raised every 5 core cycles
+(4.26 ns), so AREFs take at most one command slot in two on average. A
+pending AREF to a bank goes ahead of the reads and writes to that bank.
+Refresh time runs in core cycles and so it also runs while the channel
+is idle. Clearing the enable stops new requests, and a
 request that is already pending still issues. While a config write waits and
 no read or write is left to issue, pending AREFs are held until the write has
 taken effect, so that the fence never waits on refresh.
@@ -443,7 +452,8 @@ and tRC taken from DEV_TIMING.
      - value
    * - tRC
      - any two of READ, WRITE and AREF to one bank are at least trc PHY
-       cycles apart
+       cycles apart. Across a change of trc, two commands to one bank are at
+       least the trc in force at the earlier one apart.
    * - READ burst
      - a READ in cycle n puts its burst on the device bus in tCK
        [2n + RL, 2n + RL + 2)
@@ -462,7 +472,8 @@ and tRC taken from DEV_TIMING.
    * - read return
      - bursts come back on ``phy_rdata_valid`` in READ order, at most one per
        PHY cycle, at any latency of at least 1 PHY cycle and below QUIET_TIME
-       (64 PHY cycles) after the READ
+       (64 PHY cycles) after the READ, and the issue rate falls at long
+       latencies (see Issue rate)
 
 With the default RL = 10 and WL = 11, a READ in cycle 0 followed by a WRITE and
 the next READ gives this pattern. The WRITE's data is presented in cycle 6 with
@@ -530,10 +541,8 @@ the command.
 phy_ready
 ~~~~~~~~~
 
-While ``phy_ready`` is 0 the block issues only NOPs, so no READ, WRITE or AREF
-appears. If ``phy_ready`` is 0 in PHY cycle c, a command may still appear in
-cycle c + 1, and none appears from cycle c + 2 until ``phy_ready`` has been 1
-again. Write data of a WRITE already issued still goes out in its own cycle,
+``phy_ready`` pauses the command stream. A command appears in PHY cycle n
+only if ``phy_ready`` was 1 in cycle n - 2. Write data of a WRITE already issued still goes out in its own cycle,
 and bursts of READs already issued are taken as usual. Requests are still
 accepted until a resource fills, refresh requests stay pending (at most one per
 bank), and the command stream resumes with every spacing rule met once
@@ -681,9 +690,9 @@ Resets
 
 A reset of either domain resets the whole channel. Each domain has its own
 internal reset, asserted asynchronously by either pin and released through a
-two-flop synchronizer in that domain. Both clocks must run for the channel to
-leave reset. In ``test_mode`` each domain's synchronizer is bypassed by its own
-pin.
+two-flop synchronizer in that domain. Both clocks must be running when the
+later reset pin is released, and must keep running. In ``test_mode`` each
+domain's synchronizer is bypassed by its own pin.
 
 What the ports show is the same whichever pin is pulsed, and also when both
 are.
@@ -710,6 +719,9 @@ are.
 * A "PHY side ready" flag then crosses into the core domain through a two-flop
   synchronizer. When the core is out of reset and sees that flag,
   ``cl_chan_reset`` falls and ``cl_req_ready`` rises at the same edge.
+  That is the third ``core_clk`` edge after the 70th ``phy_clk`` edge that
+  follows the later release, or one edge later where a synchronizer samples
+  its input as it changes.
 
 ``cl_chan_reset`` is how the client learns of a reset that it did not cause,
 since ``cl_req_ready`` low alone looks like back-pressure. Whenever the client
@@ -812,3 +824,6 @@ is accepted but limits the rate, because the scheduler then waits for the
 command crossing to give places back. The Pluvialis-RTS specification derives
 that round trip and gives the rate measured at each lead in section "Stream
 lead".
+
+At most 16 READs wait for their bursts, so the rate holds up to a return
+latency of about 12 PHY cycles and falls below 85% beyond about 17.

@@ -247,7 +247,7 @@ write, so staged writes reach the device without further traffic.
 
 A pending AREF ranks above the reads and writes of its bank, so a very short
 refresh interval could take every command slot. REFRESH.interval therefore
-has a legal minimum at which AREFs take at most one slot in two, and
+has a legal minimum, so AREFs take at most one command slot in two on average.
 DRAIN.min_reads has a minimum of 1 so that a limited batch is always followed
 by a read. Both limits are given in the interface note, section
 "Configuration registers". At intervals of 80 to 200 core cycles, AREFs alone
