@@ -77,7 +77,10 @@
       "+test=phy_reset",
       "+test=reset_idle",
       "+test=return_latency",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=junk_burst",
+      "+test=refresh_config",
+      "+test=reset_edge"
     ]
   },
   "spec": "doc/specification.rst",

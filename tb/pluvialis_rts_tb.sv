@@ -156,8 +156,9 @@ module pluvialis_rts_tb;
   real stream_wait_worst_ns = 0.0;
 
   // GENERATORS
-  typedef enum {NONE, WORKLOAD, WRITE_STREAM, MIX} generator_t;
+  typedef enum {NONE, WORKLOAD, WRITE_STREAM, MIX, CONFIG_WRITES, CONFIG_PAIRS} generator_t;
   generator_t generator = NONE;
+  int config_gap = 0;                 // idle cycles after each config write, or each pair
   bit [23:0] stream_address = '0;
   bit stream_read_wanted = 0;
   bit [23:0] stream_read_address = '0;
@@ -166,6 +167,10 @@ module pluvialis_rts_tb;
   // LATENCY PROBE
   real burst_sample_time [$];
   real burst_sample_phase [$];
+
+  // CLOCK EDGES
+  real core_rise_time = 0.0;
+  real phy_rise_time = 0.0;
 
   // SETUP
   initial begin
@@ -456,6 +461,9 @@ module pluvialis_rts_tb;
     end
   end
 
+  always @(posedge core_clk) core_rise_time = $realtime;
+  always @(posedge phy_clk) phy_rise_time = $realtime;
+
   // BURST SAMPLE TIMES
   always @(posedge phy_clk) begin
     if (phy_rdata_valid === 1'b1) begin
@@ -723,6 +731,12 @@ module pluvialis_rts_tb;
         end
       MIX:
         while (requests.size() < 2) mix_request();
+      CONFIG_WRITES, CONFIG_PAIRS:
+        while (requests.size() < 2) begin
+          config_write(8'd200, random64());
+          if (generator == CONFIG_PAIRS) config_read(REG_STATUS);
+          idle(config_gap);
+        end
       default: ;
     endcase
   endfunction
@@ -2218,6 +2232,259 @@ module pluvialis_rts_tb;
     checkpoint();
   endtask
 
+  // RUN 13: BURSTS WITH NO READ OUTSTANDING
+  // Once junk stops and its last burst has been counted, a fence and a STATUS
+  // read must show exactly the bursts sent.
+  task automatic junk_settled(string what);
+    wait_quiet();
+    device.junk_bursts = 0;
+    wait_core(50);
+    strays_settled = device.stray_count;
+    if (strays_settled > 65535) bench_fail("more junk bursts than STATUS.dropped can count");
+    checkpoint();
+    config_read(REG_STATUS);
+    wait_quiet();
+    $display("%s: %0d junk bursts dropped in all", what, strays_settled);
+  endtask
+
+  task automatic test_junk_burst();
+    int latencies [4] = '{23, 1, 4, 40};
+    build_hot_addresses();
+
+    // Junk stops two PHY cycles before phy_ready rises, so none is next to a READ.
+    step("junk in every cycle while the command stream is held");
+    set_ready(0);
+    device.junk_percent = 100;
+    device.junk_bursts = 1;
+    for (int b = 0; b < 16; b++) read(fresh_in_bank(b));
+    wait_offered();
+    wait_core(200);
+    device.junk_bursts = 0;
+    wait_phy(2);
+    set_ready(1);
+    junk_settled("held stream");
+
+    foreach (latencies[i]) begin
+      device.return_latency = latencies[i];
+
+      step($sformatf("single reads into an idle channel, junk in every free cycle, return latency %0d", latencies[i]));
+      device.junk_percent = 100;
+      device.junk_bursts = 1;
+      for (int k = 0; k < 24; k++) begin
+        wait_quiet();
+        wait_core(random_below(40));
+        read(fresh_in_bank(k % 16));
+        if (k % 2 == 1) begin
+          idle(random_below(30));
+          read(fresh_in_bank((k + 5) % 16));
+          read(fresh_in_bank((k + 9) % 16));
+        end
+      end
+      junk_settled("single reads");
+
+      step($sformatf("mixed traffic, junk in half the free cycles, return latency %0d", latencies[i]));
+      device.junk_percent = 50;
+      device.junk_bursts = 1;
+      generator = MIX;
+      wait_core(1500);
+      generator = NONE;
+      junk_settled("mixed traffic");
+    end
+    device.return_latency = 4;
+  endtask
+
+  // RUN 14: REFRESH UNDER CONFIG REQUESTS
+  // How soon a new interval takes over is not specified, so the watch keeps
+  // the looser limit for one old period after the change, with the channel
+  // idle.
+  task automatic change_refresh_interval(int interval);
+    real old_limit;
+    int old_period;
+    old_limit = device.refresh_limit_ns;
+    old_period = 16 * (int'(shadow[REG_REFRESH][15:0]) >> 4);
+    set_register(REG_REFRESH, {47'd0, 1'b1, 16'(interval)});
+    if (old_limit > device.refresh_limit_ns) device.refresh_limit_ns = old_limit;
+    wait_core(old_period + 16 * (interval >> 4));
+    update_refresh_watch();
+    device.reset_ages();
+  endtask
+
+  // Every bank must keep within the watch's limit throughout, and get at least
+  // one AREF less than the whole periods in the stream.
+  task automatic refresh_under_config(generator_t kind, int gap, int cycles);
+    int counted [16];
+    longint first_cycle;
+    int period;
+    int least;
+    int fewest;
+    string stream;
+    period = 16 * (int'(shadow[REG_REFRESH][15:0]) >> 4);
+    least = cycles / period - 1;
+    if (kind == CONFIG_WRITES) stream = "config writes";
+    else stream = "config write and STATUS read pairs";
+    step($sformatf("%s with %0d idle cycles, interval %0d, %0d core cycles",
+                   stream, gap, int'(shadow[REG_REFRESH][15:0]), cycles));
+    foreach (counted[b]) counted[b] = device.refresh_per_bank[b];
+    first_cycle = core_cycle;
+    config_gap = gap;
+    generator = kind;
+    while (core_cycle - first_cycle < cycles) core_edge();
+    generator = NONE;
+    fewest = cycles;
+    foreach (counted[b]) begin
+      int count;
+      count = device.refresh_per_bank[b] - counted[b];
+      if (count < fewest) fewest = count;
+      if (count < least)
+        bench_fail($sformatf("bank %0d got %0d AREFs in %0d core cycles of config requests, at least %0d expected at interval %0d",
+                             b, count, cycles, least, int'(shadow[REG_REFRESH][15:0])));
+    end
+    $display("fewest AREFs to a bank %0d, at least %0d expected", fewest, least);
+    wait_quiet();
+    checkpoint();
+  endtask
+
+  task automatic test_refresh_config();
+    int intervals [2] = '{400, 80};
+    refresh_under_config(CONFIG_WRITES, 0, 36000);
+    refresh_under_config(CONFIG_PAIRS, 1, 36000);
+    foreach (intervals[i]) begin
+      int cycles;
+      change_refresh_interval(intervals[i]);
+      cycles = 8 * 16 * (intervals[i] >> 4);
+      if (cycles < 1500) cycles = 1500;
+      for (int gap = 0; gap < 3; gap++) begin
+        refresh_under_config(CONFIG_WRITES, gap, cycles);
+        refresh_under_config(CONFIG_PAIRS, gap, cycles);
+      end
+    end
+    set_register(REG_REFRESH, RESET_VALUE[REG_REFRESH]);
+  endtask
+
+  // RUN 15: RESET ASSERTED DURING A TRANSFER
+  typedef enum {RESPONSE, COMMAND, WRITE_DATA} transfer_t;
+
+  function automatic bit transfer_on_ports(transfer_t kind);
+    case (kind)
+      RESPONSE: return cl_rsp_valid === 1'b1;
+      COMMAND: return phy_cmd === CMD_READ || phy_cmd === CMD_WRITE || phy_cmd === CMD_AREF;
+      default: return phy_wdata_valid === 1'b1;
+    endcase
+  endfunction
+
+  function automatic bit ports_in_reset();
+    return cl_req_ready === 1'b0 && cl_rsp_valid === 1'b0 && cl_chan_reset === 1'b1 &&
+           phy_cmd === CMD_NOP && phy_wdata_valid === 1'b0;
+  endfunction
+
+  function automatic string port_values();
+    return $sformatf("cl_req_ready %b cl_rsp_valid %b cl_chan_reset %b phy_cmd %0d phy_wdata_valid %b",
+                     cl_req_ready, cl_rsp_valid, cl_chan_reset, phy_cmd, phy_wdata_valid);
+  endfunction
+
+  // within 30 ps of an edge of either clock, rising or falling
+  function automatic bit near_clock_edge(real time_ns);
+    real core_phase;
+    real phy_phase;
+    core_phase = time_ns - core_rise_time;
+    core_phase -= $floor(core_phase / (core_period_ns / 2.0)) * (core_period_ns / 2.0);
+    phy_phase = time_ns - phy_rise_time;
+    phy_phase -= $floor(phy_phase / (phy_period_ns / 2.0)) * (phy_period_ns / 2.0);
+    return core_phase < 0.03 || core_phase > core_period_ns / 2.0 - 0.03 ||
+           phy_phase < 0.03 || phy_phase > phy_period_ns / 2.0 - 0.03;
+  endfunction
+
+  // The pin falls between edges while the transfer is on the ports. The five
+  // outputs must show their reset values 5 ps later, before any clock edge,
+  // and at every edge of either clock until the channel has recovered.
+  task automatic reset_during_transfer(bit core_pin, transfer_t kind, int latency, string what);
+    bit [23:0] old;
+    real cycle_end;
+    real assert_time;
+    real fraction;
+    real width_ns;
+    int edges;
+
+    device.return_latency = latency;
+    generator = MIX;
+    wait_core(400 + random_below(300));
+    // drawn here, because a draw after a phy_clk edge could race the port driver's
+    fraction = real'(random_below(1000)) / 1000.0;
+    edges = 0;
+    do begin
+      if (kind == RESPONSE) core_edge();
+      else phy_edge();
+      edges++;
+      if (edges > 4000) bench_fail($sformatf("%s: no transfer on the ports in 4000 cycles of traffic", what));
+    end while (!transfer_on_ports(kind));
+    generator = NONE;
+
+    cycle_end = kind == RESPONSE ? core_rise_time + core_period_ns : phy_rise_time + phy_period_ns;
+    do begin
+      assert_time = $realtime + 0.03 + fraction * (cycle_end - $realtime - 0.06);
+      fraction += 0.382;
+      fraction -= $floor(fraction);
+    end while (near_clock_edge(assert_time));
+    #(assert_time - $realtime);
+    if (!transfer_on_ports(kind)) bench_fail($sformatf("%s: the transfer left the ports before the pin fell", what));
+
+    if (core_pin) core_rst_n = 1'b0;
+    else phy_rst_n = 1'b0;
+    #(0.005);
+    if (core_rise_time >= assert_time || phy_rise_time >= assert_time)
+      bench_fail($sformatf("%s: a clock edge fell between the assertion and the check", what));
+    if (!ports_in_reset())
+      bench_fail($sformatf("%s: 5 ps after the pin fell at %0.3f ns, before any clock edge: %s",
+                           what, assert_time, port_values()));
+
+    width_ns = core_pin ? 3.0 * core_period_ns : 2.0 * phy_period_ns;
+    fork
+      begin
+        #(width_ns);
+        core_rst_n = 1'b1;
+        phy_rst_n = 1'b1;
+      end
+    join_none
+    old = hot[0];
+    read(old);
+    write_new(old);
+    read(old);
+
+    edges = 0;
+    forever begin
+      @(posedge core_clk or posedge phy_clk);
+      #(0.005);
+      if (core_rst_n && phy_rst_n && cl_chan_reset === 1'b0) break;
+      if (!ports_in_reset())
+        bench_fail($sformatf("%s: %s at the edge at %0.3f ns, %0.3f ns after the pin fell",
+                             what, port_values(), $realtime - 0.005, $realtime - 0.005 - assert_time));
+      edges++;
+      if (edges > 2000) bench_fail($sformatf("%s: not recovered within 2000 clock edges", what));
+    end
+    expect_first_take(what);
+    $display("%s: reset values from the assertion at %0.3f ns through %0d edges to recovery",
+             what, assert_time, edges);
+
+    device.return_latency = 4;
+    generator = MIX;
+    wait_core(1000);
+    generator = NONE;
+    wait_quiet();
+    checkpoint();
+    config_read(REG_STATUS);
+    wait_quiet();
+  endtask
+
+  task automatic test_reset_edge();
+    build_hot_addresses();
+    reset_during_transfer(1, RESPONSE, 40, "core reset during a response");
+    reset_during_transfer(0, COMMAND, 4, "PHY reset during a command");
+    reset_during_transfer(1, WRITE_DATA, 30, "core reset during write data");
+    reset_during_transfer(0, RESPONSE, 4, "PHY reset during a response");
+    reset_during_transfer(1, COMMAND, 40, "core reset during a command");
+    reset_during_transfer(0, WRITE_DATA, 4, "PHY reset during write data");
+  endtask
+
   // RUN
   task automatic run_test();
     if (read_latency_override > 0) device.return_latency = read_latency_override;
@@ -2247,6 +2514,9 @@ module pluvialis_rts_tb;
       "reset_idle": test_reset_idle();
       "return_latency": test_return_latency();
       "random": test_random();
+      "junk_burst": test_junk_burst();
+      "refresh_config": test_refresh_config();
+      "reset_edge": test_reset_edge();
       "case": run_case_file(case_path, 1);
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase

@@ -96,6 +96,10 @@ module rts_rldram_model
   bit stray_request = 0;
   int stray_count = 0;
 
+  // a junk burst in a share of the PHY cycles with no READ outstanding, one in three all zero
+  bit junk_bursts = 0;
+  int junk_percent = 100;
+
   // COUNTS
   int read_count = 0;
   int write_count = 0;
@@ -301,6 +305,14 @@ module rts_rldram_model
       stray_request = 0;
       stray_count++;
       phy_rdata_valid <= 1'b1;
+    end else if (junk_bursts && checking && !reset_window && pending_reads.size() == 0) begin
+      // The burst lands in the next cycle, whose command is not seen yet, so junk
+      // falls in a READ's own cycle as well as in the one before it.
+      if (next_random(random_state) % 100 < longint'(junk_percent)) begin
+        stray_count++;
+        phy_rdata_valid <= 1'b1;
+        if (next_random(random_state) % 3 == 0) phy_rdata <= '0;
+      end
     end
 
     // REFRESH AGE
