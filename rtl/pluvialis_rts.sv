@@ -660,6 +660,7 @@ module pluvialis_rts #(
     .stage_count          (stage_count),
     .force_write          (force_write),
     .fence_waiting        (fence_waiting),
+    .fence_pass           (cfg_write),
     .queued               (queued),
     .head_valid           (head_valid),
     .head_ready           (head_ready),

@@ -53,7 +53,7 @@ module rts_client_if (
   logic [1:0]   in_op;
   logic [23:0]  in_addr;
   logic [127:0] in_wdata;
-  logic         ready_last;        // cl_req_ready when in_* was sampled
+  logic         ready_last;        // ready when in_* was sampled
   logic         in_accepted;
 
   always_ff @(posedge clk) begin
@@ -120,26 +120,34 @@ module rts_client_if (
   // high from before the reset is never taken.
   logic       phy_down_seen;
   logic       channel_up;
+  logic       req_ready_q;
+  logic       chan_reset_q;
   logic [2:0] held_after;
 
   assign channel_up = phy_down_seen & phy_side_ready;
-  assign held_after = 3'(skid_count) + 3'(in_accepted) - 3'(pop) + 3'(cl_req_ready);
+  assign held_after = 3'(skid_count) + 3'(in_accepted) - 3'(pop) + 3'(req_ready_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phy_down_seen <= 1'b0;
-      cl_req_ready <= 1'b0;
+      req_ready_q <= 1'b0;
       ready_last <= 1'b0;
-      cl_chan_reset <= 1'b1;
+      chan_reset_q <= 1'b1;
     end else begin
       if (!phy_side_ready) begin
         phy_down_seen <= 1'b1;
       end
-      cl_req_ready <= channel_up & (held_after <= 3'd1);
-      ready_last <= cl_req_ready;
-      cl_chan_reset <= ~channel_up;
+      req_ready_q <= channel_up & (held_after <= 3'd1);
+      ready_last <= req_ready_q;
+      chan_reset_q <= ~channel_up;
     end
   end
+
+  // RESET MASK
+  // Both ports take their reset values as soon as the reset is asserted,
+  // without a clock edge, so a reset in mid-cycle shows no partial state.
+  assign cl_req_ready = req_ready_q & rst_n;
+  assign cl_chan_reset = chan_reset_q | ~rst_n;
 
   // HEAD DECODE
   logic head_needs_tag;

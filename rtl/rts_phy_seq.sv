@@ -52,6 +52,8 @@ module rts_phy_seq (
   logic [143:0] head_wdata;
 
   logic         ready_q;
+  logic [1:0]   cmd_q;             // phy_cmd before the reset mask
+  logic         wdata_valid_q;     // phy_wdata_valid before the reset mask
   logic [6:0]   quiet_count;
   logic [3:0]   elapsed;
   logic         tag_full;
@@ -73,6 +75,8 @@ module rts_phy_seq (
   logic [7:0]   tag_fifo [TAG_DEPTH];
   logic [4:0]   tag_in;
   logic [4:0]   tag_out;
+  logic         read_before;       // READ on phy_cmd in the last cycle
+  logic [4:0]   reads_recent;
   logic         tag_avail;
 
   logic         rdata_valid_q;
@@ -116,24 +120,30 @@ module rts_phy_seq (
     if (!rst_n) begin
       ready_q <= 1'b0;
       elapsed <= 4'd15;
-      phy_cmd <= CMD_NOP;
+      cmd_q <= CMD_NOP;
       phy_bank <= 4'd0;
       phy_addr <= 20'd0;
     end else begin
       ready_q <= phy_ready;
       if (issue) begin
         elapsed <= 4'd1;
-        phy_cmd <= head_cmd;
+        cmd_q <= head_cmd;
         phy_bank <= head_bank;
         phy_addr <= head_addr;
       end else begin
         if (elapsed != 4'd15) begin
           elapsed <= elapsed + 4'd1;
         end
-        phy_cmd <= CMD_NOP;
+        cmd_q <= CMD_NOP;
       end
     end
   end
+
+  // RESET MASK
+  // The qualifiers clear as soon as the reset is asserted, without a clock
+  // edge, so no command or write burst is ever formed from a partly reset word.
+  assign phy_cmd = cmd_q & {2{rst_n}};
+  assign phy_wdata_valid = wdata_valid_q & rst_n;
 
   // WRITE LATENCY
   // cfg_rl comes from a core_clk register that changes only while the channel
@@ -165,7 +175,7 @@ module rts_phy_seq (
       write_in <= 3'd0;
       write_out <= 3'd0;
       write_pending <= 4'd0;
-      phy_wdata_valid <= 1'b0;
+      wdata_valid_q <= 1'b0;
       phy_wdata_phase <= 1'b0;
       phy_wdata <= 144'd0;
     end else begin
@@ -173,7 +183,7 @@ module rts_phy_seq (
       write_in <= write_in + {2'd0, issue_write};
       write_out <= write_out + {2'd0, write_due};
       write_pending <= write_pending_next;
-      phy_wdata_valid <= write_due;
+      wdata_valid_q <= write_due;
       phy_wdata_phase <= write_due & write_odd;
       if (write_due) begin
         phy_wdata <= write_buffer[write_out];
@@ -199,10 +209,12 @@ module rts_phy_seq (
     end
   end
 
-  assign tag_avail = tag_in != tag_out;
-
   // READ RETURN
-  // The arrival count moves on the same edge as the macro write.
+  // A burst is sampled one edge before it is seen here, so the READs on
+  // phy_cmd in this cycle and the last one cannot own it. It pairs only with
+  // an older READ. The arrival count moves on the same edge as the macro write.
+  assign reads_recent = 5'(cmd_q == CMD_READ) + 5'(read_before);
+  assign tag_avail = (tag_in - tag_out) > reads_recent;
   assign burst = rdata_valid_q & phy_side_ready;
   assign rb_wen = burst & tag_avail;
   assign rb_waddr = tag_fifo[tag_out[3:0]];
@@ -217,6 +229,7 @@ module rts_phy_seq (
   always_ff @(posedge phy_clk) begin
     if (!rst_n) begin
       rdata_valid_q <= 1'b0;
+      read_before <= 1'b0;
       tag_in <= 5'd0;
       tag_out <= 5'd0;
       arrival_count <= 4'd0;
@@ -225,6 +238,7 @@ module rts_phy_seq (
       dropped_count_gray <= 16'd0;
     end else begin
       rdata_valid_q <= phy_rdata_valid;
+      read_before <= cmd_q == CMD_READ;
       tag_in <= tag_in + {4'd0, issue_read};
       if (rb_wen) begin
         tag_out <= tag_out + 5'd1;

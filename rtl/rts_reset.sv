@@ -43,7 +43,24 @@ module rts_reset (
   end
 
   // TEST BYPASS
+  // late_rst_n's bypass is a fixed cell pair, as in rts_clock_mux. Merged into the
+  // reset logic behind it, the pin would reach the registers through gates that
+  // case analysis on test_mode no longer cuts, and load the reset pins' bound.
+  logic func_select;
+
   assign rst_n = test_mode ? own_rst_n : both_released;
-  assign late_rst_n = test_mode ? own_rst_n : late_stage[3];
+
+  INVx2_ASAP7_75t_R u_select_inv (
+    .A (test_mode),
+    .Y (func_select)
+  );
+
+  AO22x2_ASAP7_75t_R u_late_mux (
+    .A1 (late_stage[3]),
+    .A2 (func_select),
+    .B1 (own_rst_n),
+    .B2 (test_mode),
+    .Y  (late_rst_n)
+  );
 
 endmodule

@@ -105,6 +105,7 @@ module rts_return (
   logic [1:0]   word_corrected;
   logic [1:0]   word_uncorrectable;
   logic [1:0]   read_status;
+  logic         rsp_valid_q;       // cl_rsp_valid before the reset mask
 
   // INPUT CAPTURE
   // Pushes can come while the regional gates are closed, so they are
@@ -353,14 +354,14 @@ module rts_return (
   // RESPONSE REGISTERS
   always_ff @(posedge west_clk) begin
     if (!rst_n) begin
-      cl_rsp_valid <= 1'b0;
+      rsp_valid_q <= 1'b0;
       cl_rsp_data <= 128'd0;
       cl_rsp_status <= STATUS_CLEAN;
       ecc_corrected_pulse <= 1'b0;
       ecc_uncorrectable_pulse <= 1'b0;
       rsp_head_tag <= 8'd0;
     end else begin
-      cl_rsp_valid <= merge_valid;
+      rsp_valid_q <= merge_valid;
       ecc_corrected_pulse <= merge_valid & ~merge_config & (read_status == STATUS_CORRECTED);
       ecc_uncorrectable_pulse <= merge_valid & ~merge_config & (read_status == STATUS_UNCORRECTABLE);
       if (merge_valid) begin
@@ -376,10 +377,15 @@ module rts_return (
     end
   end
 
+  // RESET MASK
+  // A response is withdrawn as soon as the reset is asserted, without a clock
+  // edge, since a gated or partly reset edge could otherwise launch a corrupt word.
+  assign cl_rsp_valid = rsp_valid_q & rst_n;
+
   // REGIONAL CLOCK ENABLE
   assign clock_enable_next = ~rst_n | itag_push | fwd_push | itag_in_valid | fwd_in_valid
                            | issued_head_valid | head_arrived | head_forwarded
-                           | read_valid | merge_valid | cl_rsp_valid
+                           | read_valid | merge_valid | rsp_valid_q
                            | (fwd_write != fwd_popped);
 
 endmodule

@@ -17,6 +17,7 @@ module rts_scheduler (
   input  logic [8:0]        stage_count,
   input  logic              force_write,
   input  logic              fence_waiting,
+  input  logic              fence_pass,     // the waiting config write takes effect
 
   input  logic [15:0]       queued,
   input  logic [15:0]       head_valid,
@@ -73,6 +74,7 @@ module rts_scheduler (
   logic [11:0]       refresh_timer;
   logic [3:0]        refresh_bank;
   logic [15:0]       aref_pending;
+  logic [15:0]       aref_held;       // raised while a config fence holds refresh
 
   logic              aref_ok;
   logic [3:0]        aref_bank;
@@ -147,7 +149,7 @@ module rts_scheduler (
     aref_ok_next = 1'b0;
     aref_bank_next = 4'd0;
     for (int b = 15; b >= 0; b--) begin
-      if (aref_pending[b] && bank_free[b]) begin
+      if (aref_pending[b] && !aref_held[b] && bank_free[b]) begin
         aref_ok_next = 1'b1;
         aref_bank_next = 4'(b);
       end
@@ -180,10 +182,11 @@ module rts_scheduler (
     end
   end
 
-  // A waiting config fence holds new AREFs back once no read or write is
-  // left, so that the crossing empties and the fence does not wait on
-  // refresh. The hold starts only then, because a pending AREF blocks its
-  // bank and holding it earlier would deadlock the fence.
+  // Once a config write waits and no read or write is left, requests raised
+  // from then on are held until that write has taken effect, so that the fence
+  // never waits on refresh. Requests raised earlier still issue, so back-to-back
+  // fences cannot starve refresh. The hold starts only with the channel empty,
+  // because a held AREF blocks its bank.
   assign refresh_hold = fence_waiting && (stage_count == 9'd0) && !reads_queued;
 
   always_ff @(posedge clk) begin
@@ -192,7 +195,7 @@ module rts_scheduler (
       write_ok <= 1'b0;
       write_waiting <= 1'b0;
     end else begin
-      aref_ok <= aref_ok_next && !refresh_hold;
+      aref_ok <= aref_ok_next;
       write_ok <= write_allowed && (write_candidates != 4'b0);
       write_waiting <= write_allowed && (slot_clear != 4'b0);
     end
@@ -389,15 +392,23 @@ module rts_scheduler (
   // bank holds at most one request, and it blocks reads and writes to that
   // bank until its AREF issues.
   logic [11:0] refresh_period;
+  logic [15:0] aref_issued;
 
   assign refresh_period = (cfg_refresh_interval[15:4] == 12'd0) ? 12'd1 : cfg_refresh_interval[15:4];
   assign refresh_raise = cfg_refresh_enable && (refresh_timer >= refresh_period - 12'd1);
+
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      aref_issued[b] = command && do_aref && (aref_bank == 4'(b));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       refresh_timer <= 12'd0;
       refresh_bank <= 4'd0;
       aref_pending <= 16'b0;
+      aref_held <= 16'b0;
     end else begin
       if (!cfg_refresh_enable || refresh_raise) begin
         refresh_timer <= 12'd0;
@@ -412,8 +423,17 @@ module rts_scheduler (
       for (int b = 0; b < 16; b++) begin
         if (refresh_raise && (refresh_bank == 4'(b))) begin
           aref_pending[b] <= 1'b1;
-        end else if (command && do_aref && (aref_bank == 4'(b))) begin
+        end else if (aref_issued[b]) begin
           aref_pending[b] <= 1'b0;
+        end
+      end
+
+      // A request that joins an older one still pending is not held.
+      for (int b = 0; b < 16; b++) begin
+        if (!refresh_hold || fence_pass) begin
+          aref_held[b] <= 1'b0;
+        end else if (refresh_raise && (refresh_bank == 4'(b)) && (!aref_pending[b] || aref_issued[b])) begin
+          aref_held[b] <= 1'b1;
         end
       end
     end
