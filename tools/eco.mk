@@ -66,3 +66,15 @@ $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.spef: $(ECO_DIR)/
 $(ECO_DIR)/reports/6_final.shift.corners.txt: $(ECO_DIR)/6_final.odb flow/final_timing.tcl $(SHIFT_SDC)
 	TIMING_MODE=shift $(ECO_LAYOUT) -log $(ECO_LOG_DIR)/shift_timing.log flow/final_timing.tcl > /dev/null 2>&1 || (tail -30 $(ECO_LOG_DIR)/shift_timing.log; exit 1)
 	cat $@
+
+# EQUIVALENCE OF THE ECO
+.PHONY: equivalence-eco-synth equivalence-release-1-0
+
+# Release 1.1's synthesis against its RTL, and release 1.0's final netlist against
+# release 1.1's RTL, which must differ only at the registers that the change names.
+equivalence-eco-synth: $(ECO_DIR)/1_synth.v tools/eqcheck_netlist.py $(RELEASE_1_1_RTL)
+	$(call eqcheck_run,eco_synth,$<,,,$(RELEASE_1_1_RTL))
+
+equivalence-release-1-0: $(FLOW_DIR)/6_final.v tools/eqcheck_netlist.py $(RELEASE_1_1_RTL)
+	$(call eqcheck_run,release_1_0,$<,scan_out,scan_en,$(RELEASE_1_1_RTL))
+

@@ -7,7 +7,7 @@ EQ_PARAMETERS = $(if $(BANK_QUEUE_DEPTH),-G BANK_QUEUE_DEPTH=$(BANK_QUEUE_DEPTH)
 EQ_THREADS = $(FLOW_THREADS)
 EQ_BUDGET_S = 900
 
-.PHONY: equivalence-synth equivalence-final equivalence-spare-eco equivalence-eco-synth equivalence-release-1-0
+.PHONY: equivalence-synth equivalence-final
 
 equivalence-synth: $(FLOW_DIR)/1_synth.v tools/eqcheck_netlist.py $(RTL_FILES)
 	$(call eqcheck_run,synth,$<,,,$(RTL_FILES))
@@ -16,19 +16,6 @@ equivalence-synth: $(FLOW_DIR)/1_synth.v tools/eqcheck_netlist.py $(RTL_FILES)
 # chains end only in scan_out, which the RTL ties to 0.
 equivalence-final: $(FINAL_DIR)/6_final.v tools/eqcheck_netlist.py $(DESIGN_RTL)
 	$(call eqcheck_run,final,$<,scan_out,scan_en,$(DESIGN_RTL))
-
-# Release 2.1's spare-cell fix trial against the release's RTL: the trial's gates move
-# to spares of the same function, and its spare flop drives nothing.
-equivalence-spare-eco: $(SPARE_ECO_DIR)/6_final.v tools/eqcheck_netlist.py $(DESIGN_RTL)
-	$(call eqcheck_run,$(notdir $(SPARE_ECO_DIR)),$<,scan_out,scan_en,$(DESIGN_RTL))
-
-# Release 1.1's synthesis against its RTL, and release 1.0's final netlist against
-# release 1.1's RTL, which must differ only at the registers that the change names.
-equivalence-eco-synth: $(ECO_DIR)/1_synth.v tools/eqcheck_netlist.py $(RELEASE_1_1_RTL)
-	$(call eqcheck_run,eco_synth,$<,,,$(RELEASE_1_1_RTL))
-
-equivalence-release-1-0: $(FLOW_DIR)/6_final.v tools/eqcheck_netlist.py $(RELEASE_1_1_RTL)
-	$(call eqcheck_run,release_1_0,$<,scan_out,scan_en,$(RELEASE_1_1_RTL))
 
 # Arguments: run name, netlist, output to take off, scan enable to hold at 0, RTL files.
 # The clock-root mux is a black box in both designs, so that the inferred clock gates

@@ -51,7 +51,7 @@ $(FLOW_DIR)/reports/6_final.shift.corners.txt: $(FLOW_DIR)/6_final.odb flow/fina
 	TIMING_MODE=shift $(LAYOUT) -log $(LOG_DIR)/shift_timing.log flow/final_timing.tcl > /dev/null 2>&1 || (tail -30 $(LOG_DIR)/shift_timing.log; exit 1)
 	cat $@
 
-# Each bin's period, in func, on the final layout (release 2.1).
+# Each bin's period, in func, on the final layout.
 .PHONY: bin-timing
 bin-timing: $(FINAL_DIR)/reports/6_final.func_$(CORE_PERIOD_PS).corners.txt
 
@@ -62,8 +62,7 @@ $(FINAL_DIR)/reports/6_final.func_$(CORE_PERIOD_PS).corners.txt: $(FINAL_DIR)/6_
 	cat $@
 
 # GDS
-# The spare-cell fix trial's layout is streamed by the same rule.
-$(FINAL_DIR)/6_final.gds $(SPARE_ECO_DIR)/6_final.gds: %/6_final.gds: %/6_final.def flow/stream_gds.py
+$(FINAL_DIR)/6_final.gds: %/6_final.gds: %/6_final.def flow/stream_gds.py
 	mkdir -p $*/logs
 	$(KLAYOUT_PYTHON) flow/stream_gds.py --def $< --tech $(KLAYOUT_TECH) \
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) \
@@ -93,8 +92,8 @@ route-clock-report: $(FINAL_DIR)/6_final.def $(FINAL_DIR)/6_final.spef
 
 # HAND-OFF VIEWS
 # Copied or written from the final layout. The abstract and each corner's timing model
-# come from layout sessions of their own. Release 2.1 writes the constraints and the clock
-# report of each bin, named by BIN_SUFFIX, into one folder.
+# come from layout sessions of their own. The constraints and the clock report of each
+# bin, named by BIN_SUFFIX, are written into one folder.
 VIEWS_DIR ?= $(BUILD)/views
 VIEW_WORK = $(VIEWS_DIR)/work
 VIEW_CORNERS = slow typical fast
@@ -189,22 +188,3 @@ leakage: $(FINAL_DIR)/6_final.odb scripts/leakage.tcl
 	LEAKAGE_OUT=$(FINAL_DIR)/reports/leakage FLOW_DIR=$(FINAL_DIR) taskset -c $(FLOW_CPUS) laypnr -exit -no_splash -threads 2 \
 	    -log $(FINAL_DIR)/reports/leakage.log scripts/leakage.tcl > /dev/null 2>&1 || (tail -20 $(FINAL_DIR)/reports/leakage.log; exit 1)
 	grep "^FIGURE" $(FINAL_DIR)/reports/leakage.log
-
-# SPARE-CELL FIX TRIAL
-# Release 2.1 only: a fix in wires and vias made with the spare cells on the final
-# layout, in a folder of its own whose files take the final views' names, timed in both
-# modes at the layout's period (flow/spare_eco.tcl, mk/spares.mk).
-$(SPARE_ECO_DIR)/6_final.odb: $(FINAL_DIR)/6_final.odb $(FINAL_DIR)/6_final.spef flow/spare_eco.tcl flow/load.tcl \
-    flow/timing_report.tcl $(FUNC_SDC)
-	mkdir -p $(SPARE_ECO_DIR)/logs
-	SPARE_ECO_START=$(FINAL_DIR)/6_final.odb SPARE_ECO_SPEF=$(FINAL_DIR)/6_final.spef SPARE_ECO_PATHS=$(SPARE_ECO_PATHS) \
-	    SPARE_ECO_PICK=$(SPARE_ECO_PICK) FLOW_DIR=$(SPARE_ECO_DIR) $(LAYOUT) -log $(SPARE_ECO_DIR)/logs/spare_eco.log flow/spare_eco.tcl > /dev/null 2>&1 \
-	    || (tail -30 $(SPARE_ECO_DIR)/logs/spare_eco.log; exit 1)
-	cat $(SPARE_ECO_DIR)/reports/spare_eco.txt
-
-$(SPARE_ECO_DIR)/6_final.def $(SPARE_ECO_DIR)/6_final.v $(SPARE_ECO_DIR)/6_final.spef: $(SPARE_ECO_DIR)/6_final.odb ;
-
-$(SPARE_ECO_DIR)/reports/6_final.shift.corners.txt: $(SPARE_ECO_DIR)/6_final.odb flow/final_timing.tcl $(SHIFT_SDC)
-	TIMING_MODE=shift FLOW_DIR=$(SPARE_ECO_DIR) $(LAYOUT) -log $(SPARE_ECO_DIR)/logs/shift_timing.log flow/final_timing.tcl \
-	    > /dev/null 2>&1 || (tail -30 $(SPARE_ECO_DIR)/logs/shift_timing.log; exit 1)
-	cat $@

@@ -1,7 +1,7 @@
 # TESTBENCH RUNS
 # Sources and runs are read from the release's design file, so that these targets run
 # what sign-off runs.
-BENCH_DIR ?= $(if $(filter 2.0 2.1,$(RELEASE)),$(RELEASE_BUILD)/bench,build/bench$(if $(filter 1.0,$(RELEASE)),_1_0))
+BENCH_DIR ?= $(RELEASE_BUILD)/bench
 BENCH_PERIOD_NS ?= $(CORE_PERIOD_NS)
 BENCH_THREADS ?= 4
 BENCH_SEED ?= 1
