@@ -41,10 +41,7 @@ TRACKS_SCRIPT = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 DESIGN_TOP = pluvialis_rts
 FUNC_SDC = constraints/pluvialis_rts.func.sdc
 SHIFT_SDC = constraints/pluvialis_rts.shift.sdc
-# The flow rebuilds release 1.0's layout, the start of the ECO, from the copy that
-# mk/eco.mk rebuilds from rtl/ and the patches in eco/. Releases 2.0 and 2.1 lay out rtl/
-# (release 1.1's sources) anew.
-RTL_FILES = $(if $(filter 2.0 2.1,$(RELEASE)),$(RELEASE_1_1_RTL),$(RELEASE_1_0_RTL))
+RTL_FILES = $(sort $(wildcard rtl/*.sv))
 
 # DFFHQx4 and the negative-edge flops have no scan twin that the swap uses.
 DONT_USE_CELLS = *_ASAP7_75t_SL *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* DHLx* DLLx* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
@@ -96,7 +93,7 @@ SCAN_LOCKUP = DLLx1_ASAP7_75t_R
 PORT_BUFFER = BUFx4_ASAP7_75t_R
 
 # SPARE CELLS
-# Release 2.1 carries clusters of spare cells for metal-only fixes. From any standard
+# The layout carries clusters of spare cells for metal-only fixes. From any standard
 # cell, 60 spare gates and 4 spare flops must lie within 25 um, Manhattan: six clusters.
 # They are placed to a 22 um reach, which leaves 3 um for legalization and for the
 # spread of a cluster's cells. On a grid of 18 by 8 um every point of the core sees six
@@ -108,15 +105,10 @@ SPARE_PLACE_RADIUS = 22
 SPARE_PITCH_X = 18
 SPARE_PITCH_Y = 8
 SPARE_TIE = TIEHIx1_ASAP7_75t_R
-ifeq ($(RELEASE),2.1)
 SPARE_FLOPS = flop=SDFHx1_ASAP7_75t_R flop_reset=DFFASRHQNx1_ASAP7_75t_R
 SPARE_LOGIC = nand2_0=NAND2x1_ASAP7_75t_R nand2_1=NAND2x1_ASAP7_75t_R nor2_0=NOR2x1_ASAP7_75t_R \
     nor2_1=NOR2x1_ASAP7_75t_R inv_0=INVx2_ASAP7_75t_R inv_1=INVx2_ASAP7_75t_R aoi22=AOI22x1_ASAP7_75t_R \
     oai22=OAI22x1_ASAP7_75t_R xor2=XOR2x2_ASAP7_75t_R buf=BUFx4_ASAP7_75t_R
-else
-SPARE_FLOPS =
-SPARE_LOGIC =
-endif
 
 # CLOCK TREES
 # Times and margins are in ps, the unit of the constraints.
@@ -125,34 +117,23 @@ CTS_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
-# Release 2.1 budgets about 30 ps of nominal skew, so that the spread with OCV and
-# common-path credit stays inside 60 ps, and balances the two trees in scan shift.
-# The routed trees are then evened out by threshold steps on the clock cells (flow/7_clock.tcl).
-ifeq ($(RELEASE),2.1)
+# About 30 ps of nominal skew keeps the spread with OCV and common-path credit inside
+# 60 ps, and the two trees are balanced in scan shift. The routed trees are then evened
+# out by threshold steps on the clock cells (flow/7_clock.tcl).
 CTS_MAX_SKEW = 30
 CTS_BALANCE_MODE = shift
 CLOCK_LEAF_SPREAD = 22
-else
-CTS_MAX_SKEW = 40
-CTS_BALANCE_MODE = func
-CLOCK_LEAF_SPREAD = 0
-endif
 # Clusters of 16 sinks gave 13 ps less insertion delay than 24, for the same skew.
 CTS_SINK_CLUSTER = 16
 CTS_CLOCK_LAYER = M5
 MIN_CLOCK_ROUTING_LAYER = M4
 SETUP_MARGIN = 5
 HOLD_MARGIN = 10
-# Release 2.1 is repaired for the specification's ECO budget on top of the margin, from
-# placement on.
-# Its data paths may take SLVT by slack, up to 15% of all cells with the clock trees.
-ifeq ($(RELEASE),2.1)
+# Setup is repaired for the specification's ECO budget on top of the margin, from
+# placement on. Data paths may take SLVT by slack, up to 15% of all cells with the
+# clock trees.
 ECO_BUDGET = 104
 SLVT_SHARE_LIMIT = 15
-else
-ECO_BUDGET = 0
-SLVT_SHARE_LIMIT = 0
-endif
 
 # ROUTING
 MIN_ROUTING_LAYER = M2

@@ -3,11 +3,11 @@ include flow/settings.mk
 BUILD ?= build
 CHECKS_DIR = $(RELEASE_BUILD)/checks
 FLOW_DIR ?= $(BUILD)/flow
-include mk/eco.mk
+include mk/release.mk
 KIT_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 # DESIGNS UNDER CHECK
-# The final layout is that of the release (mk/eco.mk); the floorplan is release 1.0's.
+# The final layout and the floorplan are those of the release (mk/release.mk).
 VT_DESIGN ?= $(FINAL_DIR)/6_final.def
 GATED_DESIGN ?= $(FINAL_DIR)/6_final.def
 CLOCK_DESIGN ?= $(FINAL_DIR)/6_final.def
@@ -42,10 +42,8 @@ $(CHECKS_DIR)/cells/%.v:
 .PHONY: checks vt-share gated-share read-issue-latency return-latency gate-check gate-share shift-exceptions issue-rates check-views \
     check-cases floorplan-targets route-targets
 
-# Release 2.1 adds the spare-capacity rule (mk/spares.mk), the gates' open share and the
-# issue rates at each bin's period.
 checks: vt-share gated-share clock-report read-issue-latency return-latency gate-check xcheck scan-shift shift-exceptions \
-    $(if $(filter 2.1,$(RELEASE)),spare-capacity gate-share issue-rates)
+    spare-capacity gate-share issue-rates
 
 # CELL AND CLOCK SHARES
 vt-share:
@@ -122,22 +120,22 @@ gate-check: $(GATE_READY)
 	exit $$status
 
 # OPEN SHARE OF THE REGIONAL GATES
-# Release 1.1's second testbench build prints, with +gate_share, the core_clk edges
-# at which each regional gate was open, counted where its gate check is armed.
-# GATE_SHARE_RTL names the RTL under it (release 1.0's or 1.1's, RELEASE's by
-# default), GATE_SHARE_RUNS the runs, one plusarg set between commas.
+# The second testbench build prints, with +gate_share, the core_clk edges at which
+# each regional gate was open, counted where its gate check is armed. GATE_SHARE_RTL
+# names the RTL under it (the release's by default, or 1.0 for release 1.0's drain
+# window), GATE_SHARE_RUNS the runs, one plusarg set between commas.
 # The error limit is raised because the simulator ends a run at its first error,
 # before the shares are printed, and release 1.0's RTL fails the staging check.
 # The errors are counted instead, and they still fail the target.
-GATE_SHARE_RTL ?= $(if $(filter 2.0 2.1,$(RELEASE)),1.1,$(RELEASE))
+GATE_SHARE_RTL ?= $(RELEASE)
 GATE_SHARE_RUNS ?= +test=workload,+test=core_reset,+test=reset_idle
 GATE_SHARE_DIR = $(CHECKS_DIR)/gate_share_$(subst .,_,$(GATE_SHARE_RTL))
-GATE_SHARE_SOURCES = $(if $(filter 1.0,$(GATE_SHARE_RTL)),$(RELEASE_1_0_RTL),$(RELEASE_1_1_RTL))
+GATE_SHARE_SOURCES = $(if $(filter 1.0,$(GATE_SHARE_RTL)),$(RELEASE_1_0_RTL),$(DESIGN_RTL))
 GATE_SHARE_BENCH = $(shell python3 -c 'import tomllib; \
-    bench = tomllib.load(open("signoff/pluvialis_rts_eco.toml", "rb"))["extra_bench"][0]; print(" ".join(bench["files"]))')
+    bench = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["extra_bench"][0]; print(" ".join(bench["files"]))')
 ifneq ($(filter gate-share,$(MAKECMDGOALS)),)
-ifeq ($(filter 1.0 1.1,$(GATE_SHARE_RTL)),)
-$(error GATE_SHARE_RTL is $(GATE_SHARE_RTL), not 1.0 or 1.1)
+ifeq ($(filter 1.0 $(RELEASE),$(GATE_SHARE_RTL)),)
+$(error GATE_SHARE_RTL is $(GATE_SHARE_RTL), not 1.0 or $(RELEASE))
 endif
 endif
 
@@ -148,7 +146,7 @@ $(GATE_SHARE_DIR)/obj/Vpluvialis_rts_tb: $(GATE_SHARE_SOURCES) $(GATE_SHARE_BENC
 
 gate-share: $(GATE_SHARE_DIR)/obj/Vpluvialis_rts_tb
 	@echo '$(GATE_SHARE_RUNS)' | tr ',' '\n' > $(GATE_SHARE_DIR)/runs.txt
-	@echo "gate-share: release $(GATE_SHARE_RTL) RTL under release 1.1's testbench"
+	@echo "gate-share: release $(GATE_SHARE_RTL) RTL under the release's testbench"
 	@while read -r arguments; do \
 	    log=$(GATE_SHARE_DIR)/sim_$$(echo $$arguments | tr -d '+' | tr ' =' '_-').log; \
 	    { taskset -c $(FLOW_CPUS) $< $$arguments +gate_share +verilator+error+limit+1000000000 +period_ns=$(CORE_PERIOD_NS) \
@@ -185,7 +183,7 @@ shift-exceptions:
 # made by the Makefile, because this file is also read alone, before the one that names it.
 ISSUE_RATE_CASE ?=
 # The bench folder is the simulation include's, when this file is read alone.
-BENCH_DIR ?= $(if $(filter 2.0 2.1,$(RELEASE)),$(RELEASE_BUILD)/bench,build/bench$(if $(filter 1.0,$(RELEASE)),_1_0))
+BENCH_DIR ?= $(RELEASE_BUILD)/bench
 ISSUE_RATE_JOBS ?= 4
 issue-rates:
 	@$(MAKE) --no-print-directory -f Makefile sim-files > /dev/null
@@ -289,7 +287,6 @@ check-cases:
 	$(call expect_failure,gate-check GATE_CASE=tests/cases/gate_group3_held_open.sed GATE_CASE_RTL=rts_bank_group.sv,gate_group3,u_cg_bank_group3.*gate open)
 	$(call expect_failure,gate-check GATE_RTL_RELEASE=1.0,gate_staging_release_1_0,u_cg_stage_.*gate open)
 	$(call expect_failure,gate-check GATE_CASE=tests/cases/gate_staging_request_on_retire.sed GATE_CASE_RTL=rts_drain.sv,gate_staging,u_cg_stage_.*gate open)
-	$(call expect_failure,-f mk/eco.mk eco-start ECO_START_DEF=tests/cases/views_small.def,eco_start,not release 1.0)
 	$(call expect_failure,scan-shift SCAN_NETLIST=tests/cases/scan_crossed_chains.v SCAN_DIR=$(CHECKS_DIR)/cases/crossed,scan_crossed,MISORDERED)
 	$(call expect_failure,scan-shift SCAN_NETLIST=tests/cases/scan_broken_chain.v SCAN_DIR=$(CHECKS_DIR)/cases/broken,scan_broken,BROKEN)
 	$(call expect_failure,scan-shift SCAN_NETLIST=tests/cases/scan_skipped_flop.v SCAN_DIR=$(CHECKS_DIR)/cases/skipped,scan_skipped,chains hold)
@@ -304,7 +301,7 @@ check-cases:
 	    HANDOFF_SDC_CASE=tests/cases/handoff_sdc_ideal_clock.sed,handoff_sdc_ideal_clock,ps with the hand-off constraints)
 	$(call expect_failure,check-views-sdc HANDOFF_SDC_MODES=func \
 	    HANDOFF_SDC_CASE=tests/cases/handoff_sdc_unknown_port.sed,handoff_sdc_unknown_port,reading the constraints)
-	$(if $(filter 2.1,$(RELEASE)),@$(MAKE) --no-print-directory -f mk/checks.mk spare-cases)
+	@$(MAKE) --no-print-directory -f mk/checks.mk spare-cases
 
 include tools/checks.mk
 include mk/spares.mk

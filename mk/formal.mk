@@ -3,8 +3,8 @@
 # so its limit of 8 is never reached, and a cover shows that 3 is reached under the
 # same assumptions. Outside CI, about 10 seconds on three processors. Each task
 # must end in PASS, and an error, a time-out or an unknown result fails the target.
-# REFILL_RTL names the release whose RTL is read, RELEASE's by default, and 1.0 is the
-# bad input.
+# REFILL_RTL names the RTL that is read, the release's by default, and 1.0, release
+# 1.0's drain window (mk/release.mk), is the bad input.
 REFILL_RTL ?= $(RELEASE)
 REFILL_RTL_DIR = $(if $(filter 1.0,$(REFILL_RTL)),$(RELEASE_1_0_DIR)/rtl,rtl)
 REFILL_READY = $(if $(filter 1.0,$(REFILL_RTL)),$(RELEASE_1_0_READY))
@@ -13,8 +13,8 @@ REFILL_SOURCES = rts_staging.sv rts_drain.sv rts_sram_128x64.sv macros/fakeregfi
 REFILL_TASKS = proof reach
 REFILL_JOBS ?= 3
 ifneq ($(filter refill-wait-proof,$(MAKECMDGOALS)),)
-ifeq ($(filter 1.0 1.1,$(REFILL_RTL)),)
-$(error REFILL_RTL is $(REFILL_RTL), not 1.0 or 1.1)
+ifeq ($(filter 1.0 $(RELEASE),$(REFILL_RTL)),)
+$(error REFILL_RTL is $(REFILL_RTL), not 1.0 or $(RELEASE))
 endif
 endif
 

@@ -62,7 +62,7 @@ model-faults: model-tool
 	done
 
 # PYTHON CYCLE MODEL
-# Each run takes the release's core period (CORE_PERIOD_NS, mk/eco.mk), since the model
+# Each run takes the release's core period (CORE_PERIOD_NS, mk/release.mk), since the model
 # has none of its own. MODEL_RATE_CASE names a file of further options for the bad input.
 MODEL_RATE_CASE ?=
 

@@ -20,15 +20,17 @@ spare-capacity:
 	exit $$status
 
 # BAD INPUTS
-# Release 2.0's final layout has no spares. The second case is the release's own final
-# DEF without the spares whose centres lie in the drain's window column (x 75 to 100 um
-# from the core corner, in the DEF's coordinates below), which must leave cells short.
-NO_SPARE_DEF ?= $(GRADE_BUILD)/flow/6_final.def
+# The release's own final DEF without any spare, and without the spares whose centres
+# lie in the drain's window column (x 75 to 100 um from the core corner, in the DEF's
+# coordinates below), which must leave cells short.
+NO_SPARE_DEF = $(CHECKS_DIR)/cases/spares_none.def
+SPARE_ALL_BOX = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 SPARE_DROP_BOX ?= 76.08 1.08 101.08 121.5
 SPARE_DROPPED_DEF = $(CHECKS_DIR)/cases/spares_dropped.def
 
 spare-cases:
 	@mkdir -p $(CHECKS_DIR)/cases
+	python3 tests/cases/drop_spares.py $(SPARE_DEF) $(NO_SPARE_DEF) --box $(SPARE_ALL_BOX) --lef $(CELL_LEFS)
 	python3 tests/cases/drop_spares.py $(SPARE_DEF) $(SPARE_DROPPED_DEF) --box $(SPARE_DROP_BOX) --lef $(CELL_LEFS)
 	$(call expect_failure,-f mk/spares.mk spare-capacity SPARE_DEF=$(NO_SPARE_DEF) \
 	    SPARE_REPORT=$(CHECKS_DIR)/cases/spare_capacity_none.txt SPARE_CLUSTERS_RST=,spare_none,spare_capacity: FAIL. no spare cells)
@@ -43,23 +45,3 @@ spare-list:
 	python3 scripts/spare_capacity.py $(SPARE_DEF) --lef $(SPARE_LEFS) --gates $(SPARE_GATES_NEEDED) --flops $(SPARE_FLOPS_NEEDED) \
 	    --radius $(SPARE_RADIUS) --clusters-rst doc/spare_clusters.rst > /dev/null
 	grep -c "^   \* - spare_" doc/spare_clusters.rst
-
-# FIX TRIAL
-# make spare-eco RELEASE=2.1 makes a fix in wires and vias with the spare cells on the
-# final layout (flow/spare_eco.tcl) and checks it: the sign-off's frozen check alone
-# (base layers, ports, pins, pin order and outline against the base), its timing in
-# both modes with the router's markers, and its netlist against the RTL.
-# make spare-eco-signoff streams its GDS and runs the whole sign-off on it. The
-# configuration reads the trial's folder from its variable trial.
-SPARE_ECO_SIGNOFF = signoff run signoff/pluvialis_rts_r21_spare_eco.toml -D trial=$(notdir $(SPARE_ECO_DIR))
-
-.PHONY: spare-eco spare-eco-signoff
-
-spare-eco: $(SPARE_ECO_DIR)/6_final.def $(SPARE_ECO_DIR)/reports/6_final.shift.corners.txt
-	$(SPARE_ECO_SIGNOFF) --only frozen --out $(SPARE_ECO_DIR)/signoff_frozen
-	python3 scripts/route_gate.py --corners func=$(SPARE_ECO_DIR)/reports/6_final.corners.txt \
-	    shift=$(SPARE_ECO_DIR)/reports/6_final.shift.corners.txt --drc $(SPARE_ECO_DIR)/reports/spare_eco.drc.rpt
-	$(MAKE) --no-print-directory equivalence-spare-eco
-
-spare-eco-signoff: spare-eco $(SPARE_ECO_DIR)/6_final.gds
-	$(SPARE_ECO_SIGNOFF) -j 8 $(SIGNOFF_ARGS)
