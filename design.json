@@ -72,15 +72,12 @@
       "+test=starvation",
       "+test=config",
       "+test=ecc",
-      "+test=refresh_phy_ready",
+      "+test=refresh_config +then=refresh_phy_ready",
       "+test=core_reset",
       "+test=phy_reset",
-      "+test=reset_idle",
-      "+test=return_latency",
-      "+test=random +seed=7",
-      "+test=junk_burst",
-      "+test=refresh_config",
-      "+test=reset_edge"
+      "+test=reset_idle +then=reset_edge",
+      "+test=return_latency +then=junk_burst",
+      "+test=random +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

@@ -13,6 +13,7 @@ module pluvialis_rts_tb;
   real stall_limit_ns = 20000.0;
   real run_limit_ns = 400000.0;
   string test_name = "workload";
+  string then_name = "";              // a second test in the same run, after the first
   longint unsigned seed = 1;
   int read_latency_override = 0;
   real trace_from_ns = -1.0;
@@ -175,6 +176,7 @@ module pluvialis_rts_tb;
   // SETUP
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("then=%s", then_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("phase_ns=%f", phy_phase_ns));
     void'($value$plusargs("latency=%d", read_latency_override));
@@ -2486,22 +2488,8 @@ module pluvialis_rts_tb;
   endtask
 
   // RUN
-  task automatic run_test();
-    if (read_latency_override > 0) device.return_latency = read_latency_override;
-    if (test_name == "workload" && stream_lead < 0) generator = WORKLOAD;
-    wait_core(20);
-    core_rst_n = 1'b1;
-    phy_rst_n = 1'b1;
-    wait_recovered();
-    if (test_name == "workload" && stream_lead >= 0) begin
-      set_register(REG_STREAM_LEAD, 64'(stream_lead));
-      $display("STREAM_LEAD %0d", int'(shadow[REG_STREAM_LEAD][4:0]));
-      generator = WORKLOAD;
-      device.measure_first = device.cycle + 500;
-      device.measure_after = device.measure_first + 4000;
-    end
-    last_progress = $realtime;
-    case (test_name)
+  task automatic run_named(string name);
+    case (name)
       "workload": test_workload();
       "ordering": test_ordering();
       "resources": test_resources();
@@ -2518,8 +2506,32 @@ module pluvialis_rts_tb;
       "refresh_config": test_refresh_config();
       "reset_edge": test_reset_edge();
       "case": run_case_file(case_path, 1);
-      default: bench_fail($sformatf("unknown test %s", test_name));
+      default: bench_fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  task automatic run_test();
+    if (read_latency_override > 0) device.return_latency = read_latency_override;
+    if (test_name == "workload" && stream_lead < 0) generator = WORKLOAD;
+    wait_core(20);
+    core_rst_n = 1'b1;
+    phy_rst_n = 1'b1;
+    wait_recovered();
+    if (test_name == "workload" && stream_lead >= 0) begin
+      set_register(REG_STREAM_LEAD, 64'(stream_lead));
+      $display("STREAM_LEAD %0d", int'(shadow[REG_STREAM_LEAD][4:0]));
+      generator = WORKLOAD;
+      device.measure_first = device.cycle + 500;
+      device.measure_after = device.measure_first + 4000;
+    end
+    last_progress = $realtime;
+    run_named(test_name);
+    if (then_name != "") begin
+      generator = NONE;
+      wait_quiet();
+      checkpoint();
+      run_named(then_name);
+    end
     generator = NONE;
     wait_quiet();
     checkpoint();
