@@ -173,12 +173,11 @@ and FF in both modes.
 
 The timer leaves out the reasons of the exceptions, which are these. Every
 bound of one core period is written in the constraints from ``core_period``,
-which takes the release's period in ps from ``CORE_PERIOD_PS`` (851 for
-releases 1.0 and 1.1, 800 for release 2.0, and for release 2.1 851 in the
+which takes the bin's period in ps from ``CORE_PERIOD_PS`` (851 in the
 1.175 GHz bin and 800 in the 1.25 GHz bin, whose hand-off files carry the
-suffixes ``_g1175`` and ``_g1250``). The flow sets it from the release's design
-file and the sign-off from its configuration; release 2.1's layout is made at
-800. The arrival count's 200 ps bound is the same in every release.
+suffixes ``_g1175`` and ``_g1250``). The flow sets it from the bin's design
+file and the sign-off from its configuration. The layout is made at 800. The
+arrival count's 200 ps bound is the same in both bins.
 
 .. list-table::
    :header-rows: 1
@@ -188,16 +187,23 @@ file and the sign-off from its configuration; release 2.1's layout is made at
      - exception
      - reason
    * - functional
-     - max delay of one core period (851 ps, 800 ps in release 2.0) without
-       clock latency, no hold check, from the lockup latches
+     - max delay of one core period (851 or 800 ps) without clock latency,
+       no hold check, from the lockup latches
      - with ``scan_en`` at 0 no flop loads its scan input, so the crossing
        through the latch needs only a bound
    * - functional
-     - max delay of half a core period rounded up to 50 ps (450 ps, 400 ps in
-       release 2.0) without clock latency, no hold check, from ``core_rst_n``
-       and ``phy_rst_n``
+     - max delay of half a core period rounded up to 50 ps (450 or 400 ps)
+       without clock latency, no hold check, from ``core_rst_n`` and
+       ``phy_rst_n``
      - asynchronous assertion reaches both domains within about half a core
        cycle; release is timed inside each domain by its synchronizer
+   * - functional
+     - no setup check from ``core_rst_n`` and ``phy_rst_n`` to
+       ``cl_req_ready``, ``cl_rsp_valid``, ``cl_chan_reset``, ``phy_cmd`` and
+       ``phy_wdata_valid``
+     - the pins clear these qualifiers asynchronously, through the reset
+       synchronizers, with no clock edge to time the assertion against; the
+       registers behind them are timed as usual
    * - functional
      - max delay of one core period and no hold check to the first stage of
        the Gray-coded pointer synchronizers of the command crossing
@@ -340,9 +346,11 @@ order, but both clocks must be running when the later one is released. A reset
 of either pin alone resets the whole channel. What the ports show is the same
 for ``core_rst_n`` alone, ``phy_rst_n`` alone and both together:
 
-* From the first ``core_clk`` edge of the reset, ``cl_req_ready`` and
-  ``cl_rsp_valid`` are 0 and ``cl_chan_reset`` is 1. From the first
-  ``phy_clk`` edge, ``phy_cmd`` is NOP and ``phy_wdata_valid`` is 0.
+* From the assertion, without a clock edge and from power-up,
+  ``cl_req_ready`` and ``cl_rsp_valid`` are 0, ``cl_chan_reset`` is 1,
+  ``phy_cmd`` is NOP and ``phy_wdata_valid`` is 0. These five outputs pass one
+  gate with the block's internal reset, so their paths from the reset pins are
+  cut in the constraints (section Hand-off constraints).
 * After the later release, each side stays in reset for 2 synchronizer and 4
   more cycles of its own clock. The PHY side then drives NOP and ignores
   ``phy_rdata_valid`` for 64 phy_clk cycles, and signals the core through a
@@ -710,7 +718,7 @@ which shifts every chain end to end.
 Client behaviour on cl_chan_reset
 ---------------------------------
 
-``cl_chan_reset`` is 1 from the first ``core_clk`` edge of any channel reset,
+``cl_chan_reset`` is 1 from the assertion of any channel reset,
 whether the chip pulsed ``core_rst_n``, ``phy_rst_n`` or both, until the edge
 at which ``cl_req_ready`` first rises again. While it is 1 the client must:
 

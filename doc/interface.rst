@@ -9,7 +9,9 @@ bursts back. This note gives what can be seen at the ports and registers, and
 it is meant to be enough to verify the block from.
 
 Every input on ``core_clk`` or ``phy_clk`` goes straight into a flop, and every
-output on those clocks is driven straight from a flop.
+output on those clocks is driven straight from a flop, apart from the five
+outputs with a value in reset, which pass one gate with the internal reset (see
+Resets).
 
 
 Ports
@@ -193,8 +195,8 @@ the default in section "Size and queue depth".
      -
      - one output per chain
 
-The "in reset" column gives the value driven from the first clock edge of the
-port's own domain after either reset pin is asserted until the channel has
+The "in reset" column gives the value driven from the assertion of either
+reset pin, without a clock edge and from power-up, until the channel has
 recovered (see Resets). An output without a value there is unspecified while
 its qualifier (``cl_rsp_valid``, ``phy_cmd`` or ``phy_wdata_valid``) is 0.
 ``phy_bank`` is unspecified with NOP, and ``phy_addr`` with NOP and AREF.
@@ -431,9 +433,10 @@ At the minimum interval of 80 a request is raised every 5 core cycles
 pending AREF to a bank goes ahead of the reads and writes to that bank.
 Refresh time runs in core cycles and so it also runs while the channel
 is idle. Clearing the enable stops new requests, and a
-request that is already pending still issues. While a config write waits and
-no read or write is left to issue, pending AREFs are held until the write has
-taken effect, so that the fence never waits on refresh.
+request that is already pending still issues. While a config write waits and no read or write is left to issue, a refresh
+request raised from then on is held until that write has taken effect, and
+requests raised earlier still issue. The fence therefore never waits on AREFs
+raised while it waits, and back-to-back config writes cannot hold refresh off.
 
 
 PHY interface
@@ -681,8 +684,10 @@ else is fixed and what order is free.
    * - ECC double error
      - Data as received, status 2, STATUS.uncorrectable counts the read.
    * - burst with no READ outstanding
-     - Dropped and counted in STATUS.dropped. Outside the quiet time after a
-       reset this is the only case in which ``phy_rdata_valid`` is ignored.
+     - Dropped and counted in STATUS.dropped. A READ is outstanding from the
+       PHY cycle after its command until its burst arrives. Outside the quiet
+       time after a reset this is the only case in which ``phy_rdata_valid``
+       is ignored.
 
 
 Resets
@@ -697,10 +702,13 @@ domain's synchronizer is bypassed by its own pin.
 What the ports show is the same whichever pin is pulsed, and also when both
 are.
 
-* From the first ``core_clk`` edge after the assertion, ``cl_req_ready`` and
-  ``cl_rsp_valid`` are 0 and ``cl_chan_reset`` is 1. From the first
-  ``phy_clk`` edge, ``phy_cmd`` is NOP and ``phy_wdata_valid`` is 0, and
-  ``phy_rdata_valid`` is ignored.
+* From the assertion of either pin, without waiting for a clock edge,
+  ``cl_req_ready`` and ``cl_rsp_valid`` are 0, ``cl_chan_reset`` is 1,
+  ``phy_cmd`` is NOP and ``phy_wdata_valid`` is 0. The same holds from
+  power-up while a pin is low, whatever state the registers powered up in. A
+  transfer on these ports at the assertion is therefore either complete before
+  it or withdrawn. From the first ``phy_clk`` edge, ``phy_rdata_valid`` is
+  ignored.
 * Every request taken before the reset is discarded. No response comes for an
   outstanding read or config read. A write that had not issued its WRITE is
   lost, and a device word whose WRITE was issued but whose data had not gone

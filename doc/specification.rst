@@ -201,7 +201,9 @@ queue and return RTL follows them.
 8. Read data comes back in READ order. The PHY sequencer stores each burst at
    its tag and then advances a Gray-coded arrival count, and the return unit
    marks tags as arrived in that order from its issued-tag FIFO. A burst with
-   no READ outstanding is dropped and counted.
+   no READ outstanding is dropped and counted. The burst is compared with the
+   tag count one edge after it is sampled, so the READs on ``phy_cmd`` in that
+   cycle and the one before are taken off the count: neither can own it.
 9. A config write is a fence. While it waits at the head of the pipeline the
    channel is drained: the scheduler issues the queued reads and the staged
    writes, treating staging as full for the write-mode decision, until
@@ -251,9 +253,14 @@ has a legal minimum, so AREFs take at most one command slot in two on average.
 DRAIN.min_reads has a minimum of 1 so that a limited batch is always followed
 by a read. Both limits are given in the interface note, section
 "Configuration registers". At intervals of 80 to 200 core cycles, AREFs alone
-kept the crossing busy and a config fence never opened. The scheduler
-therefore raises no new AREF while a config write waits, staging is empty and
-no read is queued.
+kept the crossing busy and a config fence never opened.
+While a config write waits and no read or write is left to issue, a refresh
+request raised from then on is held until that write has taken effect, and
+requests raised earlier still issue. The fence therefore never waits on AREFs
+raised while it waits, and back-to-back config writes cannot hold refresh off.
+A held request blocks its bank, so the hold starts only once the channel is
+empty, and the scheduler marks a held request in ``aref_held`` and clears the
+marks at the edge at which the write takes effect.
 
 Batch efficiency
 ~~~~~~~~~~~~~~~~
@@ -671,6 +678,30 @@ faults are behind this.
   core cycle could end before the core had cleared the crossing's write
   pointer, and the PHY side, released 2 cycles after the pin, then fetched old
   crossing entries again and issued them (design review, row P4).
+
+The five qualifiers at the ports (``cl_req_ready``, ``cl_rsp_valid``,
+``cl_chan_reset``, ``phy_cmd`` and ``phy_wdata_valid``) must not rely on the
+synchronous reset alone. A pin falls at any moment of a cycle, so the edge that
+first sees ``late_rst_n`` low may catch some bits of a port register before the
+reset reaches them and some after, and launch a partly reset command or
+response that stays on the port for a whole cycle. At power-up, a regional
+gate whose enable register powered up at 0 also misses the first edge. Each
+qualifier is therefore its register gated by its domain's ``late_rst_n``: an
+AND for the four that are 0 in reset, an OR with the inverse for
+``cl_chan_reset``. Either pin clears ``late_rst_n`` through the synchronizers'
+asynchronous resets, so every qualifier takes its reset value at the
+assertion, before any edge that could form a partial word, and keeps it until
+every register behind it has been reset and released. A word launched before
+the assertion is whole, and it is either sampled before the qualifier falls or
+withdrawn. The data outputs are not gated. They are unspecified while their
+qualifier is 0, and reset synchronously. The two bits of ``phy_cmd`` fall from
+one net within a few picoseconds of each other, and a PHY edge inside that
+spread could see a mixture, as with any input that changes asynchronously.
+The bypass of ``late_rst_n`` in ``test_mode`` is a fixed INV and AO22 cell pair,
+like the clock root's, because synthesis otherwise merged it into the reset
+logic, where case analysis on ``test_mode`` no longer cut the pin from the
+registers. The constraints cut the setup paths from the pins to the five
+qualifiers, since the assertion has no clock edge to be timed against.
 
 ``cl_chan_reset`` is a core_clk register, set by every channel reset and
 cleared at the edge at which ``cl_req_ready`` first rises afterwards. It tells
