@@ -3,7 +3,8 @@ source flow/timing_report.tcl
 source flow/slvt.tcl
 
 # One round for each mode, scan shift first, so that the functional round has the last
-# word. ECO_FROM and ECO_TO name the databases of the round.
+# word, and ahead of the clock balance a round for slow clock wires (ECO_MODE = clock).
+# ECO_FROM and ECO_TO name the databases of the round.
 set mode $::env(ECO_MODE)
 set round $::env(ECO_TO)
 set ::clock_tree_built 1
@@ -33,24 +34,67 @@ proc worst {delay} {
     return $worst
 }
 
+# SLOW CLOCK WIRES
+# The tree builder can hang a local clock gate on a tree buffer far from it. On one
+# layout 59 um of wire gave 113 ps of slew at the gate and made its registers the
+# latest core_clk sinks by 10 ps, which alone broke the 60 ps skew target with OCV, and
+# the balance then slowed every other leaf towards them. In the clock round, a tree
+# buffer whose net reaches a sink with a slew above CLOCK_SINK_SLEW takes the strongest
+# SLVT buffer, and is placed and routed again below. Placement estimates did not show
+# that slew after the tree was built.
+set slow_drivers {}
+if {$mode eq "clock"} {
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match clkbuf_* [$inst getName]] || ![string match BUF* $master] || $master eq $::env(CLOCK_STRONG_BUFFER)} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set slew 0
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal]} {
+                set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+                set slew [expr {max($slew, [get_property $pin slew_max])}]
+            }
+        }
+        if {$slew > $::env(CLOCK_SINK_SLEW)} {
+            lappend slow_drivers [list $inst $master $slew]
+        }
+    }
+    set hold_slack 0
+    set setup_slack 0
+    puts "ECO: clock round, [llength $slow_drivers] tree buffers over $::env(CLOCK_SINK_SLEW) ps at a sink"
+} else {
+    set hold_slack [worst min]
+    set setup_slack [worst max]
+    puts [format "ECO: %s mode, worst setup %.1f ps, worst hold %.1f ps" $mode $setup_slack $hold_slack]
+}
+
 # REPAIR ON THE ROUTED DESIGN
-# A design without violations passes through unchanged. Otherwise the fill makes room,
-# hold and setup are repaired on extracted wires, and only new and resized cells may
-# move while the others are locked.
-set hold_slack [worst min]
-set setup_slack [worst max]
-puts [format "ECO: %s mode, worst setup %.1f ps, worst hold %.1f ps" $mode $setup_slack $hold_slack]
-if {$hold_slack < 0 || $setup_slack < 0} {
+# A design without violations or slow clock wires passes through unchanged. Otherwise
+# the fill makes room, hold and setup are repaired on extracted wires, and only new and
+# resized cells may move while the others are locked.
+if {$hold_slack < 0 || $setup_slack < 0 || [llength $slow_drivers]} {
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
     remove_fillers
     global_route -start_incremental
+    foreach driver $slow_drivers {
+        lassign $driver inst master slew
+        $inst swapMaster [[ord::get_db] findMaster $::env(CLOCK_STRONG_BUFFER)]
+        puts [format "ECO: %s, %.1f ps at a sink, %s to %s" [$inst getName] $slew $master $::env(CLOCK_STRONG_BUFFER)]
+    }
     # Only the ends that miss are mended. A hold margin just below zero keeps the repair
     # from padding ends that meet hold narrowly, which in shift would take setup slack
     # from functional paths that this round cannot see.
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    if {$mode ne "clock"} {
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    }
     if {$mode eq "func" && $setup_slack < 0} {
         repair_timing -setup -setup_margin 0
     }
