@@ -16,19 +16,22 @@ $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb flow/5_cts.tcl flow/timing_report
 $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/5_cts.odb flow/6_route.tcl flow/timing_report.tcl
 
 # ECO
-# One round in each mode on the routed design, scan shift first. With CLOCK_LEAF_SPREAD
-# set, the routed clock trees are balanced first, in func and then in shift, each with a
-# timing session and a session that makes its steps on the routed database.
-ECO_START = $(if $(filter-out 0,$(CLOCK_LEAF_SPREAD)),7_clock,6_route)
+# One round in each mode on the routed design, scan shift first. Ahead of them, a round
+# upsizes the tree buffers of slow clock wires, and with CLOCK_LEAF_SPREAD set the routed
+# clock trees are then balanced, in func and then in shift, each with a timing session
+# and a session that makes its steps on the routed database.
+ECO_START = $(if $(filter-out 0,$(CLOCK_LEAF_SPREAD)),7_clock,7_wire)
 BALANCE = FLOW_DIR=$(FLOW_DIR) $(LAYOUT) -log $(LOG_DIR)/7_clock_$$step.log flow/7_clock.tcl > /dev/null 2>&1 \
     || (tail -30 $(LOG_DIR)/7_clock_$$step.log; exit 1)
 
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_route.odb flow/7_eco.tcl flow/7_clock.tcl flow/load.tcl flow/timing_report.tcl \
     flow/settings.mk $(FUNC_SDC) $(SHIFT_SDC)
 	mkdir -p $(LOG_DIR)
+	ECO_MODE=clock ECO_FROM=6_route ECO_TO=7_wire \
+	    $(LAYOUT) -log $(LOG_DIR)/7_wire.log flow/7_eco.tcl > /dev/null 2>&1 || (tail -30 $(LOG_DIR)/7_wire.log; exit 1)
 	$(if $(filter 7_clock,$(ECO_START)),set -e; \
-	    step=func; BALANCE_MODE=func BALANCE_FROM=6_route BALANCE_STEPS=func $(BALANCE); \
-	    step=func_apply; BALANCE_MODE=apply BALANCE_FROM=6_route BALANCE_TO=7_clock BALANCE_STEPS=func $(BALANCE); \
+	    step=func; BALANCE_MODE=func BALANCE_FROM=7_wire BALANCE_STEPS=func $(BALANCE); \
+	    step=func_apply; BALANCE_MODE=apply BALANCE_FROM=7_wire BALANCE_TO=7_clock BALANCE_STEPS=func $(BALANCE); \
 	    step=shift; BALANCE_MODE=shift BALANCE_FROM=7_clock BALANCE_STEPS=shift $(BALANCE); \
 	    step=shift_apply; BALANCE_MODE=apply BALANCE_FROM=7_clock BALANCE_TO=7_clock BALANCE_STEPS=shift $(BALANCE); \
 	    grep -h "^Clock balance" $(LOG_DIR)/7_clock_*.log)
@@ -36,7 +39,7 @@ $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_route.odb flow/7_eco.tcl flow/7_clock.tcl f
 	    $(LAYOUT) -log $(LOG_DIR)/7_eco_shift.log flow/7_eco.tcl > /dev/null 2>&1 || (tail -30 $(LOG_DIR)/7_eco_shift.log; exit 1)
 	ECO_MODE=func ECO_FROM=7_eco_shift ECO_TO=7_eco \
 	    $(LAYOUT) -log $(LOG_DIR)/7_eco.log flow/7_eco.tcl > /dev/null 2>&1 || (tail -30 $(LOG_DIR)/7_eco.log; exit 1)
-	grep -h "^ECO:" $(LOG_DIR)/7_eco_shift.log $(LOG_DIR)/7_eco.log
+	grep -h "^ECO:" $(LOG_DIR)/7_wire.log $(LOG_DIR)/7_eco_shift.log $(LOG_DIR)/7_eco.log
 
 # FINISHING
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/7_eco.odb flow/8_finish.tcl flow/load.tcl flow/timing_report.tcl
