@@ -12,23 +12,28 @@ faults of the ordering rules that the Murphi models found, and P3 to P5 are
 faults of the RTL that the testbench found. Each is fixed in the
 specification and the RTL.
 
+Rows F1 to F3 are faults of release 2.1's RTL found after its layout, and
+release 2.2 is their fix, laid out anew. Each has a test that fails on release
+2.1's RTL.
+
 Rows Q1 to Q5 were found after the RTL freeze, by the gate checks and by the
 analysis of the surviving mutants and of the coverage. Q1 costs clock power
 only. It was left in release 1.0 and fixed in release 1.1 by an ECO
-(``eco/rtl.patch``), the one change made to the frozen RTL. Q2 and Q3 are
-mutants that no test supported by the interface note can tell from the design.
-The arguments are by reasoning. No proof was run, and the sign-off's own
-analysis left both as survivors. Q4 is a mutant of release 1.1's draw that a
-new step of the testbench now catches. Q5 is a branch that no legal stimulus
-reaches, which a proof shows.
+(``eco/rtl.patch``), the one change made to the frozen RTL before release 2.2.
+Q2 and Q3 are mutants that no test supported by the interface note can tell
+from the design. The arguments are by reasoning. No proof was run, and the
+sign-off's own analysis left both as survivors. Q4 is a mutant of release 1.1's
+draw that a new step of the testbench now catches. Q5 is a branch that no legal
+stimulus reaches, which a proof shows.
 
-Rows G1 to G5 are the review of release 2.0, the 1.25 GHz grade, which lays
+Rows G1 to G5 are the review of release 2.0, the 1.25 GHz grade, which laid
 out release 1.1's RTL anew with core_clk at 0.800 ns in release 1.1's outline
 and pins.
 
-Rows T1 to T5 are the review of release 2.1, the tape-out base of both speed
-bins, which lays out release 1.1's RTL anew at 0.800 ns with spare cells, and
-is signed off at 0.851 ns and at 0.800 ns.
+Rows T1 to T5 are the review of release 2.1, the first tape-out base of both
+speed bins, which laid out release 1.1's RTL anew at 0.800 ns with spare cells
+and was signed off at 0.851 ns and at 0.800 ns. Release 2.2, the current base,
+is made by the same flow.
 
 Bench runs are named by their ``test=`` plusarg, and a directed case by its
 file in ``tests/cases``, which the ordering run replays. The ordering model
@@ -236,9 +241,45 @@ and the pipeline model are the Murphi models run by ``make model``.
        follows. AREFs keep the crossing busy, so the empty-channel condition
        never holds for the 3 core cycles the fence needs and it never opens.
      - serious
-     - No new AREF is raised while a config write waits, staging is empty and
-       no read is queued.
+     - A fence that waits with the channel empty holds the refresh requests
+       raised after its hold began, and releases them when its write takes
+       effect (row F2 gives why the first fix, a hold of every request, was
+       replaced).
      - ``refresh_interval_fence.txt`` in test=ordering
+   * - F1
+     - No READ is outstanding and the PHY returns a junk burst in the PHY cycle
+       before a READ's command, or in its own cycle. The sequencer compared the
+       burst with the tags one edge after sampling it, when ``tag_in`` already
+       counted that READ, so the junk was written at its tag and every later
+       read was answered with the data of the read before it.
+     - serious
+     - A burst pairs only with a READ whose command was on ``phy_cmd`` in an
+       earlier PHY cycle. The interface note defines an outstanding READ so.
+     - test=return_latency +then=junk_burst
+   * - F2
+     - Config writes follow each other closely, or config writes and reads of
+       STATUS alternate with one idle cycle. The fence waited in all but one or
+       two cycles between writes and held every pending AREF, so no bank was
+       refreshed for 30.6 us at the default interval.
+     - serious
+     - A fence holds only the requests raised after its hold began, and
+       releases them when its write takes effect. The requests raised earlier
+       issue while it waits, and those it holds cannot keep it from opening.
+       The rule is given in the same words in the interface note and the
+       specification.
+     - test=refresh_config +then=refresh_phy_ready
+   * - F3
+     - A reset pin falls within the setup window of an edge that launches a
+       response, command or write burst, or the regional gate's enable
+       register powers up at 0. The port registers, reset synchronously from
+       an asynchronously cleared stretch, could launch a partly reset word
+       that stayed on the port for a whole cycle.
+     - serious
+     - The five qualifiers are their registers gated by the domain's
+       ``late_rst_n``, so they clear at the assertion and from power-up
+       without a clock edge (specification, section Resets).
+     - test=reset_idle +then=reset_edge; the four-state check from power-up
+       (``make xcheck``)
    * - Q1
      - A burst of writes ends and staging drains. An entry still counts in
        ``stage_count`` until its retire has left staging's retire pipeline,
@@ -302,9 +343,9 @@ and the pipeline model are the Murphi models run by ``make model``.
        ``copy_first`` flips on every clash. A granted read reaches the window
        two edges later, so a refill never waits more than 3 cycles.
      - none
-     - None: the RTL is frozen. The branch is listed as unreached, with no
-       exclusion, and coverage stays at 360 of 361 branches. The comment
-       above ``REFILL_PATIENCE`` overstates the wait, since forward copies
+     - None: release 1.1's RTL was frozen. The branch is listed as unreached,
+       with no exclusion, and coverage stayed at 360 of 361 branches. The
+       comment above ``REFILL_PATIENCE`` overstates the wait, since forward copies
        hold a refill back by one cycle at most.
      - ``make refill-wait-proof`` (a k-induction that ``refill_wait`` never
        exceeds 3, and a cover that it reaches 3) and its bad input on release
@@ -317,7 +358,7 @@ and the pipeline model are the Murphi models run by ``make model``.
        integration notes gave the chip the same figures.
      - serious
      - Every one-period bound is written from ``core_period``, which the flow
-       and the sign-off set from the release (``CORE_PERIOD_PS``). The reset
+       and the sign-off set from the bin (``CORE_PERIOD_PS``). The reset
        pins' bound is half a period rounded up to 50 ps: 450 ps at 851 ps and
        400 ps at 800 ps. The arrival count keeps 200 ps.
      - the grade's sign-off checks sdc, constrained, exceptions and crossings
@@ -329,11 +370,11 @@ and the pipeline model are the Murphi models run by ``make model``.
        checks and share, issue-rate script, cycle model, four-state check).
      - serious
      - ``design_g1250.json`` gives core_clk 0.800 ns, period and target. Make
-       reads the period from the release's design file, and every own check
+       reads the period from the bin's design file, and every own check
        takes it from there, with no default. The return bound is
        2 x 1.876 + 6 x 0.800 = 8.552 ns.
-     - the grade's bench at +period_ns=0.800 (run 17); ``make check-cases
-       RELEASE=2.0``, where each check fails on its bad input at 0.800 ns
+     - the grade's bench at +period_ns=0.800 (run 17); ``make check-cases``
+       on release 2.0, where each check fails on its bad input at 0.800 ns
        (read issue 36 cycles against 8, read return 32.770 ns against 8.552
        ns, the design at STREAM_LEAD 3 giving 58.5% against 85%, the cycle
        model at STREAM_LEAD 2 giving 65.28%)
@@ -343,10 +384,10 @@ and the pipeline model are the Murphi models run by ``make model``.
        ECO's cone search.
      - minor
      - No RTL change was needed: every path group met at the first lever,
-       synthesis and placement at 0.800 ns (run 16). The grade is built from
+       synthesis and placement at 0.800 ns (run 16). The grade was built from
        ``rtl/`` unchanged.
-     - release 1.1's steps in CI, and release 1.0's final DEF rebuilt to its
-       recorded sha256 in run 17
+     - release 1.1's steps in release 2.0's CI, and release 1.0's final DEF
+       rebuilt to its recorded sha256 in run 17
    * - G4
      - The plan listed the client inputs with 460 ps and missed release 1.x's
        worst flow path, taken for a client response output at +23.3 ps at
@@ -358,7 +399,7 @@ and the pipeline model are the Murphi models run by ``make model``.
        ``u_return.cl_rsp_status`` inside the block, and the port paths, whose
        budgets count from the mean clock arrival, keep about 140 ps at
        0.800 ns. The inputs keep about 170 ps.
-     - ``make path-groups RELEASE=2.0`` on the placed and routed designs
+     - ``make path-groups`` on release 2.0's placed and routed designs
        (run 16)
    * - G5
      - The regional gate checks allow the staging gates 48 core edges after
@@ -372,8 +413,8 @@ and the pipeline model are the Murphi models run by ``make model``.
        edges in the gate checks' own runs at both periods (``test=random
        +seed=7``) and 4 edges at 0.851 ns and 3 at 0.800 ns over all twelve
        bench runs (``test=config``), far inside 48.
-     - ``make gate-check RELEASE=2.0`` (four runs, all pass), which the
-       grade's ``make signoff`` runs (run 17)
+     - ``make gate-check`` on release 2.0 (four runs, all pass), which its
+       ``make signoff`` ran (run 17)
    * - T1
      - The requirements state their targets at SS with OCV. The sign-off's
        skew figure was above the project's own clock report in releases 1.1
@@ -387,10 +428,11 @@ and the pipeline model are the Murphi models run by ``make model``.
        ``scan_clk`` in shift at SS, from the ``phy_clk`` tree's registers
        (``u_phy_seq``) to the ``core_clk`` tree's (``u_bank_group0``): the
        ``phy_clk`` root delay, sized in func, left that tree about 45 ps early
-       in shift. Release 2.1 sizes it from the ``scan_clk`` pin in shift, and
-       evens out the routed trees by threshold steps on clock cells. Releases
-       1.0, 1.1 and 2.0 miss 60 ps by both measures in shift and with OCV in
-       func, listed in signoff/pending (their layouts are frozen).
+       in shift. From release 2.1 on, the flow sizes it from the ``scan_clk``
+       pin in shift and evens out the routed trees by threshold steps on
+       clock cells. Releases 1.0, 1.1 and 2.0 miss 60 ps by both measures in
+       shift and with OCV in func, listed in signoff/pending (their layouts
+       are frozen).
      - ``make clock-report`` on releases 1.0, 1.1, 2.0 and 2.1 and its two bad
        inputs; ``signoff run --only clocks`` on releases 1.1 and 2.0 (run 19)
    * - T2
@@ -402,15 +444,16 @@ and the pipeline model are the Murphi models run by ``make model``.
        commonest drivers: 104 ps, not the plan's 40, because the driver takes
        a whole leg of wire and the spare's slow edge slows the load. The repair
        margin is 5 ps plus the budget from placement on, with SLVT by slack on
-       the paths under it within 15% of cells. The base closes with 109.4 ps
-       on core_clk in the flow on the routed design. The four bits of the
-       arrival count's crossing keep about 67 ps against their 200 ps bound,
-       which no fix can use.
+       the paths under it within 15% of cells. Release 2.1 closed with
+       109.4 ps on core_clk in the flow on the routed design (run 20). The
+       four bits of the arrival count's crossing kept about 67 ps against
+       their 200 ps bound, which no fix can use.
      - routed path-group report of release 2.1 (run 20); ``make eco-budget``
        and the specification, section ECO budget; the fix trial
-       (``make spare-eco RELEASE=2.1``, with ``SPARE_ECO_PICK=farthest``; run
-       24): gates moved to spares on the four worst paths lost 17 to 51 ps
-       at 6 to 9 um and 47 to 96 ps at 25 um
+       (``make spare-eco RELEASE=2.1`` at commit 5455c06, with
+       ``SPARE_ECO_PICK=farthest``; run 24): gates moved to spares on the
+       four worst paths lost 17 to 51 ps at 6 to 9 um and 47 to 96 ps at
+       25 um
    * - T3
      - Spares protected before tree synthesis stop the tree builder, and spare
        scan flops present at stitching would be taken into the chains, where
@@ -419,7 +462,7 @@ and the pipeline model are the Murphi models run by ``make model``.
      - Spare flops go in after stitching, are left out of the chains by name,
        have their clock pins on the tie cell, and are held only after the
        trees are built. The scan shift check counts them apart.
-     - release 2.1's tree stage (no stop) and ``make scan-shift RELEASE=2.1``
+     - release 2.1's tree stage (no stop) and ``make scan-shift`` on it
        (run 20)
    * - T4
      - Clusters on a 20 um grid clear of halos and strips leave cells at the
@@ -427,17 +470,17 @@ and the pipeline model are the Murphi models run by ``make model``.
        short of the rule.
      - serious
      - Clusters go on an 18 by 8 um grid, and more go wherever a place in the
-       rows sees fewer than six within 22 um: 90 on the grid and 197 along
-       strips, halos, channels and edges. Every window of 25 um reaches 64 to
-       99 spare gates from its worst cell, against 60.
-     - ``make spare-capacity RELEASE=2.1`` per window and per unit, and its two
-       bad inputs (``make spare-cases``)
+       rows sees fewer than six within 22 um. Release 2.1 had 90 on the grid
+       and 197 along strips, halos, channels and edges, and every window of
+       25 um reached 64 to 99 spare gates from its worst cell, against 60.
+     - ``make spare-capacity`` per window and per unit on release 2.1
+       (run 20), and its two bad inputs (``make spare-cases``)
    * - T5
      - A rule of 24 gates within 25 um is smaller than the one fix on record,
        release 1.1's 62 cells in one region.
      - minor
      - The rule is 60 spare gates and 4 spare flops within 25 um of any
        standard cell, measured Manhattan, as a fix routes. With the macro
-       columns' halos that took 287 clusters, 3.83% of cells and 1.79% of the
-       core, about twice the plan's estimate.
-     - ``make spare-capacity RELEASE=2.1`` (run 20)
+       columns' halos that took 287 clusters in release 2.1, 3.83% of cells
+       and 1.79% of the core, about twice the plan's estimate.
+     - ``make spare-capacity`` on release 2.1 (run 20)

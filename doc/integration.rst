@@ -11,7 +11,7 @@ the hand-off gives the final outline and pin positions.
 Hand-off views
 --------------
 
-``make views`` writes every view into ``build/views`` from the final layout,
+``make views`` writes every view into ``build/r22/views`` from the final layout,
 and ``make check-views`` checks that they agree: the same ports and
 directions in the netlist, the LEF and each Liberty model, a LEF outline equal
 to the die, arcs on every timed port, and a fast clock-to-output below the
@@ -19,37 +19,22 @@ slow one. For the shift models it also checks that ``scan_clk`` is the only
 clock pin, that every scan input and ``scan_en`` has setup and hold, that every
 scan output has a rising-edge arc, and that no other port has an arc.
 
-The views of release 1.1 come from its ECO layout (``build/eco``), which keeps
-release 1.0's outline, pins, pin order, placement, clock trees and power grid
-(the sign-off's frozen check). Only the drain request logic inside the block
-changed. The figures below were read from release 1.0's views (run 10), and the
-mean clock arrivals of release 1.1's views are the same to 0.1 ps.
-``make views RELEASE=1.0`` writes release 1.0's views into ``build/views_1_0``,
-from the flow's layout of release 1.0's sources, which are rebuilt in
-``build/release_1_0`` by taking the patches in ``eco/`` off ``rtl/`` and ``tb/``.
-The views of release 1.0 (commit 707fa27) were built and checked in run 10.
-
-Release 2.0, the 1.25 GHz grade, is a new layout of release 1.1's RTL at
-core_clk 0.800 ns. ``make views RELEASE=2.0`` writes its views into
-``build/g1250/views`` from ``build/g1250/flow``, with the same file names. Its
-outline, ports, pin shapes, pin layers and pin order are release 1.1's (the
-grade's sign-off compares them with release 1.1's final layout in its frozen
-check), so either release fits the same place in the chip's floorplan and the
-same top-level routing to its pins. Placement, clock trees and wiring are new,
-so the timing models, SPEF, netlist and hand-off SDC of the grade are its own,
-and the chip top must time the grade at 0.800 ns with its own views.
-
-Release 2.1 is the tape-out base of both speed bins: one new layout of release
-1.1's RTL at 0.800 ns, with spare cells, in release 1.1's outline, ports, pin
-shapes, pin layers and pin order. ``make views RELEASE=2.1`` writes its views
-into ``build/r21/views``. The netlist, LEF, DEF, GDS, SPEF, database and
-Liberty models serve both bins. The mode constraints and the clock report are
-written for each bin, as ``pluvialis_rts.func_g1175.sdc`` and
-``pluvialis_rts.func_g1250.sdc`` (shift alike) and
-``pluvialis_rts.clock_g1175.txt`` and ``pluvialis_rts.clock_g1250.txt``, by
-``make views RELEASE=2.1 BIN=1175`` and ``BIN=1250``. The chip top times the
+Release 2.2 is the tape-out base of both speed bins: one new layout at
+0.800 ns, with spare cells, in the outline, ports, pin shapes, pin layers and
+pin order of every earlier release, so it fits the same place in the chip's
+floorplan and the same top-level routing to its pins. Placement, clock trees
+and wiring are new, so its timing models, SPEF, netlist and hand-off SDC are
+its own. The netlist, LEF, DEF, GDS, SPEF, database and Liberty models serve
+both bins. The mode constraints and the clock report are written for each bin
+by ``make views BIN=1175`` and ``BIN=1250``, with the suffix ``_g1175`` or
+``_g1250`` in place of ``_gBIN`` in the table below. The chip top times the
 1.175 GHz bin with the ``g1175`` files and the 1.25 GHz bin with the ``g1250``
 files.
+
+Figures below that name an earlier release were read from its views, release
+1.0's in run 10 (release 1.1's mean clock arrivals are the same to 0.1 ps) and
+release 2.0's in run 17. The views of releases 1.0 to 2.1 are built at commit
+5455c06.
 
 .. list-table::
    :header-rows: 1
@@ -93,12 +78,12 @@ files.
      - extracted parasitics of the routed block, from one set of RC rules
        that serves every corner
    * - SDC
-     - ``pluvialis_rts.func.sdc``, ``pluvialis_rts.shift.sdc``
+     - ``pluvialis_rts.func_gBIN.sdc``, ``pluvialis_rts.shift_gBIN.sdc``
      - the block's constraints of the functional and scan shift modes, in
        plain SDC with every object and number written out (see Hand-off
        constraints)
    * - clock report
-     - ``pluvialis_rts.clock.txt``
+     - ``pluvialis_rts.clock_gBIN.txt``
      - insertion delay, skew and gated share of each clock and regional gate
        on the routed design with its SPEF, and the setup slack of each gate
        enable
@@ -168,8 +153,8 @@ of the kit and the register files. It fails on any warning while the file is
 read, a command that was not run, an unconstrained port, or a worst setup or
 hold slack of a port group (client, PHY and scan ports, inputs and outputs
 apart, and the paths that the register files launch) more than 0.5 ps from the
-block's own figure. On the final layout all groups agree within 0.04 ps at SS
-and FF in both modes.
+block's own figure. On release 1.0's final layout all groups agreed within
+0.04 ps at SS and FF in both modes (run 10).
 
 The timer leaves out the reasons of the exceptions, which are these. Every
 bound of one core period is written in the constraints from ``core_period``,
@@ -241,7 +226,7 @@ other corner's delays can enter it. A fast model that carried the slow
 clock-to-output would hide hold misses at the chip top.
 
 The models are written from a copy of the functional SDC without its
-``set_driving_cell`` line, which make derives in ``build/views``. OpenROAD's
+``set_driving_cell`` line, which make derives in ``build/r22/views``. OpenROAD's
 ``write_timing_model`` can add the clock ports' driving cell to every arc
 (6 to 9 ps of clock-to-output at the slow corner on this block), which would be
 optimistic for hold at the chip top. The driving cell and loads that the block
@@ -327,7 +312,7 @@ Clocks and resets
      - provide
      - notes
    * - core_clk
-     - 1.175 GHz
+     - 1.175 or 1.25 GHz, by bin
      - from the chip PLL, into the middle of the north edge
    * - phy_clk
      - 533 MHz
@@ -412,16 +397,18 @@ keep its own side of every port within them.
 
 Every minimum delay is 0. The block's constraints assume a BUFx4_ASAP7_75t_L
 driving each input. Every input on ``core_clk`` or ``phy_clk`` goes straight
-into a flop and every output comes straight from one. In the functional mode
-the scan ports are held quiet by ``scan_en`` at 0, and in the shift mode
-``test_mode`` and ``scan_en`` are held at 1. The reset pins have their own
-bound of 450 ps to the synchronizers in the functional mode, and the data
-budget in the shift mode.
+into a flop and every output comes straight from one, apart from the five
+outputs that pass one gate with the internal reset (see Clocks and resets). In
+the functional mode the scan ports are held quiet by ``scan_en`` at 0, and in
+the shift mode ``test_mode`` and ``scan_en`` are held at 1. The reset pins have their own
+bound of 450 ps (400 ps in the 1.25 GHz bin) to the synchronizers in the
+functional mode, and the data budget in the shift mode.
 
 The two latency bounds at the pins are 8 core cycles from a read taken at the
 west pins to its command entering the crossing, and 2 phy_clk plus 6 core_clk
-cycles (8.86 ns) from read data at the east pins to the response at the west
-pins. The interface note gives their exact measurement points.
+cycles (8.86 ns, 8.552 ns in the 1.25 GHz bin) from read data at the east pins
+to the response at the west pins. The interface note gives their exact
+measurement points.
 
 Power
 -----
@@ -471,11 +458,14 @@ layer.
      - pin
 
 The specification's limit on static IR drop is 3% per rail, and since the
-block is flat it has taken the whole of that limit. With the supply held at every M9 pin, the
-drop inside the block is 1.80% on VDD and 1.95% on VSS (run 10, release 1.0). The chip
-grid's own drop to these pins comes on top of that, so a chip that holds the
-whole path to 3% must bring the supply to the M9 pins within 1.05% (the
-larger of the two rails), or give the block a share of its own budget.
+block is flat it has taken the whole of that limit. With the supply held at
+every M9 pin, the drop inside the block was 1.80% on VDD and 1.95% on VSS in
+the 1.175 GHz bin and 1.90% and 2.06% in the 1.25 GHz bin (release 2.1, runs
+21 and 22, and release 1.0 read the first pair in run 10). The chip grid's own
+drop to these pins comes on top of that, so a chip that holds the whole path to
+3% must bring the supply to the M9 pins within 3% less the larger rail's drop
+(1.05% in the 1.175 GHz bin, 0.94% in the 1.25 GHz bin), or give the block a
+share of its own budget.
 
 For the chip's power and IR analysis use these macro figures, which are
 estimates from typical-only models.
@@ -504,14 +494,14 @@ workload run and is given in the run records.
 Spare cells
 -----------
 
-Release 2.1 carries 287 clusters of spare cells for fixes in metal and vias
-only. Each cluster holds two NAND2x1, two NOR2x1, two INVx2, an AOI22x1, an
-OAI22x1, an XOR2x2 and a BUFx4, a scan-type flop (SDFHx1), a flop with
-asynchronous set and reset (DFFASRHQNx1) and a TIEHIx1, all RVT, in two rows
-around the cluster's centre. Every input is on the tie cell and every output is
-open. From every standard cell, at least 60 spare gates and 4 spare flops lie
-within 25 um (Manhattan); ``make spare-capacity RELEASE=2.1`` measures it on
-the final DEF.
+The layout carries clusters of spare cells for fixes in metal and vias only
+(287 in release 2.1, run 20). Each cluster holds two NAND2x1, two NOR2x1, two
+INVx2, an AOI22x1, an OAI22x1, an XOR2x2 and a BUFx4, a scan-type flop
+(SDFHx1), a flop with asynchronous set and reset (DFFASRHQNx1) and a TIEHIx1,
+all RVT, in two rows around the cluster's centre. Every input is on the tie
+cell and every output is open. From every standard cell, at least 60 spare
+gates and 4 spare flops lie within 25 um (Manhattan); ``make spare-capacity``
+measures it on the final DEF.
 
 A fix uses a spare as follows:
 
@@ -540,27 +530,27 @@ A fix uses a spare as follows:
   A fix that needs an asynchronous reset moves ``RESETN`` to the reset output
   of its domain's synchronizer (``u_core_reset`` or ``u_phy_reset``).
 
-The clusters of release 2.1's final layout, with their centres in um from the
-die's origin:
+The clusters of release 2.1's final layout (run 20), with their centres in um
+from the die's origin:
 
 .. include:: spare_clusters.rst
 
 Fix trial
 ~~~~~~~~~
 
-``make spare-eco RELEASE=2.1`` makes a fix of this kind on the final layout,
-in wires and vias only, in ``build/r21/spare_eco``. On each of the four worst
-``core_clk`` setup paths at SS, the gate nearest the capturing end whose type
-the clusters carry moves to a free spare of the same function, and one spare
-scan flop captures the first moved gate's output, clocked and enabled as above.
-Only the touched nets are routed again, incrementally. The trial then runs
-the sign-off's frozen check alone (base layers, ports, pins, pin order and
-outline against the base; ``signoff/pluvialis_rts_r21_spare_eco.toml``), times
-both modes at 0.800 ns with the route gate, and compares the netlist with the
-RTL. With ``SPARE_ECO_PICK=farthest`` each gate takes the
-farthest free spare within the 25 um reach instead, the case that the ECO
-budget prices (``build/r21/spare_eco_farthest``). Figures of run 24, at SS and
-0.800 ns:
+A trial made a fix of this kind on release 2.1's final layout, in wires and
+vias only (run 24; ``make spare-eco RELEASE=2.1`` at commit 5455c06). On each of
+the four worst ``core_clk`` setup paths at SS, the gate nearest the capturing
+end whose type the clusters carry moved to a free spare of the same function,
+and one spare scan flop captured the first moved gate's output, clocked and
+enabled as above. Only the touched nets were routed again, incrementally. The
+trial then ran the sign-off's frozen check alone (base layers, ports, pins, pin
+order and outline against the base;
+``signoff/pluvialis_rts_r21_spare_eco.toml``), timed both modes at 0.800 ns
+with the route gate, and compared the netlist with the RTL. With
+``SPARE_ECO_PICK=farthest`` each gate took the farthest free spare within the
+25 um reach instead, the case that the ECO budget prices. Figures of run 24, at
+SS and 0.800 ns:
 
 .. list-table::
    :header-rows: 1
@@ -597,7 +587,7 @@ went from +109.4 ps to +59.7 ps with the nearest spares and to +15.7 ps with
 the farthest. Hold stayed at +11.0 ps at FF in both modes. The router left no
 marker, and no antenna violation was found after global routing. The nearest
 trial changed 15 nets, the farthest 17; no cell was added, removed, resized or
-moved, and both netlists are equivalent to the RTL. The trial moves gates
+moved, and both netlists were equivalent to the RTL. The trial moved gates
 without changing the function; a real fix changes it, and its own paths must
 be timed.
 
@@ -605,11 +595,11 @@ be timed.
 Scan chains
 -----------
 
-Every flop of the block is a scan flop on one of 12 chains, except the 16
-flops of the two reset synchronizers, which have an asynchronous reset that no
-scan flop of the kit has. The chains were stitched by placement and balanced
-to within one flop. Each scan flop has only an inverted output, so a chain of
-odd length inverts its data from ``scan_in`` to ``scan_out``.
+Every flop of the block is a scan flop on one of 12 chains, except the 16 flops
+of the two reset synchronizers, which have an asynchronous reset that no scan
+flop of the kit has, and the spare flops. The chains were stitched by placement
+and balanced to within one flop. Each scan flop has only an inverted output, so
+a chain of odd length inverts its data from ``scan_in`` to ``scan_out``.
 
 .. list-table::
    :header-rows: 1
@@ -710,9 +700,9 @@ odd length inverts its data from ``scan_in`` to ``scan_out``.
 Chains 10 and 11 pass from the core_clk tree into the phy_clk tree and back,
 with a lockup latch at each change. In shift mode both trees are driven by
 ``scan_clk`` through the clock muxes, so the latches only cover the skew
-between the two trees. The lengths come from the scan report of the flow and
-from the scan shift simulation of the routed netlist (``make scan-shift``),
-which shifts every chain end to end.
+between the two trees. The lengths are release 2.1's (run 23), from the scan
+report of the flow and from the scan shift simulation of the routed netlist
+(``make scan-shift``), which shifts every chain end to end.
 
 
 Client behaviour on cl_chan_reset

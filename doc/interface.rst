@@ -36,7 +36,7 @@ the default in section "Size and queue depth".
      - 1
      -
      -
-     - 1.175 GHz (0.851 ns); 1.25 GHz (0.800 ns) in release 2.0
+     - 1.175 GHz (0.851 ns) or 1.25 GHz (0.800 ns), by speed bin
    * - core_rst_n
      - in
      - 1
@@ -772,10 +772,11 @@ request in the first cycle after recovery, are these.
 
 After each mid-traffic reset of a single pin or of both, the testbench pulses
 the same pins once more in traffic and releases them a whole multiple of
-1596.476 ns after a reference reset. That time is 1876 core periods or 851
-PHY periods, after which the edges of both clocks repeat. It then offers the
-same list of requests as after the reference and compares the ports with it
-cycle for cycle.
+1596.476 ns after a reference reset (375.2 ns in the 1.25 GHz bin). That time
+is 1876 core periods or 851 PHY periods (469 and 200 in the 1.25 GHz bin),
+after which the edges of both clocks repeat. It then offers the same list of
+requests as after the reference and compares the ports with it cycle for
+cycle.
 
 
 Latency bounds
@@ -786,7 +787,7 @@ The return bound holds at any phase between the two clocks.
 Read issue
     A read to an idle bank with the scheduler in read mode is written into
     the command crossing within 8 core cycles (8 x 0.851 = 6.81 ns, 6.40 ns in
-    release 2.0). The
+    the 1.25 GHz bin). The
     count starts at the ``core_clk`` edge that takes the request at the
     pins and ends at the ``core_clk`` edge at which the crossing stores the
     READ (``push`` of ``u_cmd_xing`` sampled at 1). Idle means that the port
@@ -796,11 +797,12 @@ Read issue
     holds fewer than STREAM_LEAD commands.
 
 Read return
-    Read data of a read with no earlier read or config read outstanding
-    leaves at the west pins within 2 phy_clk plus 6 core_clk cycles
-    (2 x 1.876 + 6 x 0.851 = 8.86 ns, 8.552 ns in release 2.0). The time runs from the ``phy_clk``
-    edge that samples ``phy_rdata_valid = 1`` with its burst to the
-    ``core_clk`` edge that launches ``cl_rsp_valid = 1`` with the response.
+    Read data of a read with no earlier read or config read outstanding leaves
+    at the west pins within 2 phy_clk plus 6 core_clk cycles
+    (2 x 1.876 + 6 x 0.851 = 8.86 ns, 8.552 ns in the 1.25 GHz bin). The time
+    runs from the ``phy_clk`` edge that samples ``phy_rdata_valid = 1`` with
+    its burst to the ``core_clk`` edge that launches ``cl_rsp_valid = 1`` with
+    the response.
 
 Fence
     When a config write waits only for the response of an earlier read (no

@@ -310,7 +310,7 @@ on a full queue, one busy bank can stop reads for every other bank. The
 requirements expect the rate to fall with the queue depth for that reason (85%
 at 16, 80% at 8 and 70% at 4). The Python reference model predicts the rate at
 depths 4, 8, 16 and 24 before the RTL (``make model-rates``, which runs ``model/issue_rate.py --depth 4 8 16 24 --seeds 5``
-at the release's core period, mean of 5 seeds), and the testbench measures it on the
+at the bin's core period, mean of 5 seeds), and the testbench measures it on the
 workload run. The workload and the rate are defined in the interface note,
 section "Issue rate". The testbench figures at other depths come from the
 same run with the block built at that depth (``make issue-rates``, which
@@ -422,7 +422,7 @@ Read issue
 
 A read to an idle bank, with the bus in read mode, must reach the command
 crossing within 8 core cycles, 8 x 0.851 = 6.81 ns after the port takes it
-(6.40 ns in release 2.0).
+(6.40 ns in the 1.25 GHz bin).
 
 .. list-table::
    :header-rows: 1
@@ -461,7 +461,7 @@ Read return
 
 Read data with no earlier read outstanding must travel from the east pins to
 the west pins within 2 phy_clk plus 6 core_clk cycles,
-2 x 1.876 + 6 x 0.851 = 8.86 ns (8.552 ns at 0.800 ns in release 2.0).
+2 x 1.876 + 6 x 0.851 = 8.86 ns (8.552 ns in the 1.25 GHz bin).
 
 .. list-table::
    :header-rows: 1
@@ -625,8 +625,9 @@ Crossings
 Data crosses between the clocks only inside the two-clock macros. The Gray
 pointers of the command crossing and the Gray arrival and drop counts pass
 through two-flop synchronizers, constrained by a max delay of one core period
-(0.851 ns, 0.800 ns in release 2.0) and 0.2 ns for the arrival count, with no hold check. The "PHY side
-ready" and "PHY busy" flags each cross through a two-flop synchronizer.
+(0.851 or 0.800 ns by bin) and 0.2 ns for the arrival count, with no hold
+check. The "PHY side ready" and "PHY busy" flags each cross through a two-flop
+synchronizer.
 
 Scan
 ~~~~
@@ -986,25 +987,33 @@ RTL freeze
 ----------
 
 The RTL of release 1.0 was frozen at commit 39820a0, the last one before that
-release that changed ``rtl/`` or the source list in ``design.json``. A change to
-the RTL from there on is made as an ECO on the routed database.
+release that changed ``rtl/`` or the source list in ``design.json``. Release 1.1
+changed it as an ECO on release 1.0's routed database, and releases 2.0 and 2.1
+laid out release 1.1's RTL unchanged. Release 2.2 is a new layout, not an ECO,
+and its RTL is release 2.1's with three repairs: a read burst pairs only with an
+earlier READ (ordering rule 8), a waiting config fence holds only the refresh
+requests raised while it waits (section "Scheduler and throughput"), and the
+five port qualifiers clear at the assertion of a reset (section "Resets").
 
-``rtl/`` and ``tb/`` hold release 1.1. Its change from release 1.0 is kept as two
-patches, ``eco/rtl.patch`` and ``eco/tb.patch``. ``make release-1-0-src`` takes
-them off a copy in ``build/release_1_0``, and the flow synthesizes that copy to
-rebuild release 1.0's layout, the start of the ECO. The copy equals the sources of
-release 1.0's commit file for file, and the flow's final DEF built from it has the
-sha256 recorded in ``eco/release_1_0.sha256``.
+``rtl/`` and ``tb/`` hold release 2.2. Release 1.1's change from release 1.0 is
+kept as two patches, ``eco/rtl.patch`` and ``eco/tb.patch``.
+``make release-1-0-src`` takes the RTL patch off a copy of ``rtl/`` in
+``build/release_1_0``, which puts release 1.0's drain window under the staging
+gate check and the refill-wait proof as their bad input. The ECO, release 1.0's
+layout that it starts from (its final DEF has the sha256 in
+``eco/release_1_0.sha256``), the other earlier releases and release 2.1's fix
+trial are built at commit 5455c06.
 
 Speed grade 1.25 GHz (release 2.0)
 ----------------------------------
 
-Release 2.0 is a faster bin of the block for the chip's 1.25 GHz core clock. It
-lays out release 1.1's RTL and testbench anew with ``core_clk`` at 0.800 ns, in
-release 1.1's outline (242.676 x 122.580 um) with the same pins, pin layers and
-pin order, so it drops into the same place in the chip's floorplan. ``phy_clk``,
-``scan_clk``, the port budgets in ps, the tree targets, the gated share, the
-SLVT and IR-drop bars and both latency bounds in cycles are unchanged.
+Release 2.0 was the first bin of the block for the chip's 1.25 GHz core clock.
+It laid out release 1.1's RTL and testbench anew with ``core_clk`` at 0.800 ns,
+in release 1.1's outline (242.676 x 122.580 um) with the same pins, pin layers
+and pin order, so it dropped into the same place in the chip's floorplan.
+``phy_clk``, ``scan_clk``, the port budgets in ps, the tree targets, the gated
+share, the SLVT and IR-drop bars and both latency bounds in cycles are
+unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -1031,39 +1040,38 @@ SLVT and IR-drop bars and both latency bounds in cycles are unchanged.
    * - reset pins' bound, half a period rounded up to 50 ps
      - 450 ps
      - 400 ps
-   * - layout
-     - ``build/flow`` (1.0), ``build/eco`` (1.1)
-     - ``build/g1250/flow``, views in ``build/g1250/views``
 
 At SS with 5% OCV and 25 ps of uncertainty a core path has about 735 ps of cell
-and wire delay. We close the grade in the plan's order of levers: synthesis and
+and wire delay. We closed the grade in the plan's order of levers: synthesis and
 placement at the new period with the flow's margins unchanged, then SLVT by
 slack on the data paths that the reports name (planned at 15% of cells at
 most), repeaters on the long buses, macro and region placement, and RTL last.
-The first lever met every path group (runs 16 and 17), so the grade places no
-SLVT cell outside the clock trees and changes no RTL.
+The first lever met every path group (runs 16 and 17), so the grade placed no
+SLVT cell outside the clock trees and changed no RTL.
 
 Two core cycles are 1.600 ns at 0.800 ns, so the scheduler picks at up to
-625 M/s, 17% above the command rate. The stream lead's 11 to 14 core cycles
-are 4.7 to 6.0 PHY cycles, so STREAM_LEAD 5 already keeps the full rate
-(93.4% on the workload, ``make issue-rates RELEASE=2.0``), and only 3 and 4
-limit it (58.5% and 77.2%). The regional gate checks allow the staging gates
-48 core edges after their region was last busy. The fence that they wait for
-takes about 6.4% more core edges at 0.800 ns, but the longest quiet wait seen
-is 3 edges (design review row G5).
+625 M/s, 17% above the command rate. The stream lead's 11 to 14 core cycles are
+4.7 to 6.0 PHY cycles, so STREAM_LEAD 5 already keeps the full rate and only 3
+and 4 limit it (section "Stream lead"). The regional gate checks allow the staging
+gates 48 core edges after their region was last busy. The fence that they wait
+for takes about 6.4% more core edges at 0.800 ns, but the longest quiet wait
+seen is 3 edges (design review row G5).
 
-Tape-out base (release 2.1)
+Tape-out base (release 2.2)
 ---------------------------
 
-Release 2.1 is the base layers that the chip tapes out for both speed bins. It
-lays out release 1.1's RTL once, in release 1.1's outline and pins, closed at
+Release 2.2 is the base layers that the chip tapes out for both speed bins. It
+lays out ``rtl/`` once, in release 1.1's outline and pins, closed at
 ``core_clk`` 0.800 ns, and it is signed off twice from the same netlist, DEF and
-GDS: as ``pluvialis_rts_r21_g1175`` at 0.851 ns under the requirements' limits
-(``design.json``) and as ``pluvialis_rts_r21_g1250`` at 0.800 ns under the
-grade's (``design_g1250.json``). ``make RELEASE=2.1`` builds it in
-``build/r21``, and ``BIN=1175`` or ``BIN=1250`` picks the configuration, the
-design file and the period of the checks and views. The layout itself is
-always made at 0.800 ns.
+GDS: as ``pluvialis_rts_r22_g1175`` at 0.851 ns under the requirements' limits
+(``design.json``, ``signoff/pluvialis_rts_r22_g1175.toml``) and as
+``pluvialis_rts_r22_g1250`` at 0.800 ns under the grade's
+(``design_g1250.json``, ``signoff/pluvialis_rts_r22_g1250.toml``). Make builds the layout in
+``build/r22/flow`` and the views in ``build/r22/views``, and ``BIN=1175`` or
+``BIN=1250`` (the default) picks the configuration, the design file and the
+period of the checks, which run in ``build/r22/gBIN/checks``. The layout itself
+is always made at 0.800 ns. Release 2.1 was the first such base, made by the
+same flow from release 1.1's RTL.
 
 A fix after tape-out may change wires and vias only. The base therefore
 carries spare cells, a setup margin that pays for a fix made from them, and
@@ -1077,7 +1085,7 @@ Spare cells
    :widths: 30 70
 
    * - item
-     - release 2.1
+     - choice
    * - cluster
      - two NAND2x1, two NOR2x1, two INVx2, AOI22x1, OAI22x1, XOR2x2 and
        BUFx4 (ten logic gates), SDFHx1 and DFFASRHQNx1 (two flops, one with an
@@ -1107,9 +1115,8 @@ We measure the rule in Manhattan distance because a fix routes in it. The 25 um
 reach and the 60 gates come from the one fix on record, release 1.1's, which
 added 62 cells in one region. ``make spare-capacity`` measures the rule on the
 final DEF for every design cell, per 25 um window and per unit, and fails on
-release 2.0's layout, which has no spares, and on release 2.1's layout without
-the spares of the drain's column (``make spare-cases``). The integration notes
-list the clusters.
+that DEF with every spare removed and with the spares of the drain's column
+removed (``make spare-cases``). The integration notes list the clusters.
 
 ECO budget
 ~~~~~~~~~~
@@ -1176,20 +1183,22 @@ the other leg with a slow edge, which the load then pays for too. The budget is
 about 2.5 times the 40 ps that the plan estimated from the gate and the wire
 alone.
 
-The base closes with that slack in the flow on the routed design at 0.800 ns.
+The base closes with that slack in the flow on the routed design at 0.800 ns
+(``core_clk`` +109.1 ps at SS, run 26).
 The repair margin of placement, the tree stage and routing is release 1.x's
 5 ps plus the budget, and data cells on the paths under it take SLVT by slack,
 after hold repair in the tree and routing stages and once more on the routed
 design, within 15% of cells with the clock trees. An SLVT twin has the same
 footprint and pins as its LVT cell, so the swap on the routed design moves no
 wire. The four bits of the arrival count's Gray crossing are bounded at
-200 ps, not one period, and keep about 67 ps. No fix can use them, because a
-gate between a Gray register and its synchronizer would break the crossing.
+200 ps, not one period, and keep +67.0 ps (run 26). No fix can use them,
+because a gate between a Gray register and its synchronizer would break the
+crossing.
 
-A trial of such a fix on the final layout (the integration notes, section Fix
-trial) moved one gate on each of the four worst ``core_clk`` paths to a spare
-in wires and vias only: at the farthest reach of 25 um the paths lost 47 to
-96 ps, within the budget.
+A trial of such a fix on release 2.1's final layout (run 24, the integration
+notes, section Fix trial) moved one gate on each of the four worst ``core_clk``
+paths to a spare in wires and vias only: at the farthest reach of 25 um the
+paths lost 47 to 96 ps, within the budget.
 
 Clock trees in every mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1216,6 +1225,11 @@ about 4 ps. The trees are therefore built to about 30 ps of nominal skew, and:
   both trees timed from it, where releases 1.x and 2.0 sized it from each
   tree's own pin in func and left the ``phy_clk`` tree about 45 ps early in
   shift.
+- After routing, and before the steps below, a tree buffer whose net reaches a
+  sink with more than 60 ps of slew takes the strongest SLVT buffer, and is
+  legalized with every other cell locked and routed again. The tree builder can
+  hang a local clock gate on a buffer far from it, and one such gate made its
+  registers the latest sinks by 10 ps (run 25).
 - After routing, clock cells step down from SLVT to LVT and RVT, on extracted
   wires at the slow corner: the driver of every ``core_clk`` leaf net whose
   latest register arrives more than 22 ps before the latest leaf, and the
