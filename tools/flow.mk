@@ -10,7 +10,7 @@ SETTINGS = $(shell sed -n 's/^\([A-Z0-9_]*\) *?*=.*/\1/p' flow/settings.mk)
 export FLOW_DIR BANK_QUEUE_DEPTH $(SETTINGS)
 
 # TOOLS
-# Layout stages read the constraints at the layout's own period (mk/eco.mk).
+# Layout stages read the constraints at the layout's own period (mk/release.mk).
 SYNTHESIS = CORE_PERIOD_PS=$(LAYOUT_PERIOD_PS) taskset -c $(FLOW_CPUS) gatesyn
 LAYOUT = CORE_PERIOD_PS=$(LAYOUT_PERIOD_PS) taskset -c $(FLOW_CPUS) laypnr -exit -no_splash -threads $(FLOW_THREADS)
 OPENROAD = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 2
