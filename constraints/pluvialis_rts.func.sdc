@@ -89,13 +89,6 @@ set reset_pins [get_ports {core_rst_n phy_rst_n}]
 set_max_delay $reset_bound -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
 
-# Through the synchronizers' asynchronous clears, either pin also clears the ports'
-# qualifiers at once, without a clock edge. That assertion has no clock edge to be timed
-# against, so these paths are cut at the ports. The port registers behind the qualifiers
-# are timed as usual.
-set reset_qualifiers [get_ports {cl_req_ready cl_rsp_valid cl_chan_reset phy_cmd* phy_wdata_valid}]
-set_false_path -setup -from $reset_pins -to $reset_qualifiers
-
 # CLOCK DOMAIN CROSSINGS
 # Gray-coded pointers of the command crossing change one bit at a time, so their skew
 # only has to stay within one core period. The hold check against the other clock means nothing.

@@ -183,13 +183,6 @@ arrival count's 200 ps bound is the same in both bins.
      - asynchronous assertion reaches both domains within about half a core
        cycle; release is timed inside each domain by its synchronizer
    * - functional
-     - no setup check from ``core_rst_n`` and ``phy_rst_n`` to
-       ``cl_req_ready``, ``cl_rsp_valid``, ``cl_chan_reset``, ``phy_cmd`` and
-       ``phy_wdata_valid``
-     - the pins clear these qualifiers asynchronously, through the reset
-       synchronizers, with no clock edge to time the assertion against; the
-       registers behind them are timed as usual
-   * - functional
      - max delay of one core period and no hold check to the first stage of
        the Gray-coded pointer synchronizers of the command crossing
      - one bit changes per step, so only the skew must stay within a core
@@ -334,8 +327,9 @@ for ``core_rst_n`` alone, ``phy_rst_n`` alone and both together:
 * From the assertion, without a clock edge and from power-up,
   ``cl_req_ready`` and ``cl_rsp_valid`` are 0, ``cl_chan_reset`` is 1,
   ``phy_cmd`` is NOP and ``phy_wdata_valid`` is 0. These five outputs pass one
-  gate with the block's internal reset, so their paths from the reset pins are
-  cut in the constraints (section Hand-off constraints).
+  gate with the block's internal reset, which the pins clear through the reset
+  synchronizers' asynchronous inputs. No timer traces that clear, so the
+  assertion to the ports is not timed.
 * After the later release, each side stays in reset for 2 synchronizer and 4
   more cycles of its own clock. The PHY side then drives NOP and ignores
   ``phy_rdata_valid`` for 64 phy_clk cycles, and signals the core through a

@@ -701,8 +701,8 @@ spread could see a mixture, as with any input that changes asynchronously.
 The bypass of ``late_rst_n`` in ``test_mode`` is a fixed INV and AO22 cell pair,
 like the clock root's, because synthesis otherwise merged it into the reset
 logic, where case analysis on ``test_mode`` no longer cut the pin from the
-registers. The constraints cut the setup paths from the pins to the five
-qualifiers, since the assertion has no clock edge to be timed against.
+registers and the five qualifiers. The assertion reaches the qualifiers through
+the synchronizers' asynchronous clears, which no timer traces, so it is not timed.
 
 ``cl_chan_reset`` is a core_clk register, set by every channel reset and
 cleared at the edge at which ``cl_req_ready`` first rises afterwards. It tells

@@ -10,10 +10,10 @@ and RTL as there).
 
 Two trial layouts of the repaired RTL came first, in a worktree of their own. The first
 missed the reset pins' bound on 38 endpoints by up to 599 ps: the new gating made the
-pins reach the five qualifier ports through the synchronizers' asynchronous clears,
-against the ports' output delays. The constraints now cut those setup paths (the
-assertion has no clock edge to be timed against). The second still missed the bound
-on 3,093 register endpoints at placement (-73.3 ps), with core_clk at -39.7 ps:
+pins reach the five qualifier ports, against the ports' output delays. A false path
+from the pins to those ports went into the constraints, and the second trial still
+missed the bound on 3,093 register endpoints at placement (-73.3 ps), with core_clk at
+-39.7 ps:
 
 .. code-block:: text
 
@@ -28,7 +28,19 @@ on 3,093 register endpoints at placement (-73.3 ps), with core_clk at -39.7 ps:
 
 Synthesis had merged the ``test_mode`` bypass of ``late_rst_n`` into the reset logic
 behind it, where case analysis on ``test_mode`` no longer cut the pin. The bypass is
-now a fixed INV and AO22, as at the clock root. Run 25 is the layout with both fixes.
+now a fixed INV and AO22, as at the clock root, and it also cut the pins from the
+qualifier ports, which the first trial had timed through the same merged gates. Run 25
+is the layout with the fixed bypass and the false path. The CI dry run of its commit
+(below) found that the false path then matched no path in the sign-off's timer, and the
+early sign-off failed on it:
+
+.. code-block:: text
+
+   FAIL  exceptions   2 of 3 items passed, 565 s
+           fail paths: 1 of 21 exceptions match no path in any mode: set_false_path at
+           constraints/pluvialis_rts.func.sdc:97
+
+The false path was taken out again (run 27).
 
 .. list-table::
    :header-rows: 1
@@ -79,3 +91,7 @@ The whole sign-off of the 1.25 GHz bin was started on this layout beside a funct
 check of the same commit, and the kernel killed it for memory after the lvs check
 (``Out of memory: Killed process ... (python3) ... anon-rss:21891128kB``). The 1.175 GHz
 bin's run was stopped once the clock fault was found. Neither gave a verdict.
+
+A dry run of ``.ci/run`` on a clean clone of ``a765753`` (empty HOME, 3 processors)
+ended with 14 passed and 2 failed: the early sign-off (above) and the clock report
+(``clocks``, the skew fault above).
