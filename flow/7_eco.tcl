@@ -39,18 +39,24 @@ proc worst {delay} {
 # layout 59 um of wire gave 113 ps of slew at the gate and made its registers the
 # latest core_clk sinks by 10 ps, which alone broke the 60 ps skew target with OCV, and
 # the balance then slowed every other leaf towards them. In the clock round, a tree
-# buffer whose net reaches a sink with a slew above CLOCK_SINK_SLEW takes the strongest
-# SLVT buffer, and is placed and routed again below. Placement estimates did not show
+# buffer or clock gate whose net reaches a sink with a slew above CLOCK_SINK_SLEW takes
+# the strongest SLVT buffer or gate, and is placed and routed again below. Placement estimates did not show
 # that slew after the tree was built.
 set slow_drivers {}
 if {$mode eq "clock"} {
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        if {![string match clkbuf_* [$inst getName]] || ![string match BUF* $master] || $master eq $::env(CLOCK_STRONG_BUFFER)} {
+        if {[string match clkbuf_* [$inst getName]] && [string match BUF* $master]} {
+            set strong $::env(CLOCK_STRONG_BUFFER)
+            set output Y
+        } elseif {[string match ICG* $master]} {
+            set strong $::env(CLOCK_STRONG_GATE)
+            set output GCLK
+        } else {
             continue
         }
-        set net [[$inst findITerm Y] getNet]
-        if {$net eq "NULL"} {
+        set net [[$inst findITerm $output] getNet]
+        if {$master eq $strong || $net eq "NULL"} {
             continue
         }
         set slew 0
@@ -61,7 +67,7 @@ if {$mode eq "clock"} {
             }
         }
         if {$slew > $::env(CLOCK_SINK_SLEW)} {
-            lappend slow_drivers [list $inst $master $slew]
+            lappend slow_drivers [list $inst $master $slew $strong]
         }
     }
     set hold_slack 0
@@ -85,9 +91,12 @@ if {$hold_slack < 0 || $setup_slack < 0 || [llength $slow_drivers]} {
     remove_fillers
     global_route -start_incremental
     foreach driver $slow_drivers {
-        lassign $driver inst master slew
-        $inst swapMaster [[ord::get_db] findMaster $::env(CLOCK_STRONG_BUFFER)]
-        puts [format "ECO: %s, %.1f ps at a sink, %s to %s" [$inst getName] $slew $master $::env(CLOCK_STRONG_BUFFER)]
+        lassign $driver inst master slew strong
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster [[ord::get_db] findMaster $strong]
+        $inst setDoNotTouch $held
+        puts [format "ECO: %s, %.1f ps at a sink, %s to %s" [$inst getName] $slew $master $strong]
     }
     # Only the ends that miss are mended. A hold margin just below zero keeps the repair
     # from padding ends that meet hold narrowly, which in shift would take setup slack

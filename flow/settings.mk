@@ -125,10 +125,11 @@ CTS_BALANCE_MODE = shift
 CLOCK_LEAF_SPREAD = 22
 # Clusters of 16 sinks gave 13 ps less insertion delay than 24, for the same skew.
 CTS_SINK_CLUSTER = 16
-# A tree buffer whose net reaches a sink slower than this (ps) is upsized on the routed
-# design, ahead of the clock balance (flow/7_eco.tcl).
+# A tree buffer or clock gate whose net reaches a sink slower than this (ps) is upsized
+# on the routed design, ahead of the clock balance (flow/7_eco.tcl).
 CLOCK_SINK_SLEW = 60
 CLOCK_STRONG_BUFFER = BUFx16f_ASAP7_75t_SL
+CLOCK_STRONG_GATE = ICGx8DC_ASAP7_75t_SL
 CTS_CLOCK_LAYER = M5
 MIN_CLOCK_ROUTING_LAYER = M4
 SETUP_MARGIN = 5
