@@ -62,6 +62,27 @@ foreach term [$block getBTerms] {
 }
 puts "Placement: $port_buffers input port buffers"
 
+# Every output port is driven by a register or the inverter after its QN, apart from
+# the five qualifiers, which pass one gate with the internal reset. Each of those gets a
+# buffer of its own too, so that the neighbour sees a known drive.
+set port_buffers 0
+foreach term [$block getBTerms] {
+    if {[$term getIoType] ne "OUTPUT" || [$term getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set driver [[[$term getNet] getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(BUF|INV|SDF|DFF|ASYNC)} $master]} {
+        continue
+    }
+    regsub -all {\W} [$term getName] _ base
+    set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [[$term getNet] getName] \
+        -buffer_name port_buffer_$base -net_name ${base}_port]
+    set_dont_touch $buffer
+    incr port_buffers
+}
+puts "Placement: $port_buffers output port buffers"
+
 # SPARE CELLS
 # Clusters go in once the chains are stitched, so that no chain takes a spare flop, and
 # are legalized with the design.
