@@ -392,7 +392,8 @@ keep its own side of every port within them.
 Every minimum delay is 0. The block's constraints assume a BUFx4_ASAP7_75t_L
 driving each input. Every input on ``core_clk`` or ``phy_clk`` goes straight
 into a flop and every output comes straight from one, apart from the five
-outputs that pass one gate with the internal reset (see Clocks and resets). In
+outputs that pass one gate with the internal reset and a buffer or inverter
+(see Clocks and resets). In
 the functional mode the scan ports are held quiet by ``scan_en`` at 0, and in
 the shift mode ``test_mode`` and ``scan_en`` are held at 1. The reset pins have their own
 bound of 450 ps (400 ps in the 1.25 GHz bin) to the synchronizers in the

@@ -10,8 +10,8 @@ it is meant to be enough to verify the block from.
 
 Every input on ``core_clk`` or ``phy_clk`` goes straight into a flop, and every
 output on those clocks is driven straight from a flop, apart from the five
-outputs with a value in reset, which pass one gate with the internal reset (see
-Resets).
+outputs with a value in reset, which pass one gate with the internal reset and
+a buffer or inverter (see Resets).
 
 
 Ports

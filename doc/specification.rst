@@ -689,7 +689,7 @@ response that stays on the port for a whole cycle. At power-up, a regional
 gate whose enable register powered up at 0 also misses the first edge. Each
 qualifier is therefore its register gated by its domain's ``late_rst_n``: an
 AND for the four that are 0 in reset, an OR with the inverse for
-``cl_chan_reset``. Either pin clears ``late_rst_n`` through the synchronizers'
+``cl_chan_reset``, and a port buffer where that gate would drive the port. Either pin clears ``late_rst_n`` through the synchronizers'
 asynchronous resets, so every qualifier takes its reset value at the
 assertion, before any edge that could form a partial word, and keeps it until
 every register behind it has been reset and released. A word launched before
@@ -1184,14 +1184,14 @@ about 2.5 times the 40 ps that the plan estimated from the gate and the wire
 alone.
 
 The base closes with that slack in the flow on the routed design at 0.800 ns
-(``core_clk`` +109.1 ps at SS, run 26).
+(``core_clk`` +109.6 ps at SS, run 29).
 The repair margin of placement, the tree stage and routing is release 1.x's
 5 ps plus the budget, and data cells on the paths under it take SLVT by slack,
 after hold repair in the tree and routing stages and once more on the routed
 design, within 15% of cells with the clock trees. An SLVT twin has the same
 footprint and pins as its LVT cell, so the swap on the routed design moves no
 wire. The four bits of the arrival count's Gray crossing are bounded at
-200 ps, not one period, and keep +67.0 ps (run 26). No fix can use them,
+200 ps, not one period, and keep +66.6 ps (run 29). No fix can use them,
 because a gate between a Gray register and its synchronizer would break the
 crossing.
 
@@ -1225,11 +1225,14 @@ about 4 ps. The trees are therefore built to about 30 ps of nominal skew, and:
   both trees timed from it, where releases 1.x and 2.0 sized it from each
   tree's own pin in func and left the ``phy_clk`` tree about 45 ps early in
   shift.
-- After routing, and before the steps below, a tree buffer whose net reaches a
-  sink with more than 60 ps of slew takes the strongest SLVT buffer, and is
-  legalized with every other cell locked and routed again. The tree builder can
-  hang a local clock gate on a buffer far from it, and one such gate made its
-  registers the latest sinks by 10 ps (run 25).
+- After routing, and before the steps below, a tree buffer or local clock gate
+  whose net reaches a sink with more than 60 ps of slew takes the strongest SLVT
+  buffer (BUFx16f) or gate (ICGx8DC), and is legalized with every other cell
+  locked and routed again. The tree builder can hang a local clock gate far from
+  its tree buffer, or its leaf buffers far from it, and one such gate made its
+  registers the latest sinks by 10 ps (run 25). A stronger driver does not mend a
+  long wire, so the round narrows such misses but does not remove them (runs 26
+  to 29).
 - After routing, clock cells step down from SLVT to LVT and RVT, on extracted
   wires at the slow corner: the driver of every ``core_clk`` leaf net whose
   latest register arrives more than 22 ps before the latest leaf, and the
