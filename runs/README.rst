@@ -250,3 +250,48 @@ standard-cell area with macros and the utilization of the core.
      - 0
      - 0
      - 15 and 17 nets rerouted; 0 cells added, moved or resized
+   * - `25 <r25_r22_layout.rst>`_
+     - release 2.2's first layout (commits 20616ac to a765753); trials before it missed the reset pins' bound
+     - final; clock report FAIL (core_clk 63.5, scan_clk 63.6 ps with OCV); whole sign-off killed for memory
+     - +109.4 (crossing +69.7)
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - spares 287 clusters
+   * - `26 <r26_r22_clock_round.rst>`_
+     - clock round upsizes slow tree buffers, commit 159e854
+     - final; clock report PASS (55.3, 59.6 ps); sign-off stopped: the false path of a765753 matched no path
+     - +109.1 (crossing +67.0)
+     - 0
+     - +6.7
+     - 0
+     - 0
+     -
+   * - `27 <r26_r22_clock_round.rst>`_
+     - the false path taken out, commit b1d04b8
+     - final; clock report FAIL (84.0 ps)
+     - +109.2 (crossing +69.3)
+     - 0
+     - +4.5
+     - 0
+     - 0
+     -
+   * - `28 <r26_r22_clock_round.rst>`_
+     - clock round also upsizes clock gates, commit daa9cbc
+     - final; clock report FAIL (65.5, 65.9 ps); sign-off FAIL on electrical (port_buffers, 4 ports), stopped
+     - +109.2 (crossing +69.3)
+     - 0
+     - +8.6
+     - 0
+     - 0
+     -
+   * - `29 <r26_r22_clock_round.rst>`_
+     - port buffers behind the reset gates, commit 4318788
+     - final; clock report OPEN (core_clk 55.5 PASS, scan_clk 61.6 listed); whole sign-off of the 1.25 GHz bin: SIGNOFF FAIL, 27 passed, electrical (port_buffers, cl_rsp_valid) failed, now listed
+     - +109.6 (crossing +66.6); sign-off +67.1, hold +7.0
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 96,267 cells; IR 2.06% / 1.90%; power 218.06 mW
