@@ -36,6 +36,13 @@ read_sdc $::env(FUNC_SDC)
 # Every input port that meets logic gets a buffer of its own, which repair may not take
 # out. Clocks get theirs from the tree builder, and ports held by case analysis keep one
 # value in both modes (scan_en gets its buffer tree from repair_design).
+proc buffer_port {term suffix} {
+    regsub -all {\W} [$term getName] _ base
+    set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [[$term getNet] getName] \
+        -buffer_name port_buffer_$base -net_name ${base}_$suffix]
+    set_dont_touch $buffer
+}
+
 set port_buffers 0
 foreach term [$block getBTerms] {
     if {[$term getIoType] ne "INPUT" || [$term getSigType] ne "SIGNAL"} {
@@ -54,10 +61,7 @@ foreach term [$block getBTerms] {
     if {!$bare} {
         continue
     }
-    regsub -all {\W} [$term getName] _ base
-    set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [[$term getNet] getName] \
-        -buffer_name port_buffer_$base -net_name ${base}_buffered]
-    set_dont_touch $buffer
+    buffer_port $term buffered
     incr port_buffers
 }
 puts "Placement: $port_buffers input port buffers"
@@ -75,10 +79,7 @@ foreach term [$block getBTerms] {
     if {[regexp {^(BUF|INV|SDF|DFF|ASYNC)} $master]} {
         continue
     }
-    regsub -all {\W} [$term getName] _ base
-    set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [[$term getNet] getName] \
-        -buffer_name port_buffer_$base -net_name ${base}_port]
-    set_dont_touch $buffer
+    buffer_port $term port
     incr port_buffers
 }
 puts "Placement: $port_buffers output port buffers"

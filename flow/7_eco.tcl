@@ -40,8 +40,8 @@ proc worst {delay} {
 # latest core_clk sinks by 10 ps, which alone broke the 60 ps skew target with OCV, and
 # the balance then slowed every other leaf towards them. In the clock round, a tree
 # buffer or clock gate whose net reaches a sink with a slew above CLOCK_SINK_SLEW takes
-# the strongest SLVT buffer or gate, and is placed and routed again below. Placement estimates did not show
-# that slew after the tree was built.
+# the strongest SLVT buffer or gate, and is placed and routed again below. Placement
+# estimates did not show that slew after the tree was built.
 set slow_drivers {}
 if {$mode eq "clock"} {
     foreach inst [$block getInsts] {
@@ -72,7 +72,7 @@ if {$mode eq "clock"} {
     }
     set hold_slack 0
     set setup_slack 0
-    puts "ECO: clock round, [llength $slow_drivers] tree buffers over $::env(CLOCK_SINK_SLEW) ps at a sink"
+    puts "ECO: clock round, [llength $slow_drivers] clock drivers over $::env(CLOCK_SINK_SLEW) ps at a sink"
 } else {
     set hold_slack [worst min]
     set setup_slack [worst max]
