@@ -155,7 +155,9 @@ No release run (`make signoff SIGNOFF_ARGS=--release` on a clean checkout with a
 build folder) has been made, so release 2.2 has no tag. **Release 2.1** (commit
 `7796af4`, tag `v2.1`, run 23) remains the signed-off tape-out base, but carries the
 three RTL faults that release 2.2 repairs. The figures above come from commit
-`4318788`; later commits change documents, run records and the pending list only.
+`4318788`; later commits change documents, run records and the pending list, and
+`f9c7941` folds the port buffer lines of placement into one proc, which rebuilt the
+same final DEF (sha256 703b9421...).
 
 CI runs release 2.2 only. A dry run of `.ci/run` on a clean clone of commit `a765753`
 (empty HOME, 3 processors, `taskset -c 12-14`, `FLOW_CPUS=12-14` through MAKEFLAGS,
