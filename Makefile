@@ -17,14 +17,19 @@ all: place
 
 # SIGN-OFF GROUPS
 # Each runs in the bin that BIN names (mk/release.mk).
+# Yosys's parallel opt_clean fails its own memory check on some reads of this RTL and
+# then overflows its stack while reporting it (about 1 read in 20 at the sign-off's
+# 128 MB stack limit). Its passes run on one thread inside the sign-off.
+SIGNOFF := YOSYS_MAX_THREADS=1 signoff
+
 bench: $(DESIGN_READY)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 function: $(DESIGN_READY)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
 
 early: $(FLOW_DIR)/4_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $<
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $<
 
 check-floorplan: $(FLOW_DIR)/4_place.def
 	$(MAKE) --no-print-directory -f mk/checks.mk floorplan-targets FLOORPLAN_DEF=$<
@@ -45,7 +50,7 @@ signoff:
 	exit $$status
 
 signoff-bin: gds views $(FINAL_DIR)/reports/6_final.shift.corners.txt
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS); \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS); \
 	status=$$?; \
 	$(MAKE) --no-print-directory route-gate checks check-floorplan check-views check-cases || status=1; \
 	exit $$status
