@@ -68,7 +68,12 @@ puts "Placement: $port_buffers input port buffers"
 
 # Every output port is driven by a register or the inverter after its QN, apart from
 # the five qualifiers, which pass one gate with the internal reset. Each of those gets a
-# buffer of its own too, so that the neighbour sees a known drive.
+# buffer of its own too, so that the neighbour sees a known drive. An inverter after a
+# gate counts as a gate, since timing repair can merge the two into one cell.
+proc register_cell {inst} {
+    regexp {^(SDF|DFF|ASYNC)} [[$inst getMaster] getName]
+}
+
 set port_buffers 0
 foreach term [$block getBTerms] {
     if {[$term getIoType] ne "OUTPUT" || [$term getSigType] ne "SIGNAL"} {
@@ -76,8 +81,14 @@ foreach term [$block getBTerms] {
     }
     set driver [[[$term getNet] getFirstOutput] getInst]
     set master [[$driver getMaster] getName]
-    if {[regexp {^(BUF|INV|SDF|DFF|ASYNC)} $master]} {
+    if {[regexp {^BUF} $master] || [register_cell $driver]} {
         continue
+    }
+    if {[string match INV* $master]} {
+        set input [[$driver findITerm A] getNet]
+        if {$input ne "NULL" && [register_cell [[$input getFirstOutput] getInst]]} {
+            continue
+        }
     }
     buffer_port $term port
     incr port_buffers

@@ -9,7 +9,8 @@ source flow/load.tcl
 # its steps to a file, and a session of its own (BALANCE_MODE = apply) makes them on the
 # database as routed.
 #   func: the driver of each core_clk leaf net whose latest register arrives more than
-#         CLOCK_LEAF_SPREAD before the latest leaf, while it stays that early.
+#         CLOCK_LEAF_SPREAD before the latest leaf, while it stays that early, and the
+#         same on the phy_clk tree for leaf nets that reach registers alone.
 #   shift: the phy_clk root buffers, while the worse end of the spread with OCV between
 #         a register of one tree and one of the other shrinks. Such a pair shares only
 #         the scan_clk port's buffer.
@@ -134,6 +135,44 @@ if {$mode eq "func"} {
     lassign [ends $all] early late
     puts [format "Clock balance: func, %d threshold steps on core_clk leaf drivers, late less early %.1f ps, now %.1f ps" \
         $steps $before [expr {$late - $early}]]
+
+    # In shift the phy_clk tree's earliest registers set the spread against the core_clk
+    # trunk. Its leaves that drive registers alone step the same way, so that no upper
+    # buffer moves the rest of the tree and the PHY ports' timing.
+    set leaves [tree_leaves u_phy_clock_mux.u_mux]
+    set all {}
+    foreach leaf $leaves {
+        lappend all {*}[lindex $leaf 1]
+    }
+    lassign [ends $all] early latest
+    set before [expr {$latest - $early}]
+    set phy_steps 0
+    foreach round {1 2} {
+        foreach leaf $leaves {
+            lassign $leaf net pins
+            set inputs 0
+            foreach term [$net getITerms] {
+                incr inputs [$term isInputSignal]
+            }
+            if {$inputs != [llength $pins]} {
+                continue
+            }
+            lassign [ends $pins] leaf_early leaf_late
+            if {$latest - $leaf_late <= $::env(CLOCK_LEAF_SPREAD)} {
+                continue
+            }
+            set driver [[$net getFirstOutput] getInst]
+            set twin [slower $driver]
+            if {$twin ne ""} {
+                swap $driver $twin
+                keep $driver $twin
+                incr phy_steps
+            }
+        }
+    }
+    lassign [ends $all] early late
+    puts [format "Clock balance: func, %d threshold steps on phy_clk leaf drivers, late less early %.1f ps, now %.1f ps" \
+        $phy_steps $before [expr {$late - $early}]]
 } else {
     set core {}
     foreach leaf [tree_leaves u_core_clock_mux.u_mux] {
