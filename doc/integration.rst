@@ -455,8 +455,8 @@ layer.
 The specification's limit on static IR drop is 3% per rail, and since the
 block is flat it has taken the whole of that limit. With the supply held at
 every M9 pin, the drop inside the block was 1.80% on VDD and 1.95% on VSS in
-the 1.175 GHz bin and 1.90% and 2.06% in the 1.25 GHz bin (release 2.1, runs
-21 and 22, and release 1.0 read the first pair in run 10). The chip grid's own
+the 1.175 GHz bin and 1.90% and 2.06% in the 1.25 GHz bin (release 2.2, run 30;
+release 2.1 read the same figures in runs 21 and 22). The chip grid's own
 drop to these pins comes on top of that, so a chip that holds the whole path to
 3% must bring the supply to the M9 pins within 3% less the larger rail's drop
 (1.05% in the 1.175 GHz bin, 0.94% in the 1.25 GHz bin), or give the block a

@@ -1184,14 +1184,14 @@ about 2.5 times the 40 ps that the plan estimated from the gate and the wire
 alone.
 
 The base closes with that slack in the flow on the routed design at 0.800 ns
-(``core_clk`` +109.6 ps at SS, run 29).
+(``core_clk`` +109.7 ps at SS, run 30).
 The repair margin of placement, the tree stage and routing is release 1.x's
 5 ps plus the budget, and data cells on the paths under it take SLVT by slack,
 after hold repair in the tree and routing stages and once more on the routed
 design, within 15% of cells with the clock trees. An SLVT twin has the same
 footprint and pins as its LVT cell, so the swap on the routed design moves no
 wire. The four bits of the arrival count's Gray crossing are bounded at
-200 ps, not one period, and keep +66.6 ps (run 29). No fix can use them,
+200 ps, not one period, and keep +66.6 ps (run 30). No fix can use them,
 because a gate between a Gray register and its synchronizer would break the
 crossing.
 

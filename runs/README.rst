@@ -295,3 +295,12 @@ standard-cell area with macros and the utilization of the core.
      - 0
      - 0
      - 96,267 cells; IR 2.06% / 1.90%; power 218.06 mW
+   * - `30 <r30_r22_signoff.rst>`_
+     - port buffer behind any gate at an output, phy_clk leaf steps, commit 97eb7f0
+     - final; clock report PASS (core_clk 52.8, scan_clk 59.0 ps); whole sign-off with ``--record`` in both bins: SIGNOFF PASS pluvialis_rts_r22_g1250 and pluvialis_rts_r22_g1175, 28 checks each
+     - +109.7 (crossing +66.6); sign-off +67.3, hold +7.4
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 95,736 cells, 70.43%; IR 2.06% / 1.90%; power 219.44 mW

@@ -7,15 +7,16 @@ requests over one valid/ready channel. Writes are SEC-DED encoded and staged, a 
 queues. A scheduler places READ, WRITE and AREF commands around the device's write
 latency and sends them through a two-clock crossing to the PHY on the east edge. Read
 data is corrected and returned in request order. The block is built flat in ASAP7 at
-1.175 GHz (core_clk) and 533 MHz (phy_clk), with about 77,500 synthesized cells and 24
+1.175 GHz (core_clk) and 533 MHz (phy_clk), with about 77,400 synthesized cells and 24
 register files. Release 2.2 is the tape-out base of two speed bins: one layout of
 `rtl/`, with spare cells, closed at core_clk 0.800 ns in release 1.1's outline and
-pins, for sign-off at 0.851 ns (1.175 GHz) and at 0.800 ns (1.25 GHz). It is not yet
-signed off (section Status), and release 2.1 remains the signed-off base.
+pins, for sign-off at 0.851 ns (1.175 GHz) and at 0.800 ns (1.25 GHz). Both bins are
+signed off on run 30's layout. The release run from a clean checkout has not been made,
+so release 2.2 has no tag yet (section Status).
 
 ![Routed layout, 240 x 120 um core](runs/layout_r22.png)
 
-The routed layout of release 2.2 (run 29): staging and directory columns at the west,
+The routed layout of release 2.2 (run 30): staging and directory columns at the west,
 the bank queues and scheduler in the middle, the return buffer and command crossing at
 the east.
 
@@ -47,41 +48,42 @@ release 2.1's RTL (design review rows F1 to F3):
   `make xcheck`, which now checks the ports from power-up).
 
 The layout has release 1.1's outline, ports, pin shapes and pin order: the sign-off's
-frozen check, run once by hand against release 2.1's final DEF rebuilt at commit
-`5455c06` (sha256 3723862...cef60c), found 0 changes in ports, pins, pin order and
-outline (runs 26 and 29). The configurations of release 2.2 carry no frozen table, since this
+frozen check, run by hand against release 2.1's final DEF rebuilt at commit `5455c06`
+(sha256 3723862...cef60c), found 0 changes in ports, pins, pin order and outline (runs
+26, 29 and 30). The configurations of release 2.2 carry no frozen table, since this
 tree does not rebuild release 2.1.
 
-| figure | release 2.1 (run 23, release run of `7796af4`) | release 2.2 (run 29, layout of `4318788`; sign-off of the 1.25 GHz bin) |
+| figure | release 2.1 (run 23, release run of `7796af4`) | release 2.2 (run 30, layout of `97eb7f0`) |
 |---|---|---|
 | core_clk period | 0.800 ns layout; bins 0.851 and 0.800 ns | the same |
-| setup at SS, sign-off | +67.1 ps in both bins (the arrival count's Gray crossing, bounded at 200 ps) | +67.1 ps (the arrival count's Gray crossing) |
-| setup at SS, flow on the routed design, 0.800 ns | core_clk +109.4 ps, crossing +66.7 ps | core_clk +109.6 ps, crossing +66.6 ps |
-| hold at FF, sign-off; flow func and shift | +9.6 ps; +11.0, +11.0 ps | +7.0 ps; +7.7, +7.7 ps |
-| core_clk, func: insertion; nominal spread; spread with OCV | 312.5; 21.5; 52.0 ps | 341.8; 23.8; 55.5 ps |
-| phy_clk, func | 341.8; 16.5; 32.7 ps | 360.3; 20.5; 33.8 ps |
-| scan_clk, shift | 323.9; 22.9; 56.4 ps | 350.1; 28.6; 61.6 ps (listed miss) |
-| sign-off's `clock_skew_ns` | 32.1 ps | not reported; the clocks check passed (port skew at most 7.0 ps on core_clk, clock slew 28.8 ps) |
+| setup at SS, sign-off | +67.1 ps in both bins (the arrival count's Gray crossing, bounded at 200 ps) | +67.3 ps in both bins (the arrival count's Gray crossing) |
+| setup at SS, flow on the routed design, 0.800 ns | core_clk +109.4 ps, crossing +66.7 ps | core_clk +109.7 ps, crossing +66.6 ps |
+| hold at FF, sign-off; flow func and shift | +9.6 ps; +11.0, +11.0 ps | +7.4 ps in both bins; +8.4, +11.5 ps |
+| core_clk, func: insertion; nominal spread; spread with OCV | 312.5; 21.5; 52.0 ps | 320.3; 22.1; 52.8 ps |
+| phy_clk, func | 341.8; 16.5; 32.7 ps | 345.2; 16.7; 30.9 ps |
+| scan_clk, shift | 323.9; 22.9; 56.4 ps | 331.8; 22.1; 59.0 ps |
+| sign-off's `clock_skew_ns` | 32.1 ps | 38.1 ps |
 | gated share | 92.10% | 92.01% |
-| SLVT share of cells | 3.29% | 1.80% of 96,267 cells |
-| power at TT on the workload | 219.50 mW (0.800 ns); 210.68 mW (0.851 ns) | 218.06 mW (0.800 ns) |
-| static IR drop, worse rail | 2.06% (0.800 ns); 1.95% (0.851 ns) | 2.06% VSS (14.4 mV), 1.90% VDD |
-| read issue | 8 cycles at both periods | 8 cycles over 40 reads (6.40 ns) |
-| read return, worst of 8 phase bins | 5.862 of 8.552 ns; 6.130 of 8.858 ns | 5.862 of 8.552 ns |
-| issue rate, sustained workload | 95.8%; 95.9% | 95.8% |
-| cells synthesized; placed | 77,497; 97,313 | 77,461; 96,267 |
+| SLVT share of cells | 3.29% | 3.23% of 95,736 cells |
+| power at TT on the workload | 219.50 mW (0.800 ns); 210.68 mW (0.851 ns) | 219.44 mW (0.800 ns); 210.63 mW (0.851 ns) |
+| static IR drop, worse rail | 2.06% (0.800 ns); 1.95% (0.851 ns) | 2.06% (0.800 ns); 1.95% (0.851 ns), VSS in both |
+| read issue | 8 cycles at both periods | 8 cycles at both periods |
+| read return, worst of 8 phase bins | 5.862 of 8.552 ns; 6.130 of 8.858 ns | 5.862 of 8.552 ns; 6.130 of 8.858 ns |
+| issue rate, sustained workload | 95.8%; 95.9% | 95.8%; 95.9% |
+| cells synthesized; placed | 77,497; 97,313 | 77,437; 95,736 |
 | spares | 287 clusters, 3.83% of cells | 287 clusters; every cell reaches 60 spare gates and 4 spare flops (`make spare-capacity`) |
 | coverage, lines and branches; mutants | 100%, 99.7%; 93.3%, 95.0% (own bench) | 100%, 99.7%; 93.3%, 95.0% (own bench) |
-| ports, pins, pin order, outline against release 2.1 | not applicable | 0 changes (frozen check by hand, run 29) |
+| ports, pins, pin order, outline against release 2.1 | not applicable | 0 changes (frozen check by hand, run 30) |
 
 Each change of release 2.2's netlist or constraints rebuilt its clock trees
 differently, and the tree builder twice hung a local clock gate or a leaf buffer far
 from its driver (runs 25 and 27, 63.5 and 84.0 ps of core_clk spread with OCV). The flow
-now upsizes, on the routed design and ahead of the balance, every tree buffer and local
-clock gate whose net reaches a sink above 60 ps of slew (`flow/7_eco.tcl`, clock round).
-On run 29's netlist core_clk spreads 55.5 ps with OCV and meets the target; scan_clk
-in shift spreads 61.6 ps and misses it by 1.6 ps
-([runs/r26_r22_clock_round.rst](runs/r26_r22_clock_round.rst)).
+upsizes, on the routed design and ahead of the balance, every tree buffer and local
+clock gate whose net reaches a sink above 60 ps of slew (`flow/7_eco.tcl`, clock round,
+[runs/r26_r22_clock_round.rst](runs/r26_r22_clock_round.rst)). The routed balance then
+slows early core_clk leaves and, since run 30, phy_clk leaves that drive registers
+alone, whose earliest register had set scan_clk's spread in shift (61.6 ps in run 29,
+59.0 ps in run 30, [runs/r30_r22_signoff.rst](runs/r30_r22_signoff.rst)).
 
 ## Earlier releases
 
@@ -107,34 +109,34 @@ check and the refill-wait proof.
 
 Releases 1.0, 1.1 and 2.0 miss the requirements' 60 ps skew target with OCV (core_clk
 71.7 and 64.0 ps, scan_clk 103.5 and 98.3 ps, run 19), which their pending rows at
-commit `5455c06` list. Release 2.1 meets it. Release 2.2 is to replace release 2.1 as
-the tape-out base once it is signed off.
+commit `5455c06` list. Release 2.1 meets it, and so does release 2.2.
 
 ## Targets
 
-Release 2.2's figures, at 0.800 ns unless noted, come from run 29: the flow's final
-reports and own checks on the layout of commit `4318788`, and the whole sign-off of
-the 1.25 GHz bin (`make signoff SIGNOFF_ARGS=--record`, main build folder)
-([runs/r26_r22_clock_round.rst](runs/r26_r22_clock_round.rst)).
+Release 2.2's figures, at 0.800 ns unless noted, come from run 30: the flow's final
+reports and own checks on the layout of commit `97eb7f0`, and the whole sign-off of
+both bins with `--record` (`make signoff-bin BIN=1250` and `BIN=1175` with
+`SIGNOFF_ARGS=--record`, at commit `ac94f50`, which changes only the pending list)
+([runs/r30_r22_signoff.rst](runs/r30_r22_signoff.rst)).
 
-| target | limit | release 2.2 (run 29) | source |
+| target | limit | release 2.2 (run 30) | source |
 |---|---|---|---|
-| core_clk setup, SS with 5% OCV | 0.800 ns (0.851 ns bin) | +67.1 ps (the arrival count's Gray crossing) (sign-off); core_clk +109.6 ps, crossing +66.6 ps (flow) | sign-off slack; `make route-gate` |
-| phy_clk setup | 1.876 ns | +547.7 ps (flow) | `make route-gate` |
-| hold, both modes, SS/TT/FF | 8 ps uncertainty | +7.0 ps (sign-off); +7.7 ps func and shift (flow, FF) | sign-off slack; `make route-gate` |
-| slew, capacitance, port buffers | Liberty and SDC limits | slew and capacitance pass; port buffers: `cl_rsp_valid` is driven by an AND2, listed | sign-off electrical |
+| core_clk setup, SS with 5% OCV | 0.800 ns (0.851 ns bin) | +67.3 ps (the arrival count's Gray crossing) (sign-off); core_clk +109.7 ps, crossing +66.6 ps (flow) | sign-off slack; `make route-gate` |
+| phy_clk setup | 1.876 ns | +580.3 ps (flow) | `make route-gate` |
+| hold, both modes, SS/TT/FF | 8 ps uncertainty | +7.4 ps (sign-off); +8.4 ps func, +11.5 ps shift (flow, FF) | sign-off slack; `make route-gate` |
+| slew, capacitance, port buffers | Liberty and SDC limits | pass, 13 of 13 items | sign-off electrical |
 | issue rate, sustained workload | at least 85% | 95.8% | sign-off bench, `test=workload` |
 | read issue, west pins to crossing write | at most 8 core_clk cycles | 8 cycles over 40 reads (6.40 ns) | `make read-issue-latency` |
 | read return, east to west pins | 2 phy_clk + 6 core_clk (8.552 ns) | 5.862 ns worst over 8 phase bins | sign-off bench, `make return-latency` |
-| insertion delay per clock | at most 380 ps | 341.8 ps core_clk, 360.3 ps phy_clk, 350.1 ps scan_clk | `make route-clock-report` |
-| skew per clock, with OCV | at most 60 ps | 55.5 ps core_clk, 33.8 ps phy_clk; scan_clk in shift 61.6 ps (missed, listed) | `make route-clock-report` |
+| insertion delay per clock | at most 380 ps | 320.3 ps core_clk, 345.2 ps phy_clk, 331.8 ps scan_clk | `make route-clock-report` |
+| skew per clock, with OCV | at most 60 ps | 52.8 ps core_clk, 30.9 ps phy_clk, 59.0 ps scan_clk in shift | `make route-clock-report` |
 | core_clk flops behind regional gates | at least 85% | 92.01% (15,391 of 16,728) | `make route-clock-report` |
-| regional gate enables on propagated clocks | met | at least 279.6 ps of setup slack | `make route-clock-report` |
-| SLVT share of cells | at most 35% | 1.80% of 96,267 cells | `make vt-share` |
+| regional gate enables on propagated clocks | met | at least 360.0 ps of setup slack | `make route-clock-report` |
+| SLVT share of cells | at most 35% | 3.23% of 95,736 cells | `make vt-share` |
 | static IR drop per rail | at most 3% | 2.06% VSS (14.4 mV), 1.90% VDD | sign-off ir |
-| power, workload at TT | estimate | 218.06 mW (0.800 ns) | sign-off power |
+| power, workload at TT | estimate | 219.44 mW (0.800 ns) | sign-off power |
 | outline | 29,750 um2 (locked) | 242.676 x 122.580 um, 29,747 um2 | sign-off goals; frozen check against release 2.1 |
-| cells | about 78,000 | 77,461 synthesized, 96,267 placed | synthesis; sign-off |
+| cells | about 78,000 | 77,437 synthesized, 95,736 placed | synthesis; sign-off |
 | router DRC, sign-off DRC and LVS | none | 0; drc and lvs pass | `make route-gate`; sign-off |
 | coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 99.7%; 28 of 30 and 19 of 20 (own bench) | sign-off coverage, mutants |
 
@@ -143,55 +145,38 @@ estimates.
 
 ## Status
 
-**Release 2.2** is not signed off. Its layout is that of commit `4318788` (run 29).
-The whole sign-off of the 1.25 GHz bin on it (run 29, `make signoff
-SIGNOFF_ARGS=--record` in the main build folder) printed SIGNOFF FAIL
-pluvialis_rts_r22_g1250 with 27 checks passed and one failed, electrical, on one item:
-`cl_rsp_valid` meets logic with no buffer between. That item now stands in
-[signoff/pending](signoff/pending), so the same run would print SIGNOFF OPEN. The
-1.175 GHz bin was not run on this layout, which it shares with the 1.25 GHz bin (on
-release 2.1's one layout both bins passed, runs 21 to 23).
-No release run (`make signoff SIGNOFF_ARGS=--release` on a clean checkout with an empty
-build folder) has been made, so release 2.2 has no tag. **Release 2.1** (commit
-`7796af4`, tag `v2.1`, run 23) remains the signed-off tape-out base, but carries the
+**Release 2.2** is signed off in both bins on the layout of commit `97eb7f0` (run 30).
+The whole sign-off with `--record` (`make signoff-bin SIGNOFF_ARGS=--record` for
+`BIN=1250` and `BIN=1175`, in a build folder of its own, at commit `ac94f50`) printed
+SIGNOFF PASS pluvialis_rts_r22_g1250 and SIGNOFF PASS pluvialis_rts_r22_g1175, 28
+checks each, and wrote their rows of [runs/signoff.csv](runs/signoff.csv). The
+project's own checks after each sign-off passed (route gate, the checks, floorplan,
+views) and every bad input failed as intended (26 in each bin). [signoff/pending](signoff/pending)
+is empty. No release run (`make signoff SIGNOFF_ARGS=--release` on a clean checkout
+with an empty build folder) has been made, so release 2.2 has no tag. **Release 2.1**
+(commit `7796af4`, tag `v2.1`, run 23) is the last released base, and carries the
 three RTL faults that release 2.2 repairs. The figures above come from commit
-`4318788`; later commits change documents, run records and the pending list, and
-`f9c7941` folds the port buffer lines of placement into one proc, which rebuilt the
-same final DEF (sha256 703b9421...).
+`97eb7f0`; later commits change the pending list, documents, run records, the
+generated cluster list and the picture.
 
-CI runs release 2.2 only. A dry run of `.ci/run` on a clean clone of commit `a765753`
-(empty HOME, 3 processors, `taskset -c 12-14`, `FLOW_CPUS=12-14` through MAKEFLAGS,
-with the main build's layouts and sign-offs running beside it) passed the function
-step in 25 minutes and failed the early sign-off and the clock report, which later
-commits mend (run 25's record). In the same clone on commit `4318788`, the layout steps
-(synthesis to the final timing, 16 minutes), route gate, floorplan check, spare rule,
-clock report (OPEN, the listed miss), equivalence (EQUIVALENT) and the early sign-off
-(SIGNOFF PARTIAL, 5 checks passed) were run again, and the final DEF equals the main build's (sha256
-703b9421...). The function step was not run again; `rtl/`, `tb/` and the design files
-have not changed since `a765753`.
+CI runs release 2.2 only. The CI run of commit `cbb9e0e` failed its function step
+when Yosys, inside the sign-off's mutant check, crashed reading the RTL; the sign-off
+groups now run Yosys on one thread (`Makefile`, run 30's record). A dry run of
+`.ci/run` on a clean clone of commit `606552a` with an empty HOME passed all 16 steps
+in 36 minutes, beside the 1.175 GHz bin's own checks, and rebuilt run 30's final DEF
+(sha256 8eb67751...1c195c79).
 
 Open:
 
-- The electrical check fails on `cl_rsp_valid` (listed): the reset gate and the
-  inverter behind it, which placement took for a buffer, became one AND2 in timing
-  repair. A rule that gave a port buffer to every output not fed by a register or its
-  inverter put 100 buffers in, and its layout missed the core_clk skew target with
-  69.6 ps (a trial outside the tree, on commit `1640862`), so it was not kept.
-- Release 2.2 misses the requirements' 60 ps skew target with OCV in scan shift:
-  scan_clk spreads 61.6 ps between a core_clk trunk register and the phy_clk tree's
-  reset synchronizer (run 29, `make route-clock-report`), listed and reported OPEN.
-  core_clk (55.5 ps) and phy_clk (33.8 ps) meet it. Each change of the netlist or the
-  constraints rebuilt the trees differently (63.5, 55.3, 84.0, 65.5 and 55.5 ps of
-  core_clk spread in runs 25 to 29). The flow's clock round upsizes the drivers of
-  slow clock wires, but a stronger driver does not mend a long wire; repeaters, or a
-  tree that places local gates near their drivers, were not tried.
-- Hold at FF is +7.0 ps in the sign-off and +7.7 ps in the flow, thinner than release
+- The release run and the tag `v2.2`.
+- Hold at FF is +7.4 ps in the sign-off and +8.4 ps in the flow, thinner than release
   2.1's +9.6 and +11.0 ps.
-- Of release 2.2's figures only those of the 1.25 GHz bin were measured by the
-  sign-off; the 1.175 GHz bin's sign-off, own checks and views were not run on run 29's
-  layout.
-- The project's own checks after the sign-off (route gate, checks, floorplan, views and
-  bad inputs) ran on run 29's layout in the 1.25 GHz bin: passed for the route gate, the checks (SLVT share 1.80%, gated share 92.01%, clock report OPEN on its listed item, read issue 8 cycles, read return 5.862 of 8.552 ns, four-state check, scan shift, shift exceptions, spare rule, gate share, issue rates 95.8%), the floorplan check and the views check; of the bad inputs, 14 had failed as intended when the run was stopped for the landing, and the rest were not run.
+- The clock margins are thin (scan_clk 59.0 ps of 60 in shift, core_clk 52.8 ps), and
+  each change of the netlist or the constraints rebuilt the trees differently (63.5,
+  55.3, 84.0, 65.5, 55.5 and 52.8 ps of core_clk spread in runs 25 to 30). The clock
+  round upsizes the drivers of slow clock wires, but a stronger driver does not mend a
+  long wire; repeaters, or a tree that places local gates near their drivers, were not
+  tried.
 - The frozen check against release 2.1 (ports, pins, pin order and outline, 0 changes)
   was run by hand with a configuration outside the tree, on release 2.1's final DEF
   rebuilt at commit `5455c06`; release 2.2's configurations have no frozen table.
@@ -206,13 +191,17 @@ Open:
   asynchronous clear, so the assertion to the ports is not timed.
 - The issue-rate and STREAM_LEAD tables of the specification were measured on earlier
   RTL (`make issue-rates` at commits `1e6ef05` and `4081999`) and not again; the
-  workload's own rate is unchanged (95.8% at 0.800 ns, run 29).
+  workload's own rate is unchanged (95.8% at 0.800 ns, run 30).
+- Yosys's parallel `opt_clean` crashed in 3 of 60 reads of the RTL by hand at the
+  sign-off's stack limit and in none of 60 on one thread. The cause inside Yosys was
+  not looked for beyond the core dump, and the sign-off's rtl check failed once in run
+  14 in the same way with no cause found then.
 - Carried from release 2.1: the ECO budget (104 ps) is not held on the four bits of the
   arrival count's Gray crossing (+66.6 ps in the flow, bound 200 ps), where no fix can
   put a gate; spares cost about twice the plan's 2% of cells; the sign-off's rtl check
-  rests 7 of 58,828 compare points on random cycles; drc judges 65 of 325 windows;
-  ASAP7 has no LVS deck, so LVS traces metal to pins only; the register files have
-  typical-only views, so their paths, power and IR drop are estimates.
+  rests 9 of 58,828 compare points on random cycles (run 30); drc judges 65 of 325
+  windows; ASAP7 has no LVS deck, so LVS traces metal to pins only; the register files
+  have typical-only views, so their paths, power and IR drop are estimates.
 - Two mutants survive although the bars are met: `copy_first` held in reset in the
   staging unit, and `read_forward` without its reset in the return path (design
   review rows Q2 and Q3). Bank group 3's clock enable held on is caught only by the
@@ -222,10 +211,9 @@ Open:
 - Design review row G5 stays open: the locked regional gate checks allow 48 core edges,
   and the longest quiet wait measured is 3 edges at 0.800 ns and 4 at 0.851 ns, on a
   copy of the checks with the allowance set to 0.
-- The sign-off's rtl check failed once in run 14 because its SystemVerilog reader died
-  on a segmentation fault while eight checks ran side by side; no cause was found.
-- CI takes about 50 minutes on 3 processors, against the aim of 30; the function checks
-  are 25 minutes of it.
+- CI took 36 minutes on this machine (run 30's dry run) and about 50 minutes on 3
+  processors (release 2.1), against the aim of 30; the function checks are 17 and 25
+  minutes of it.
 - The hand-off SDC names internal reference pins, so it reads with the netlist and not
   with the Liberty models, and the router's timer and OpenSTA read a reference pin on an
   output delay with opposite early and late arrivals.
