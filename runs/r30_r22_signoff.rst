@@ -126,7 +126,7 @@ CI's mutant step
 
 The CI run of commit ``cbb9e0e`` failed one step: the sign-off's mutant check could
 not read the RTL, and its Yosys log stopped in ``opt_clean``. The kernel log showed a
-segmentation fault of Yosys at that moment. Run again by hand with the sign-off's
+segmentation fault of Yosys at that moment. Run alone, outside the sign-off, with its
 128 MB stack limit, the same read crashed in 3 of 60 runs. The core dump showed a
 worker thread of Yosys's parallel pass failing its own check of memory cells
 (``memory_strings.count(...)`` in ``kernel/rtlil.cc``), after which reporting the

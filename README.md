@@ -48,7 +48,7 @@ release 2.1's RTL (design review rows F1 to F3):
   `make xcheck`, which now checks the ports from power-up).
 
 The layout has release 1.1's outline, ports, pin shapes and pin order: the sign-off's
-frozen check, run by hand against release 2.1's final DEF rebuilt at commit `5455c06`
+frozen check, run alone against release 2.1's final DEF rebuilt at commit `5455c06`
 (sha256 3723862...cef60c), found 0 changes in ports, pins, pin order and outline (runs
 26, 29 and 30). The configurations of release 2.2 carry no frozen table, since this
 tree does not rebuild release 2.1.
@@ -73,7 +73,7 @@ tree does not rebuild release 2.1.
 | cells synthesized; placed | 77,497; 97,313 | 77,437; 95,736 |
 | spares | 287 clusters, 3.83% of cells | 287 clusters; every cell reaches 60 spare gates and 4 spare flops (`make spare-capacity`) |
 | coverage, lines and branches; mutants | 100%, 99.7%; 93.3%, 95.0% (own bench) | 100%, 99.7%; 93.3%, 95.0% (own bench) |
-| ports, pins, pin order, outline against release 2.1 | not applicable | 0 changes (frozen check by hand, run 30) |
+| ports, pins, pin order, outline against release 2.1 | not applicable | 0 changes (frozen check run alone, run 30) |
 
 Each change of release 2.2's netlist or constraints rebuilt its clock trees
 differently, and the tree builder twice hung a local clock gate or a leaf buffer far
@@ -178,7 +178,7 @@ Open:
   long wire; repeaters, or a tree that places local gates near their drivers, were not
   tried.
 - The frozen check against release 2.1 (ports, pins, pin order and outline, 0 changes)
-  was run by hand with a configuration outside the tree, on release 2.1's final DEF
+  was run alone with a configuration outside the tree, on release 2.1's final DEF
   rebuilt at commit `5455c06`; release 2.2's configurations have no frozen table.
 - The spare-cell fix trial (run 24) was made on release 2.1's layout and was not
   repeated on release 2.2's.
@@ -192,8 +192,8 @@ Open:
 - The issue-rate and STREAM_LEAD tables of the specification were measured on earlier
   RTL (`make issue-rates` at commits `1e6ef05` and `4081999`) and not again; the
   workload's own rate is unchanged (95.8% at 0.800 ns, run 30).
-- Yosys's parallel `opt_clean` crashed in 3 of 60 reads of the RTL by hand at the
-  sign-off's stack limit and in none of 60 on one thread. The cause inside Yosys was
+- Yosys's parallel `opt_clean` crashed in 3 of 60 reads of the RTL outside the
+  sign-off at its stack limit and in none of 60 on one thread. The cause inside Yosys was
   not looked for beyond the core dump, and the sign-off's rtl check failed once in run
   14 in the same way with no cause found then.
 - Carried from release 2.1: the ECO budget (104 ps) is not held on the four bits of the
