@@ -107,18 +107,29 @@ proc keep {inst master} {
     dict set ::made [$inst getName] $master
 }
 
-set steps 0
-if {$mode eq "func"} {
-    set leaves [tree_leaves u_core_clock_mux.u_mux]
+# Steps the drivers of one tree's early leaves. With registers_only, a leaf net that
+# also drives buffers or gates is left alone, so that the rest of its tree stays put.
+proc step_early_leaves {mux clock registers_only} {
+    set leaves [tree_leaves $mux]
     set all {}
     foreach leaf $leaves {
         lappend all {*}[lindex $leaf 1]
     }
     lassign [ends $all] early latest
-    set before [expr {$latest - [lindex [ends $all] 0]}]
+    set before [expr {$latest - $early}]
+    set steps 0
     foreach round {1 2} {
         foreach leaf $leaves {
             lassign $leaf net pins
+            if {$registers_only} {
+                set inputs 0
+                foreach term [$net getITerms] {
+                    incr inputs [$term isInputSignal]
+                }
+                if {$inputs != [llength $pins]} {
+                    continue
+                }
+            }
             lassign [ends $pins] leaf_early leaf_late
             if {$latest - $leaf_late <= $::env(CLOCK_LEAF_SPREAD)} {
                 continue
@@ -133,46 +144,18 @@ if {$mode eq "func"} {
         }
     }
     lassign [ends $all] early late
-    puts [format "Clock balance: func, %d threshold steps on core_clk leaf drivers, late less early %.1f ps, now %.1f ps" \
-        $steps $before [expr {$late - $early}]]
+    puts [format "Clock balance: func, %d threshold steps on %s leaf drivers, late less early %.1f ps, now %.1f ps" \
+        $steps $clock $before [expr {$late - $early}]]
+}
+
+set steps 0
+if {$mode eq "func"} {
+    step_early_leaves u_core_clock_mux.u_mux core_clk 0
 
     # In shift the phy_clk tree's earliest registers set the spread against the core_clk
-    # trunk. Its leaves that drive registers alone step the same way, so that no upper
-    # buffer moves the rest of the tree and the PHY ports' timing.
-    set leaves [tree_leaves u_phy_clock_mux.u_mux]
-    set all {}
-    foreach leaf $leaves {
-        lappend all {*}[lindex $leaf 1]
-    }
-    lassign [ends $all] early latest
-    set before [expr {$latest - $early}]
-    set phy_steps 0
-    foreach round {1 2} {
-        foreach leaf $leaves {
-            lassign $leaf net pins
-            set inputs 0
-            foreach term [$net getITerms] {
-                incr inputs [$term isInputSignal]
-            }
-            if {$inputs != [llength $pins]} {
-                continue
-            }
-            lassign [ends $pins] leaf_early leaf_late
-            if {$latest - $leaf_late <= $::env(CLOCK_LEAF_SPREAD)} {
-                continue
-            }
-            set driver [[$net getFirstOutput] getInst]
-            set twin [slower $driver]
-            if {$twin ne ""} {
-                swap $driver $twin
-                keep $driver $twin
-                incr phy_steps
-            }
-        }
-    }
-    lassign [ends $all] early late
-    puts [format "Clock balance: func, %d threshold steps on phy_clk leaf drivers, late less early %.1f ps, now %.1f ps" \
-        $phy_steps $before [expr {$late - $early}]]
+    # trunk. Only its leaves that drive registers alone step, so that no upper buffer
+    # moves the rest of the tree and the PHY ports' timing.
+    step_early_leaves u_phy_clock_mux.u_mux phy_clk 1
 } else {
     set core {}
     foreach leaf [tree_leaves u_core_clock_mux.u_mux] {
