@@ -157,7 +157,8 @@ with an empty build folder) has been made, so release 2.2 has no tag. **Release 
 (commit `7796af4`, tag `v2.1`, run 23) is the last released base, and carries the
 three RTL faults that release 2.2 repairs. The figures above come from commit
 `97eb7f0`; later commits change the pending list, documents, run records, the
-generated cluster list and the picture.
+generated cluster list and the picture, and fold the routed balance's two leaf loops
+into one proc, which rebuilt the same final DEF (sha256 8eb67751...1c195c79).
 
 CI runs release 2.2 only. The CI run of commit `cbb9e0e` failed its function step
 when Yosys, inside the sign-off's mutant check, crashed reading the RTL; the sign-off
